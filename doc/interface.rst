@@ -55,7 +55,9 @@ For a tile alone: when ``rst_n`` is sampled low at an edge, the tile completes
 no handshake on any port at the next edge and after, and its handshake outputs
 (``cap_ready``, ``dsc_valid``, ``stc_ready``, ``cqe_valid``,
 ``miss_req_valid``) stay low until after reset. ``inv_ack`` and the ``evt_*``
-pulses stay low too. Inputs in that time are ignored.
+pulses stay low too. Inputs in that time are ignored. After ``rst_n`` is first
+sampled high again, ``stc_ready`` is high and a capsule beat can be taken no
+later than the third edge.
 
 APB in reset
 ~~~~~~~~~~~~
@@ -221,7 +223,7 @@ north    ``ctl_enable``          in     tile enable
 north    ``inv_valid``           in     invalidate, one-cycle pulse
 north    ``inv_ns[5:0]``         in     namespace index to invalidate
 north    ``inv_ack``             out    invalidate done, one-cycle pulse
-north    ``evt_capsule``         out    pulse: a capsule was taken
+north    ``evt_capsule``         out    pulse: a good capsule was taken
 north    ``evt_descriptor``      out    pulse: a descriptor was handed over
 north    ``evt_malformed``       out    pulse: a capsule was dropped
 north    ``evt_command_error``   out    pulse: a command failed decode
@@ -249,8 +251,8 @@ clearing ``ctl_enable`` stops the tile at a capsule boundary. Commands already
 taken go on to completion.
 
 A capsule is good when ``cap_last`` is high on its fourth beat and on no
-earlier one. If ``cap_last`` comes on beat 1, 2 or 3, the beats so far are
-dropped. If the fourth beat has no ``cap_last``, beats are dropped up to and
+earlier one. If ``cap_last`` comes on the first, second or third beat, the
+beats so far are dropped. If the fourth beat has no ``cap_last``, beats are dropped up to and
 including the next beat with ``cap_last``. Either way the capsule counts once
 on ``evt_malformed`` and produces nothing else, and the next beat starts a new
 capsule.
@@ -511,7 +513,8 @@ invalidate of n against a run of n in flight       the acknowledge waits until t
                                                    handed over
 install against a looked-up run                    the run's entries are held and never chosen as victims
 storage completion against a descriptor of its     counted if it comes after the handshake of every
-tag in the same cycle                              descriptor it returns, else dropped as excess credits
+tag in the same cycle                              descriptor it returns; one that comes earlier may be
+                                                   counted or dropped as excess credits
 two completions on one tag back to back            both counted, in consecutive cycles
 completion entries of two queues of one tile       order not defined, each queue in submission order
 two tiles' entries on one egress stream            round robin, each tile in its own order

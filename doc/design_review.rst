@@ -1,0 +1,85 @@
+Mannikin-SCP design review
+==========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it by reading and arithmetic, and reported only faults they
+could show. A second review of the plan followed, with the same brief. The
+table keeps every fault found, the fix now in the plan and the specification,
+and the test or run that covers it.
+
+First review
+------------
+
+====  ========  ================================================  ================================================  ==============================================
+id    severity  failing case                                      fix                                               covered by
+====  ========  ================================================  ================================================  ==============================================
+R1    high      A command spanning more extents than the cache    Lookup resolves only the covered run from the     tile bench run ``all_extents``; pipeline
+                holds hangs its tile: with 12 entries, a read     current block, the splitter issues it, and the    model (Mannikin-SCP protocol models)
+                over all 16 extents of 256 blocks evicts extent   rest goes back to lookup. Entries of a run in
+                0 on the 13th install and misses on block 0       flight are never victims.
+                forever.
+R2    high      Stale extents after an invalidate is              Update-begin, invalidate, acknowledge, window     message and pipeline models; top bench run
+                acknowledged: (a) installed from a response       writes, update-end. Fetches of a namespace under  ``update_race``; tile bench run
+                that came before the invalidate, (b) issued by    update are held. An invalidate restarts a miss    ``invalidate``
+                a long run after the acknowledge, (c) groups      and drops an extent not yet installed, and a
+                read from two table versions, (d) a window        clear wins over an install. The acknowledge
+                write acknowledged before its SRAM access.        waits for the runs looked up before it. Window
+                                                                  accesses hold ``apb_pready`` until their SRAM
+                                                                  access is done.
+R3    high      Storage completions cross a core reset: a late    ``stc_ready`` at tile and top, low only in        tile bench run ``reset``
+                completion of an old tag is counted for the new   reset. The back end shares the core reset. The
+                command on that tag after the reset.              scoreboard drops completions for a free tag or
+                                                                  with excess credits.
+R4    medium    Handshake outputs lag an asynchronous reset by    The top gates its handshake outputs with the      top bench run ``core_reset``
+                up to a cycle, so a beat is taken while in        synchronized core reset. Since the second
+                reset.                                            review (S4) the assertion is synchronized too.
+R5    high      The tile outline was sized on netlist area: the   Outline from a trial that has been placed, had    tile trial placement run; utilization check
+                tree, repair and taps add 8 to 24%, so the        its tree built and been repaired: about
+                routed tile would be at 67 to 77%.                7,700 um2, 88 by 88 um.
+R6    medium    Two of four SRAMs could not face the arbiter:     Two facing groups, each an MY macro, a logic      top placement and global route
+                stacked pairs need 168 um, and side by side the   column of about 20 um and an R0 macro.
+                outer macro's pins face the inner's back.
+R7    medium    Tile clock pins were not equidistant from the     H-tree with branches at the spine's quarter       top clock tree report; flat timing
+                root: 109 um to inner columns and 201 um to       points, every branch 354 um.
+                outer ones, about 50 ps of skew at SS.
+R8    medium    SRAM power was counted twice: the Liberty         1.35 mW added to each SRAM instance, with its     top power report
+                already gives 2.65 mW, so adding 4 mW made 6.65.  clock never gated.
+R9    medium    No report gives the static drop for each rail     A script on sign-off's node voltages of both      ``make signoff``, seen to fail once on a
+                of every instance at 1.25 times peak power.       levels reports VDD and VSS of all eight tiles     doctored voltage file
+                                                                  and the top against 3%.
+====  ========  ================================================  ================================================  ==============================================
+
+Second review
+-------------
+
+====  ========  ================================================  ================================================  ==============================================
+id    severity  failing case                                      fix                                               covered by
+====  ========  ================================================  ================================================  ==============================================
+S1    high      A run looked up but not yet in the splitter can   An entry is held from the lookup of its run       tile bench runs ``held_entry`` and
+                lose its entry: command B's run waits behind A's  until the run's last descriptor is handed over.   ``invalidate``; pipeline model
+                stalled run, and C's install overwrites B's       The acknowledge waits for every earlier run of
+                entry, so B issues with C's target. Likewise an   the namespace in any stage.
+                invalidate acknowledged with the splitter empty
+                lets a run in the ordering stage issue old
+                descriptors after the acknowledge.
+S2    high      A command that runs out of mapped blocks after    On a failed miss the entry is marked as having    tile bench run ``miss``
+                issuing descriptors either hangs (no last         no more descriptors, with the range status. It
+                descriptor ever comes) or frees its tag with a    completes and frees its tag only when the
+                transfer outstanding, so the old completion is    transfers already issued are back.
+                counted for the next command on that tag.
+S3    high      A restarted miss takes the old fetch's            After an invalidate, the tile receives and        tile bench run ``invalidate``; message model
+                remaining response beats: the tile restarts at    discards every remaining beat of an accepted
+                group 0 and installs an old extent after its      fetch before it makes the restarted request.
+                acknowledge, because a response carries no        The acknowledge does not wait for this.
+                group or request identity.
+S4    medium    An asynchronously asserted core reset drops       The reset synchronizer synchronizes assertion as  top bench run ``core_reset``; timing of the
+                ``cqe_valid`` and ``cap_ready`` inside the        well as release, and the port gating and the      reset paths in the ``func`` mode
+                network side's setup window, and reaches the      synchronous resets both come from its output.
+                synchronous-reset flops untimed.
+====  ========  ================================================  ================================================  ==============================================
+
+Checked and found sound: the channel and spine routing capacity, the port
+budgets and the 35/65 boundary split at SS with OCV, the SRAM read path, the
+miss-response broadcast, the ingress bandwidth, the six-cycle hit pipeline,
+the merge rate, the IR split arithmetic and the scan chain lengths.

@@ -1,0 +1,289 @@
+Mannikin-SCP implementation plan
+================================
+
+Mannikin-SCP is the storage command processor cluster of the DPU. It takes
+NVMe-over-fabrics command capsules from the network side, maps each command's
+blocks onto back-end targets through a per-namespace extent table, and issues
+128-bit transfer descriptors to the storage side. When the storage side has
+returned every transfer of a command, the cluster sends the NVMe completion
+entry back to the network side. It is built in ASAP7 at 937.5 MHz as two
+levels: the command tile ``scp_tile``, hardened once and placed eight times,
+and the top ``scp_top``, which holds the tiles, the extent table in four
+SRAMs, the miss arbiter, the completion merge and the APB3 register port.
+
+The ports, formats and register map are in the Mannikin-SCP interface
+specification. This page explains how the design meets them: the units and
+their pipelines, the clocks, the floorplan, the power grid, the budgets, and
+how it is verified.
+
+Targets
+-------
+
+===========================  ===============================================
+target                       value
+===========================  ===============================================
+core clock ``clk``           937.5 MHz (1066.6 ps), 32 ps setup and 8 ps hold
+                             uncertainty
+APB clock ``pclk``           100 MHz, asynchronous to ``clk``
+scan shift                   100 MHz on both clock trees
+corners                      setup and hold at SS 0.63 V 100 C with 5% OCV,
+                             hold also at FF
+tile outline                 near-square, 62% utilization on the routed tile
+top channels                 plain, at most 10 um between tiles
+threshold voltage            LVT main, SLVT at most 25% of cells
+routing                      tile signals M1 to M5 and grid to M6, top
+                             signals to M7, M8 and M9 power only
+static IR drop               3% per rail at 1.25 times peak power, in every
+                             tile instance and in the top
+hit latency                  at most 7 cycles (6 in this design)
+capsule rate                 one capsule every 4 cycles a tile
+descriptor rate              one descriptor a cycle a tile on a hit
+===========================  ===============================================
+
+The command tile
+----------------
+
+A tile receives one capsule stream and produces one descriptor stream. Its
+units, in data-flow order, are the ingress (``scp_ingress``), decode
+(``scp_decode``), the lookup path (``scp_lookup_path`` with the extent cache
+``scp_extent_cache``, the miss unit ``scp_miss_unit`` and the splitter
+``scp_splitter``), the scoreboard (``scp_scoreboard``), the completion-entry
+unit (``scp_cqe``) and the control block (``scp_tile_ctl``).
+
+Hit pipeline
+~~~~~~~~~~~~
+
+A compare of every cache entry, a select, a minimum and an add do not fit in
+one cycle at 1066.6 ps, so the lookup work is done once for each run of
+extents, ahead of the splitter. We count the hit latency from the edge that
+takes the last capsule beat.
+
+=====  ==================================  ===============================
+edge   register loaded                     unit
+=====  ==================================  ===============================
+E0     input register (last beat)          ``scp_ingress``
+E1     assembled and decoded command       ``scp_decode``
+E2     command at the lookup path          ``scp_lookup_path``
+E3     range compare of every entry        ``scp_extent_cache``
+E4     ordering and select of the run      ``scp_extent_cache``
+E5     first segment, output register      ``scp_splitter``
+E6     ``dsc_valid`` sampled high          tile port
+=====  ==================================  ===============================
+
+That is six edges against the bound of seven. At E3 every entry compares the
+command's namespace and its remaining range from the current block. At E4 the
+hit entries are put in block order by pairwise compares (entry j follows
+entry i when its start is one past the end of i), and the covered run is the
+chain that starts at the current block with no gap. The splitter then walks
+the run with a block counter, a compare against the extent's end and a
+32-block cut, so its loop per cycle is a counter and a compare. If the run
+ends before the command, the remaining blocks go back to lookup, miss, and
+are fetched. A command therefore never needs more extents resident than the
+cache holds (review finding R1).
+
+The entries of a run are held from the cycle of its lookup until its last
+descriptor is handed over, and the install's victim pointer skips held
+entries. A lookup in the cycle of an install sees the old contents and looks up
+again in the next cycle.
+
+Scoreboard and completion order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scoreboard has one entry for each of the 32 tags. A storage completion
+updates its entry in a single read-modify-write cycle on flip-flops, with no
+pipeline, so two completions on one tag in consecutive cycles need no bypass.
+Done entries are released in submission order within each of the 16 queues
+of a tile, through one ordered list of tags for each queue.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``CACHE_ENTRIES`` sets the depth of the extent cache, and with it most of the
+tile's size (accepted 8 to 14). It is set from the first synthesis to the
+value that brings the tile nearest 26,000 cells (see Sizes).
+
+The top
+-------
+
+The top carries eight capsule streams from the west edge to the tiles, eight
+descriptor streams and eight storage-completion streams between the tiles and
+the east edge, and merges the tiles' completion entries into two egress
+streams on the west edge. Streams run through register slices with skid
+buffers, one at each die edge and about one every 150 um of spine, so every
+top port is registered near its pin.
+
+The extent table holds 16 extents for each of 64 namespaces in four
+``fakeram_256x128`` SRAMs. A fetch of group g of namespace n reads address
+4n + g of all four SRAMs at once, and the arbiter returns the four extents as
+four beats on one response bus that runs to every tile. The arbiter serves the
+eight tiles and the register block's window round robin, and holds the
+fetches of a namespace under update until update-end.
+
+The APB3 slave runs on ``pclk``. Register accesses cross to the core side
+through a four-phase request and acknowledge handshake with a two-flop
+synchronizer in each direction. The request's address and data are held
+stable while the request is high, so they cross as qualified data.
+
+Table coherence
+~~~~~~~~~~~~~~~
+
+A namespace's extents are changed by update-begin, an invalidate to all eight
+tiles, eight acknowledges, window writes and update-end. A tile clears its
+entries of the namespace, restarts any miss on it, discards the remaining
+response beats of a fetch that was already accepted, and acknowledges once no
+run of that namespace looked up before the invalidate is left. The register
+block refuses window writes until every acknowledge is in. So descriptors
+handed over before a tile's acknowledge may use the old mapping, and none
+handed over after it can. The protocol and the tile's lookup, install and
+victim pipeline are model-checked in Murphi (Mannikin-SCP protocol models).
+
+Clocks
+------
+
+``clk`` enters at the centre of the south edge and runs up the channel between
+columns 1 and 2 to the centre of the spine. From there an H-tree branches at
+the spine's quarter points, midway between columns 0 and 1 and between
+columns 2 and 3. Each quarter point feeds the clock pins of four tiles, at the
+centres of their north edges, over equal wires.
+
+With tiles at a column pitch of 98 um and the die 450 um wide, the quarter
+points lie at x = 127 um and x = 323 um, and the tile clock pins at 49 um to
+either side of them. The bottom row's north edges are at y = 93 um and the top
+row's at y = 207 um, so every tile pin is 49 um across and 57 um up or down
+from its quarter point. Every branch is 150 + 98 + 106 = 354 um from the root.
+The spine's own registers hang on a tree whose insertion delay matches the
+tiles' internal insertion delay, so that boundary paths see little skew. The
+SRAM clock pins hang on the register tree, not on a separate macro tree, and
+are never gated.
+
+``pclk`` enters on the north edge and clocks only the APB slave, in the channel
+between columns 1 and 2.
+
+In scan shift both clocks run at 10 ns. Every clock gate has its test enable
+on ``scan_en``, so all registers shift.
+
+Resets
+------
+
+Both resets are synchronized in their own domain for assertion as well as
+release. An asynchronously asserted core reset would change the handshake
+outputs at an arbitrary time, inside the setup window of the network and
+storage logic outside the cluster, and would reach the synchronous-reset
+flip-flops untimed. With the assertion synchronized, the port gating and the
+internal synchronous resets switch on clock edges that static timing covers,
+and the ports close no later than the logic behind them resets.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The estimate is 26,000 cells with about 5,700 flip-flops. Scan flops at
+0.36 um2 and the other 20,300 cells at about 0.10 um2 give a netlist of about
+4,100 um2. The clock tree, timing and hold repair and the taps add 8 to 24%
+on ASAP7, so the routed tile holds about 4,700 um2, and 62% of that gives a
+core of about 7,700 um2, roughly 88 by 88 um. The outline is fixed at RTL
+freeze from a trial that has been placed, had its tree built and been
+repaired, taps included.
+
+Capsule pins sit on the northern 20 um of the west edge and descriptor and
+storage-completion pins on the northern 20 um of the east edge, all on M4. The
+north edge carries the rest on M5, with ``clk`` at its centre, so every tile
+pin is near the spine. Logic flows from west to east: ingress and decode, the
+cache and lookup in the middle, splitter and scoreboard to the east, and
+completion entries to the north.
+
+Top
+~~~
+
+Four tiles of 88 um with three 10 um channels take 382 um, so a die 450 um
+wide leaves I/O strips of 34 um on the west and east. Two rows of 88 um in a
+die 300 um tall leave a spine of about 114 um, enough for the 84 um SRAMs.
+Both dimensions are multiples of the 50 um bump pitch. The bottom row is placed
+R0 and the top row MX, so all eight north edges face the spine.
+
+The spine holds, from west to east, the completion merge, the ingress slices,
+the SRAMs with the miss arbiter, the register block, the egress slices, and
+the east I/O strip. A ``fakeram_256x128`` is 16.72 by 84 um with all 267
+signal pins on one 84 um edge on M4, so the four SRAMs stand in two facing
+groups (review finding R6). Each group is an MY macro, a logic column of about
+20 um and an R0 macro, and the arbiter's read mux is split between the two
+logic columns, which also hold the SRAMs' input hold buffers (about five an
+input).
+
+Capsule streams for columns 1 to 3 run east along the spine through register
+slices and drop into each tile's west pins through the channel. Descriptors
+from columns 0 to 2 run back up the channel and east along the spine. Column 0
+and column 3 connect straight to the west and east edges. Over the tiles the
+top routes only on M7. APB comes from the north edge down the channel between
+columns 1 and 2.
+
+Power
+-----
+
+The tile's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6 and no signal above M5. The top adds M7 straps across the whole die,
+which land on every tile's M6 pins, and M8 and M9 meshes for power only. Bumps
+sit at (25 + 50i, 25 + 50j) um from the die's lower left corner, VDD where
+i + j is even and VSS where it is odd, each a 16 um square on the M9 straps.
+Those squares are the sources of the top's IR analysis. Because the tile
+columns sit at 98 um, every tile meets the bump array at a different offset,
+and the M7 to M9 mesh, not the tile grid, spreads the current. The SRAMs' M4
+supply pins are strapped by M5 in a macro grid.
+
+The IR limit is 3% per rail at 1.25 times the peak workload's power, which is
+3% / 1.25 = 2.4% at the workload's own power, the power that sign-off
+simulates. The drops of the two levels add, so we share 2.4% as 0.8% inside the
+tile, from its M6 pins, and 1.6% at the top, from the bumps to the tile pins
+and the top's own cells. Each SRAM counts 4 mW. Its Liberty already gives
+2 x 1.345 pJ a cycle (2.52 mW at 937.5 MHz) and 0.13 mW of leakage, so
+1.35 mW is added to each instance, with its clock running every cycle as the
+peak workload assumes (review finding R8).
+
+Timing budgets
+--------------
+
+Every tile port is registered within a few micrometres of its pin. Of the
+1066.6 ps period, a boundary path gets 35% (373 ps) inside the tile and 65%
+(693 ps) at the top, so the tile is constrained with 693 ps of input and
+output delay on every port. The top's side covers the wire from a slice in the
+spine or channel to the tile pin. The top places a register slice about every
+150 um of spine, and the flat timing run checks what the budgets only assume.
+
+The top's port budgets are 480 ps on the network-side interfaces and 530 ps on
+the storage side, counted from the mean clock arrival at the port registers.
+That leaves 586 ps and 536 ps for the pin-to-register wire and the register's
+setup, which a slice at each edge meets. The APB port has 4 ns of its 10 ns
+``pclk``.
+
+Scan
+----
+
+Every flip-flop is a scan flop (ASAP7 ``SDFH``, which has no asynchronous
+reset, hence the synchronous resets throughout). A tile has four chains of
+about 1,425 flops. The top's own ``clk`` flops form chains 32 to 38, at most
+1,500 each, and its ``pclk`` flops chain 39. Every chain has its own pin pair
+at the top. No chain mixes clocks or ends on a synchronizer's first stage.
+Chains are stitched by location on the placed database.
+
+Verification
+------------
+
+The interface specification and a reference model (``scp_ref_pkg``, an
+untimed SystemVerilog package) come first. The tile bench and the top-level
+bench are written from the specification, not from the RTL, and check every
+output against the model. The tile bench measures latency and rates at the
+tile's ports, and its workload gives the tile's power. The top-level bench runs
+end to end through all eight tiles, the extent table and the APB port, and its
+workload gives the top's power. Both workloads are the peak one: back-to-back
+capsules into every tile, all hits, every command crossing an extent boundary
+with at most four descriptors, ``dsc_ready`` and ``cqe_ready`` always high, and
+storage completions returned at once.
+
+The other runs cover misses and fetches, table updates racing misses in
+several tiles, each reset alone in mid-traffic with an access in the first
+cycle after it, a full scoreboard, back-to-back completions on one tag, bad
+completions, malformed capsules, and a command over all 16 extents of a
+namespace. Every finding of the design review that a bench can show has a run
+(Mannikin-SCP design review).
