@@ -271,7 +271,7 @@ which their capsules were taken, across all queues.
 Lookup and splitting
 ~~~~~~~~~~~~~~~~~~~~
 
-The extent cache holds ``CACHE_ENTRIES`` extents (12 in this design). A
+The extent cache holds ``CACHE_ENTRIES`` extents (8 in this design). A
 command of namespace n covers blocks SLBA to SLBA + NLB. At lookup, the cache
 finds the covered run: the longest chain of cached extents of n that starts at
 the command's current block b and continues without a gap, up to the
@@ -312,10 +312,15 @@ The tile has at most one accepted request outstanding, and requests the next
 one only after the fourth beat of the last.
 
 Installs take one entry a cycle. The victim is chosen round robin among the
-entries that are not held. An entry is held from the cycle a command's run is
-looked up until the run's last descriptor is handed over. A lookup in the
-cycle of an install sees the old contents and looks up again in the next
-cycle.
+entries that are not held: the pointer is entry 0 after reset, an install
+writes the first entry at or after the pointer that is not held, and the
+pointer then moves to the entry after it. Invalid entries are not preferred.
+An entry is held from the cycle a command's run is looked up until the run's
+last descriptor is handed over. If every entry is held, the install waits. An
+install also clears any cached entry of the same namespace that overlaps the
+new extent, so the cache never holds two overlapping extents of one
+namespace. A lookup in the cycle of an install sees the old contents and
+looks up again in the next cycle.
 
 Invalidate
 ~~~~~~~~~~
@@ -326,8 +331,10 @@ whatever its state: if an accepted fetch still has beats to come, they are
 received and discarded before the restarted request is made, and an extent of
 n fetched but not yet installed is dropped. ``inv_ack`` pulses once the last
 descriptor from a run of n that was looked up before the invalidate has been
-handed over at the descriptor port. So a descriptor handed over after
-``inv_ack`` never uses an extent of n that was cached before the invalidate.
+handed over at the descriptor port. It waits for nothing else: a restarted
+miss and the discarding of old beats go on after it. So a descriptor handed
+over after ``inv_ack`` never uses an extent of n that was cached before the
+invalidate.
 The top sends no second invalidate to a tile before that tile's ``inv_ack``
 for the first.
 
@@ -399,12 +406,14 @@ south    ``clk``                            in     core clock
 south    ``rst_n``                          in     core reset
 south    ``test_mode``                      in     scan test, bypasses reset synchronizers
 south    ``scan_en``                        in     scan shift enable
-south    ``scan_in[39:0]``                  in     scan chains
-south    ``scan_out[39:0]``                 out
+south    ``scan_in[43:0]``                  in     scan chains
+south    ``scan_out[43:0]``                 out
 =======  =================================  =====  ==================================
 
-Scan chain 4k + c is chain c of tile k (0 to 31). Chains 32 to 38 hold the
-top's own ``clk`` flops and chain 39 its ``pclk`` flops.
+Scan chain 4k + c is chain c of tile k (0 to 31). Chains 32 to 43 hold the
+top's own flops: those on ``clk`` in chains of at most 1,500 flops, and those
+on ``pclk`` in one chain of their own. The stitching report of the flow names
+the chain on each pin pair.
 
 Streams
 ~~~~~~~

@@ -100,7 +100,7 @@ Sizing parameter
 
 ``CACHE_ENTRIES`` sets the depth of the extent cache, and with it most of the
 tile's size (accepted 8 to 14). It is set from the first synthesis to the
-value that brings the tile nearest 26,000 cells (see Sizes).
+value that brings the tile nearest 26,000 cells, which is 8 (see Sizes).
 
 The top
 -------
@@ -109,8 +109,12 @@ The top carries eight capsule streams from the west edge to the tiles, eight
 descriptor streams and eight storage-completion streams between the tiles and
 the east edge, and merges the tiles' completion entries into two egress
 streams on the west edge. Streams run through register slices with skid
-buffers, one at each die edge and about one every 150 um of spine, so every
-top port is registered near its pin.
+buffers, one at each die edge and one more for every further 200 um of wire,
+so every top port is registered near its pin. Measured from the die edge along
+the spine and 20 um into the channel, the capsule and completion-entry runs
+are 54, 152, 250 and 348 um long for columns 0 to 3 and get 1, 1, 2 and 2
+slices. The descriptor and storage-completion runs to the east edge mirror
+them with 2, 2, 1 and 1.
 
 The extent table holds 16 extents for each of 64 namespaces in four
 ``fakeram_256x128`` SRAMs. A fetch of group g of namespace n reads address
@@ -248,8 +252,8 @@ Every tile port is registered within a few micrometres of its pin. Of the
 1066.6 ps period, a boundary path gets 35% (373 ps) inside the tile and 65%
 (693 ps) at the top, so the tile is constrained with 693 ps of input and
 output delay on every port. The top's side covers the wire from a slice in the
-spine or channel to the tile pin. The top places a register slice about every
-150 um of spine, and the flat timing run checks what the budgets only assume.
+spine or channel to the tile pin, at most about 200 um, and the flat timing
+run checks what the budgets only assume.
 
 The top's port budgets are 480 ps on the network-side interfaces and 530 ps on
 the storage side, counted from the mean clock arrival at the port registers.
@@ -262,9 +266,9 @@ Scan
 
 Every flip-flop is a scan flop (ASAP7 ``SDFH``, which has no asynchronous
 reset, hence the synchronous resets throughout). A tile has four chains of
-about 1,425 flops. The top's own ``clk`` flops form chains 32 to 38, at most
-1,500 each, and its ``pclk`` flops chain 39. Every chain has its own pin pair
-at the top. No chain mixes clocks or ends on a synchronizer's first stage.
+about 1,330 flops. The top's own flops take chains 32 to 43: its ``clk``
+flops in chains of at most 1,500 each, and its ``pclk`` flops in one chain.
+Every chain has its own pin pair at the top. No chain mixes clocks or ends on a synchronizer's first stage.
 Chains are stitched by location on the placed database.
 
 Verification
@@ -287,3 +291,25 @@ cycle after it, a full scoreboard, back-to-back completions on one tag, bad
 completions, malformed capsules, and a command over all 16 extents of a
 namespace. Every finding of the design review that a bench can show has a run
 (Mannikin-SCP design review).
+
+Sizes
+-----
+
+The tile was synthesized with the project's flow (Yosys, ASAP7 LVT at SS,
+Kogge-Stone adders, flip-flops before scan insertion) at each cache depth that
+we tried. The counts include the clock gates and the port buffers.
+
+=================  ======  ==========  ===========
+``CACHE_ENTRIES``  cells   flip-flops  area (um2)
+=================  ======  ==========  ===========
+8                  26,019  5,295       3,623
+9                  26,962  5,449       3,758
+10                 27,755  5,605       3,869
+12                 29,367  5,923       4,093
+14                 31,638  6,249       4,403
+=================  ======  ==========  ===========
+
+Eight entries bring the tile nearest the planned 26,000 cells, so
+``CACHE_ENTRIES`` is 8. Each entry costs about 840 cells, of which about 157
+are flip-flops (the 128-bit entry, its masks and its share of the splitter's
+run state) and the rest its comparators and its row of the ordering tables.
