@@ -4,7 +4,7 @@ Mannikin-SCP design review
 The plan was reviewed before any design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it by reading and arithmetic, and reported only faults they
-could show. A second review of the plan followed, with the same brief. The
+could show. A second review of the plan followed on the same terms. The
 table keeps every fault found, the fix now in the plan and the specification,
 and the test or run that covers it.
 

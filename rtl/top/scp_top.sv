@@ -74,6 +74,9 @@ module scp_top (
   logic         apb_reset_n;
   logic         spine_reset_n;
   logic         stream_reset_n;
+  logic [7:0]   west_port_reset_n;
+  logic [7:0]   east_port_reset_n;
+  logic [1:0]   egress_port_reset_n;
 
   logic [7:0]   tile_cap_valid;
   logic [7:0]   tile_cap_ready;
@@ -147,11 +150,38 @@ module scp_top (
     .reset_out_n (apb_reset_n)
   );
 
-  // The pin gating takes core_reset_n alone, so it closes at the edge where
-  // the reset is first seen and keeps a small fanout toward the pins. The
-  // spine and the tiles take a registered copy, a cycle later. The slices'
-  // own reset asserts with that copy and releases with core_reset_n, so a
-  // slice never drops a beat that its open port has taken.
+  // Every edge port has a synchronizer of its own beside its pin, so the
+  // pin gating closes at the edge where the reset is first seen without a
+  // wire across the die. A copy that resolves a cycle late still closes its
+  // port no later than the slices behind it reset. The spine and the tiles
+  // take a registered copy of core_reset_n, a cycle later. The slices' own
+  // reset asserts with that copy and releases with core_reset_n, so a slice
+  // never drops a beat that its open port has taken.
+  for (genvar k = 0; k < 8; k++) begin : g_port_reset
+    scp_reset_sync u_west_reset_sync (
+      .clk         (clk),
+      .test_mode   (test_mode),
+      .reset_in_n  (rst_n),
+      .reset_out_n (west_port_reset_n[k])
+    );
+
+    scp_reset_sync u_east_reset_sync (
+      .clk         (clk),
+      .test_mode   (test_mode),
+      .reset_in_n  (rst_n),
+      .reset_out_n (east_port_reset_n[k])
+    );
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_egress_reset
+    scp_reset_sync u_egress_reset_sync (
+      .clk         (clk),
+      .test_mode   (test_mode),
+      .reset_in_n  (rst_n),
+      .reset_out_n (egress_port_reset_n[s])
+    );
+  end
+
   always_ff @(posedge clk) begin
     spine_reset_n <= core_reset_n;
   end
@@ -168,7 +198,7 @@ module scp_top (
     ) u_cap_pipe (
       .clk        (clk),
       .reset_n     (stream_reset_n),
-      .port_enable (core_reset_n),
+      .port_enable (west_port_reset_n[k]),
       .scan_en     (scan_en),
       .port_valid (cap_valid[k]),
       .port_ready (cap_ready[k]),
@@ -184,7 +214,7 @@ module scp_top (
     ) u_dsc_pipe (
       .clk          (clk),
       .reset_n      (stream_reset_n),
-      .port_enable  (core_reset_n),
+      .port_enable  (east_port_reset_n[k]),
       .scan_en      (scan_en),
       .source_valid (tile_dsc_valid[k]),
       .source_ready (tile_dsc_ready[k]),
@@ -200,7 +230,7 @@ module scp_top (
     ) u_stc_pipe (
       .clk        (clk),
       .reset_n     (stream_reset_n),
-      .port_enable (core_reset_n),
+      .port_enable (east_port_reset_n[k]),
       .scan_en     (scan_en),
       .port_valid (stc_valid[k]),
       .port_ready (stc_ready[k]),
@@ -274,7 +304,7 @@ module scp_top (
     scp_cqe_merge u_merge (
       .clk        (clk),
       .reset_n     (stream_reset_n),
-      .port_enable (core_reset_n),
+      .port_enable (egress_port_reset_n[s]),
       .scan_en     (scan_en),
       .tile_valid (merge_cqe_valid[4*s +: 4]),
       .tile_ready (merge_cqe_ready[4*s +: 4]),

@@ -1,0 +1,101 @@
+# scp_top, functional mode
+set_units -time ps -capacitance fF
+
+# core clock
+set period 1066.6
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 32 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# APB clock
+set apb_period 10000
+create_clock -name pclk -period $apb_period [get_ports pclk]
+set_clock_uncertainty -setup 32 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has only a typical view, so its own delays get twice the margin.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Test controls are static in this mode. Holding test_mode low selects the
+# reset synchronizers' outputs, and holding scan_en low makes every scan
+# flop take D and every clock gate follow its enable.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# port loads and drivers
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# capsule ingress
+set_input_delay {*}$outside -max 480 [get_ports {cap_valid[*] cap_last[*] cap_qid[*] cap_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {cap_valid[*] cap_last[*] cap_qid[*] cap_data[*]}]
+set_output_delay {*}$outside -max 480 [get_ports {cap_ready[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {cap_ready[*]}]
+
+# completion-entry egress
+set_input_delay {*}$outside -max 480 [get_ports {cqe_ready[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {cqe_ready[*]}]
+set_output_delay {*}$outside -max 480 [get_ports {cqe_valid[*] cqe_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {cqe_valid[*] cqe_data[*]}]
+
+# transfer descriptors
+set_input_delay {*}$outside -max 530 [get_ports {dsc_ready[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {dsc_ready[*]}]
+set_output_delay {*}$outside -max 530 [get_ports {dsc_valid[*] dsc_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {dsc_valid[*] dsc_data[*]}]
+
+# storage completions
+set_input_delay {*}$outside -max 530 [get_ports {stc_valid[*] stc_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {stc_valid[*] stc_data[*]}]
+set_output_delay {*}$outside -max 530 [get_ports {stc_ready[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {stc_ready[*]}]
+
+# Scan ports carry no data in this mode. They get half the period, so the
+# chains' top-level wiring stays short.
+set_input_delay {*}$outside -max [expr {0.5 * $period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# The core reset is asynchronous and reaches only the first stage of its
+# synchronizer. Its wire is bounded to one core period and has no hold check.
+set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# APB port
+set apb_side [at_mean_arrival pclk]
+set_input_delay {*}$apb_side -max 4000 [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set_input_delay {*}$apb_side -min 0 [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set_output_delay {*}$apb_side -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb_side -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# The APB reset is asynchronous and reaches only the first stage of its
+# synchronizer on pclk. Its wire is bounded to one core period and has no
+# hold check.
+set_max_delay $period -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# clk and pclk are asynchronous. Register accesses cross through a
+# request and acknowledge handshake whose toggles pass two-flop
+# synchronizers, and whose address and data are held until the other side
+# has taken them. Every crossing path is bounded to one core period, which
+# keeps the held data settled before the synchronized request can act on
+# it; the hold checks between the two clocks have no meaning.
+set_max_delay $period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

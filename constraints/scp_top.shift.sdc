@@ -1,0 +1,75 @@
+# scp_top, scan shift mode
+set_units -time ps -capacitance fF
+
+# shift clocks: the core tree and the APB tree
+set period 10000
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name pclk -period $period [get_ports pclk]
+set_clock_uncertainty -setup 32 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has only a typical view, so its own delays get twice the margin.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Shift holds scan_en high, so every flop takes SI and every clock gate is
+# open. test_mode high bypasses the reset synchronizers, so the tester
+# drives the resets directly.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# port loads and drivers
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set apb_side [at_mean_arrival pclk]
+set tester [expr {0.4 * $period}]
+
+# scan chains: the pclk chain has a pin pair of its own, so every scan port
+# is timed against both clocks
+set scan_ports [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $tester $scan_ports
+set_input_delay {*}$outside -min 0 $scan_ports
+set_input_delay {*}$apb_side -max $tester -add_delay $scan_ports
+set_input_delay {*}$apb_side -min 0 -add_delay $scan_ports
+set scan_ports [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $tester $scan_ports
+set_output_delay {*}$outside -min 0 $scan_ports
+set_output_delay {*}$apb_side -max $tester -add_delay $scan_ports
+set_output_delay {*}$apb_side -min 0 -add_delay $scan_ports
+
+# core-side ports and reset, held by the tester
+set core_inputs [get_ports {rst_n cap_valid[*] cap_last[*] cap_qid[*] cap_data[*] cqe_ready[*] dsc_ready[*]
+    stc_valid[*] stc_data[*]}]
+set core_outputs [get_ports {cap_ready[*] cqe_valid[*] cqe_data[*] dsc_valid[*] dsc_data[*] stc_ready[*]}]
+set_input_delay {*}$outside -max $tester $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max $tester $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# APB ports and reset, held by the tester
+set apb_inputs [get_ports {presetn apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_side -max $tester $apb_inputs
+set_input_delay {*}$apb_side -min 0 $apb_inputs
+set_output_delay {*}$apb_side -max $tester $apb_outputs
+set_output_delay {*}$apb_side -min 0 $apb_outputs
+
+# clk and pclk come from separate tester channels and no chain mixes them.
+# The functional crossings keep the bound of the functional mode, without
+# hold checks.
+set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,83 @@
+# scp_tile: settings by stage, then the stages
+
+TILE_JSON ?= designs/scp_tile.json
+TILE_FILES = $(call design_files,$(TILE_JSON))
+
+# floorplan: the core side is set once here and the outline follows from it.
+# It holds the routed tile at the target utilization, and a trial with its
+# tree built and repaired fixes it at RTL freeze.
+TILE_CORE_UM := 88
+TILE_CORE_MARGIN_UM := 1.08
+TILE_TARGET_UTIL := 0.62
+TILE_OUTLINE_UM := $(shell echo "$(TILE_CORE_UM) + 2 * $(TILE_CORE_MARGIN_UM)" | bc)
+
+# pins: capsule pins on the west edge and descriptor and completion pins on
+# the east edge, both within this distance of the north-west and north-east corners
+TILE_SIDE_PIN_SPAN_UM := 20
+
+# power grid: M1 and M2 rails, M5 and M6 strap pairs, pins on M6
+TILE_M5_STRAP_OFFSET_UM := 0.3
+TILE_M5_STRAP_PITCH_UM := 5.4
+TILE_M6_STRAP_OFFSET_UM := 0.513
+TILE_M6_STRAP_PITCH_UM := 5.4
+
+# placement
+TILE_PLACE_DENSITY := 0.70
+
+# scan: four chains on clk, each of at most 1,500 flops
+TILE_SCAN_CHAINS := clk:4
+TILE_SCAN_MAX_LENGTH := 1500
+
+tile_env = $(common_env) DESIGN=scp_tile LEVEL_DIR=$(TILE_DIR) \
+	SDC=constraints/scp_tile.func.sdc SHIFT_SDC=constraints/scp_tile.shift.sdc \
+	MACRO_LEFS="" MACRO_LIBS="" \
+	DIE_WIDTH_UM=$(TILE_OUTLINE_UM) DIE_HEIGHT_UM=$(TILE_OUTLINE_UM) CORE_MARGIN_UM=$(TILE_CORE_MARGIN_UM) \
+	SIDE_PIN_SPAN_UM=$(TILE_SIDE_PIN_SPAN_UM) MACRO_ROW_HALO_UM=2 MAX_ROUTING_LAYER=M5 \
+	PLACE_DENSITY=$(TILE_PLACE_DENSITY) SCAN_CHAINS=$(TILE_SCAN_CHAINS) SCAN_MAX_LENGTH=$(TILE_SCAN_MAX_LENGTH) \
+	M5_STRAP_OFFSET_UM=$(TILE_M5_STRAP_OFFSET_UM) M5_STRAP_PITCH_UM=$(TILE_M5_STRAP_PITCH_UM) M5_STRAP_PAIR_UM=0.312 \
+	M6_STRAP_OFFSET_UM=$(TILE_M6_STRAP_OFFSET_UM) M6_STRAP_PITCH_UM=$(TILE_M6_STRAP_PITCH_UM)
+
+.PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-global tile-place tile-abstract
+tile-synth: $(TILE_DIR)/1_synth.v
+tile-floorplan: $(TILE_DIR)/2_4_scan.odb
+tile-pins: $(TILE_DIR)/3_pins.odb
+tile-pdn: $(TILE_DIR)/4_pdn.odb
+tile-global: $(TILE_DIR)/5_2_stitch.odb
+tile-place: $(TILE_DIR)/5_3_place.odb
+tile-abstract: $(TILE_DIR)/scp_tile.lef $(TILE_DIR)/scp_tile_SS.lib $(TILE_DIR)/scp_tile_FF.lib $(TILE_DIR)/scp_tile_TT.lib
+
+$(TILE_DIR)/1_synth.v: $(TILE_FILES) $(TILE_JSON) $(SYNTH_LIBS) flow/common.mk flow/scripts/synth.tcl
+	$(call stage,1_synth,$(tile_env) RTL_FILES="$(TILE_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" \
+		DFF_LIB=$(lastword $(SYNTH_LIBS)) SYNTH_BLACKBOXES="" CLOCK_PERIOD_PS=1066.6 ADDER_MAP="$(ADDER_MAP)" \
+		$(YOSYS) -c flow/scripts/synth.tcl)
+
+$(TILE_DIR)/2_1_floorplan.odb: $(TILE_DIR)/1_synth.v $(FLOW_LIBS) flow/scp_tile.mk flow/scripts/floorplan.tcl flow/scripts/open.tcl
+	$(call stage,2_1_floorplan,$(tile_env) $(OPENROAD) -no_splash -exit flow/scripts/floorplan.tcl)
+
+$(TILE_DIR)/2_3_taps.odb: $(TILE_DIR)/2_1_floorplan.odb flow/scripts/taps.tcl
+	$(call stage,2_3_taps,$(tile_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/taps.tcl)
+
+$(TILE_DIR)/2_4_scan.odb: $(TILE_DIR)/2_3_taps.odb flow/scripts/scan_swap.py
+	$(call stage,2_4_scan,$(tile_env) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) -python -no_splash -exit flow/scripts/scan_swap.py)
+
+$(TILE_DIR)/3_pins.odb: $(TILE_DIR)/2_4_scan.odb flow/scripts/pins_tile.py
+	$(call stage,3_pins,$(tile_env) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) -python -no_splash -exit flow/scripts/pins_tile.py)
+
+$(TILE_DIR)/4_pdn.odb: $(TILE_DIR)/3_pins.odb flow/scripts/pdn_tile.tcl
+	$(call stage,4_pdn,$(tile_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/pdn_tile.tcl)
+
+$(TILE_DIR)/5_1_global.odb: $(TILE_DIR)/4_pdn.odb flow/scripts/place_global.tcl
+	$(call stage,5_1_global,$(tile_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/place_global.tcl)
+
+$(TILE_DIR)/5_2_stitch.odb: $(TILE_DIR)/5_1_global.odb flow/scripts/scan_stitch.py
+	$(call stage,5_2_stitch,$(tile_env) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) -python -no_splash -exit flow/scripts/scan_stitch.py)
+
+$(TILE_DIR)/5_3_place.odb: $(TILE_DIR)/5_2_stitch.odb flow/scripts/place_detail.tcl constraints/scp_tile.func.sdc
+	$(call stage,5_3_place,$(tile_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/place_detail.tcl)
+
+$(TILE_DIR)/scp_tile_%.lib: $(TILE_DIR)/5_3_place.odb flow/scripts/abstract.tcl $(call corner_libs,%)
+	$(call stage,6_view_$*,$(tile_env) FLOW_LIBS="$(call corner_libs,$*)" CORNER=$* INPUT_DB=$< \
+		$(OPENROAD) -no_splash -exit flow/scripts/abstract.tcl)
+
+$(TILE_DIR)/scp_tile.lef: $(TILE_DIR)/scp_tile_SS.lib flow/scripts/abstract_lef.py
+	$(call stage,6_lef,$(PYTHON) flow/scripts/abstract_lef.py $(TILE_DIR)/scp_tile.raw.lef $@)

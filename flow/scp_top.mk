@@ -1,0 +1,75 @@
+# scp_top: settings by stage, then the stages
+
+TOP_JSON ?= designs/scp_top.json
+TOP_FILES = $(call design_files,$(TOP_JSON))
+
+# floorplan: a die of whole bump pitches, two rows of four tiles facing the
+# spine, and the SRAMs in two facing groups at the spine's centre
+TOP_DIE_WIDTH_UM := 450
+TOP_DIE_HEIGHT_UM := 300
+TOP_CORE_MARGIN_UM := 1.08
+# The 98 um column pitch is taken down to whole M5 tracks (2,041 of 48 nm),
+# so every tile's pins stay on track where place_macro puts it.
+TILE_COLUMN_PITCH_UM := 97.968
+SPINE_HEIGHT_UM := 114
+SRAM_COLUMN_UM := 20
+SRAM_GROUP_GAP_UM := 24
+
+# power grid
+TOP_M7_STRAP_PITCH_UM := 10.8
+
+# placement
+TOP_PLACE_DENSITY := 0.60
+
+# scan: core chains of at most 1,500 flops and one pclk chain
+TOP_SCAN_MAX_LENGTH := 1500
+
+top_env = $(common_env) DESIGN=scp_top LEVEL_DIR=$(TOP_DIR) \
+	SDC=constraints/scp_top.func.sdc SHIFT_SDC=constraints/scp_top.shift.sdc \
+	MACRO_LEFS="$(SRAM_LEF) $(TILE_DIR)/scp_tile.lef" MACRO_LIBS="$(SRAM_LIB) $(TILE_DIR)/scp_tile_SS.lib" \
+	DIE_WIDTH_UM=$(TOP_DIE_WIDTH_UM) DIE_HEIGHT_UM=$(TOP_DIE_HEIGHT_UM) CORE_MARGIN_UM=$(TOP_CORE_MARGIN_UM) \
+	TILE_COLUMN_PITCH_UM=$(TILE_COLUMN_PITCH_UM) SPINE_HEIGHT_UM=$(SPINE_HEIGHT_UM) \
+	SRAM_COLUMN_UM=$(SRAM_COLUMN_UM) SRAM_GROUP_GAP_UM=$(SRAM_GROUP_GAP_UM) MACRO_ROW_HALO_UM=2 \
+	M7_STRAP_PITCH_UM=$(TOP_M7_STRAP_PITCH_UM) MAX_ROUTING_LAYER=M7 PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	SCAN_CHAINS="clk:1 pclk:1" SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) \
+	SYNC_FIRST_STAGE='(\.meta(\[\d+\])?|\.stage1_n)_reg$$'
+
+.PHONY: top-synth top-floorplan top-pins top-pdn top-place
+top-synth: $(TOP_DIR)/1_synth.v
+top-floorplan: $(TOP_DIR)/2_4_scan.odb
+top-pins: $(TOP_DIR)/3_pins.odb
+top-pdn: $(TOP_DIR)/4_pdn.odb
+top-place: $(TOP_DIR)/5_3_place.odb
+
+$(TOP_DIR)/1_synth.v: $(TOP_FILES) $(TOP_JSON) $(SYNTH_LIBS) flow/common.mk flow/scripts/synth.tcl
+	$(call stage,1_synth,$(top_env) RTL_FILES="$(TOP_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" \
+		DFF_LIB=$(lastword $(SYNTH_LIBS)) SYNTH_BLACKBOXES="scp_tile fakeram_256x128" CLOCK_PERIOD_PS=1066.6 ADDER_MAP="$(ADDER_MAP)" \
+		MACRO_LIBS="$(SRAM_LIB)" $(YOSYS) -c flow/scripts/synth.tcl)
+
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/1_synth.v $(TILE_DIR)/scp_tile.lef $(TILE_DIR)/scp_tile_SS.lib \
+		flow/scp_top.mk flow/scripts/floorplan.tcl flow/scripts/open.tcl
+	$(call stage,2_1_floorplan,$(top_env) $(OPENROAD) -no_splash -exit flow/scripts/floorplan.tcl)
+
+$(TOP_DIR)/2_2_macros.odb: $(TOP_DIR)/2_1_floorplan.odb flow/scripts/macros_top.py
+	$(call stage,2_2_macros,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) -python -no_splash -exit flow/scripts/macros_top.py)
+
+$(TOP_DIR)/2_3_taps.odb: $(TOP_DIR)/2_2_macros.odb flow/scripts/taps.tcl
+	$(call stage,2_3_taps,$(top_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/taps.tcl)
+
+$(TOP_DIR)/2_4_scan.odb: $(TOP_DIR)/2_3_taps.odb flow/scripts/scan_swap.py
+	$(call stage,2_4_scan,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) -python -no_splash -exit flow/scripts/scan_swap.py)
+
+$(TOP_DIR)/3_pins.odb: $(TOP_DIR)/2_4_scan.odb flow/scripts/pins_top.py
+	$(call stage,3_pins,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) -python -no_splash -exit flow/scripts/pins_top.py)
+
+$(TOP_DIR)/4_pdn.odb: $(TOP_DIR)/3_pins.odb flow/scripts/pdn_top.tcl
+	$(call stage,4_pdn,$(top_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/pdn_top.tcl)
+
+$(TOP_DIR)/5_1_global.odb: $(TOP_DIR)/4_pdn.odb flow/scripts/place_global.tcl
+	$(call stage,5_1_global,$(top_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/place_global.tcl)
+
+$(TOP_DIR)/5_2_stitch.odb: $(TOP_DIR)/5_1_global.odb flow/scripts/scan_stitch.py
+	$(call stage,5_2_stitch,$(top_env) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) -python -no_splash -exit flow/scripts/scan_stitch.py)
+
+$(TOP_DIR)/5_3_place.odb: $(TOP_DIR)/5_2_stitch.odb flow/scripts/place_detail.tcl flow/scripts/report.tcl constraints/scp_top.func.sdc
+	$(call stage,5_3_place,$(top_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/place_detail.tcl)

@@ -1,0 +1,69 @@
+# Abstract and timing view of the placed tile, one corner a session
+source flow/scripts/open.tcl
+
+# With several corners loaded, every view would get the slow clock-to-output.
+set corner $::env(CORNER)
+read_libraries
+read_db $::env(INPUT_DB)
+
+# The view is written without port drivers, since the top's own drivers and
+# wires take their place.
+set ::timing_view 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set view $level/scp_tile_$corner.lib
+write_timing_model -library_name scp_tile_$corner $view
+
+# The value of an output that a tie cell drives, through buffers
+proc tied_value {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match TIELO* $master]} {
+            return 0
+        }
+        if {[string match TIEHI* $master]} {
+            return 1
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Outputs that the tile ties off carry their value in the view. Without it
+# the top would take them for data with no clock, and the registers that
+# capture them for unconstrained endpoints.
+set text [read [set file [open $view]]]
+close $file
+set tied 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set value [tied_value [$bterm getNet]]
+    if {$value ne ""} {
+        set pin "    pin(\"[$bterm getName]\") \{\n      direction : output;\n"
+        set text [string map [list $pin "$pin      function : \"$value\";\n"] $text]
+        incr tied
+    }
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
+puts "view: $tied outputs tied off"
+
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $level/scp_tile.raw.lef
+}

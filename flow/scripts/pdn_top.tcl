@@ -1,0 +1,56 @@
+# Top grid: rails and M5/M6 straps for the spine's cells, M7 straps over the
+# whole die onto the tiles' M6 pins, M8 and M9 meshes under the bumps, and
+# M5 straps over the SRAMs' M4 supply pins
+source flow/scripts/open.tcl
+open_stage
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# The M9 straps are the top's supply pins. The bumps sit at (25 + 50i, 25 + 50j) um. Each bump column has a VDD and a
+# VSS strap on M9 under its 16 um pad, and each bump row a pair on M8, so
+# every bump lands on a strap of its own net.
+set core [[ord::get_db_block] getCoreArea]
+set core_x [expr {[$core xMin] / 1000.0}]
+set core_y [expr {[$core yMin] / 1000.0}]
+set bump_pitch 50.0
+set mesh_width 1.6
+set mesh_spacing 6.4
+set mesh_first [expr {25.0 - ($mesh_width + $mesh_spacing) / 2 - $mesh_width / 2}]
+
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch $::env(M7_STRAP_PITCH_UM) -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+    -offset [expr {$mesh_first - $core_y}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+    -offset [expr {$mesh_first - $core_x}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default via arrays break the cut spacing between M6 and M7 and between M8 and M9.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# tiles: the top's M7 straps land on each tile's M6 pins
+define_pdn_grid -name tiles -macro -cells scp_tile -halo {1 1 1 1}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SRAMs: M5 straps across the horizontal M4 supply pins, up to the core's M6
+define_pdn_grid -name srams -macro -cells fakeram_256x128 -halo {2 2 2 2}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $level/4_pdn.odb
