@@ -17,12 +17,12 @@ ignored on input.
 Clocks and resets
 -----------------
 
-=========  ==========  ======================================================
-signal     frequency   use
-=========  ==========  ======================================================
-``clk``    937.5 MHz   core: every tile, the top's data path, extent table
-``pclk``   100 MHz     APB3 port only, asynchronous to ``clk``
-=========  ==========  ======================================================
+========  =========  ===================================================
+signal    frequency  use
+========  =========  ===================================================
+``clk``   937.5 MHz  core: every tile, the top's data path, extent table
+``pclk``  100 MHz    APB3 port only, asynchronous to ``clk``
+========  =========  ===================================================
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous at the
 top. Each goes through a two-flop synchronizer in its own domain, for
@@ -78,16 +78,16 @@ on ``cap_data``. Beat 0 holds bytes 0 to 15, beat 3 holds bytes 48 to 63, and
 ``cap_last`` is high on beat 3 only. ``cap_qid`` names the submission queue
 (0 to 15 within a tile) and is taken from beat 0. The fields used are:
 
-===========  ======  ===========  ============================================
-field        beat    bits         meaning
-===========  ======  ===========  ============================================
-OPC          0       7:0          opcode: 0x01 write, 0x02 read
-CID          0       31:16        command identifier, returned in the entry
-NSID         0       63:32        namespace identifier, valid 1 to 64
-PRP1         1       127:64       host buffer address of the first block
-SLBA         2       127:64       starting logical block
-NLB          3       15:0         number of blocks minus one
-===========  ======  ===========  ============================================
+=====  ====  ======  =========================================
+field  beat  bits    meaning
+=====  ====  ======  =========================================
+OPC    0     7:0     opcode: 0x01 write, 0x02 read
+CID    0     31:16   command identifier, returned in the entry
+NSID   0     63:32   namespace identifier, valid 1 to 64
+PRP1   1     127:64  host buffer address of the first block
+SLBA   2     127:64  starting logical block
+NLB    3     15:0    number of blocks minus one
+=====  ====  ======  =========================================
 
 Every other byte is ignored. The logical block is 4 KiB in every namespace.
 The namespace index used everywhere inside the cluster is n = NSID - 1.
@@ -119,18 +119,18 @@ namespace index into the namespace field and ignores the field in the table.
 Transfer descriptor
 ~~~~~~~~~~~~~~~~~~~
 
-=========  ==========  ===================================================
-bits       field       meaning
-=========  ==========  ===================================================
-39:0       device      device block = base + (b - start), modulo 2^40
-47:40      target      target of the extent
-52:48      count       number of blocks minus one (1 to 32 blocks)
-57:53      tag         scoreboard tag of the command
-58         write       1 for a write command, 0 for a read
-59         last        1 on the command's last descriptor
-63:60      queue       ``cap_qid`` of the command
-127:64     buffer      PRP1 + (b - SLBA) x 4096, modulo 2^64
-=========  ==========  ===================================================
+======  ======  ==============================================
+bits    field   meaning
+======  ======  ==============================================
+39:0    device  device block = base + (b - start), modulo 2^40
+47:40   target  target of the extent
+52:48   count   number of blocks minus one (1 to 32 blocks)
+57:53   tag     scoreboard tag of the command
+58      write   1 for a write command, 0 for a read
+59      last    1 on the command's last descriptor
+63:60   queue   ``cap_qid`` of the command
+127:64  buffer  PRP1 + (b - SLBA) x 4096, modulo 2^64
+======  ======  ==============================================
 
 Here b is the first block of the descriptor. ``last`` is 1 only on a
 descriptor whose last block is the command's last block; a command that ends in
@@ -195,46 +195,46 @@ Tile
 Ports
 ~~~~~
 
-=======  ======================  =====  ==========================================
-edge     port                    dir    meaning
-=======  ======================  =====  ==========================================
-west     ``cap_valid``           in     capsule beat valid
-west     ``cap_ready``           out    beat taken
-west     ``cap_data[127:0]``     in     beat
-west     ``cap_last``            in     last beat of the capsule
-west     ``cap_qid[3:0]``        in     submission queue
-east     ``dsc_valid``           out    descriptor valid
-east     ``dsc_ready``           in     descriptor taken
-east     ``dsc_data[127:0]``     out    descriptor
-east     ``stc_valid``           in     storage completion valid
-east     ``stc_ready``           out    completion taken (low only in reset)
-east     ``stc_data[31:0]``      in     storage completion
-north    ``miss_req_valid``      out    fetch request
-north    ``miss_req_ready``      in     fetch accepted
-north    ``miss_req_ns[5:0]``    out    namespace index of the fetch
-north    ``miss_req_group[1:0]`` out    group of four extents
-north    ``miss_rsp_valid``      in     fetch response beat for this tile
-north    ``miss_rsp_data[127:0]`` in    extent 4g + j on beat j
-north    ``cqe_valid``           out    completion entry valid
-north    ``cqe_ready``           in     entry taken
-north    ``cqe_data[127:0]``     out    completion entry
-north    ``tile_id[2:0]``        in     static tile number
-north    ``ctl_enable``          in     tile enable
-north    ``inv_valid``           in     invalidate, one-cycle pulse
-north    ``inv_ns[5:0]``         in     namespace index to invalidate
-north    ``inv_ack``             out    invalidate done, one-cycle pulse
-north    ``evt_capsule``         out    pulse: a good capsule was taken
-north    ``evt_descriptor``      out    pulse: a descriptor was handed over
-north    ``evt_malformed``       out    pulse: a capsule was dropped
-north    ``evt_command_error``   out    pulse: a command failed decode
-north    ``evt_miss``            out    pulse: a fetch request was accepted
-north    ``evt_completion_error`` out   pulse: a storage completion was dropped
-north    ``clk``                 in     core clock
-north    ``rst_n``               in     reset, synchronous to ``clk``
-north    ``scan_en``             in     scan shift enable
-north    ``scan_in[3:0]``        in     scan chain inputs
-north    ``scan_out[3:0]``       out    scan chain outputs
-=======  ======================  =====  ==========================================
+=====  ========================  ===  =======================================
+edge   port                      dir  meaning
+=====  ========================  ===  =======================================
+west   ``cap_valid``             in   capsule beat valid
+west   ``cap_ready``             out  beat taken
+west   ``cap_data[127:0]``       in   beat
+west   ``cap_last``              in   last beat of the capsule
+west   ``cap_qid[3:0]``          in   submission queue
+east   ``dsc_valid``             out  descriptor valid
+east   ``dsc_ready``             in   descriptor taken
+east   ``dsc_data[127:0]``       out  descriptor
+east   ``stc_valid``             in   storage completion valid
+east   ``stc_ready``             out  completion taken (low only in reset)
+east   ``stc_data[31:0]``        in   storage completion
+north  ``miss_req_valid``        out  fetch request
+north  ``miss_req_ready``        in   fetch accepted
+north  ``miss_req_ns[5:0]``      out  namespace index of the fetch
+north  ``miss_req_group[1:0]``   out  group of four extents
+north  ``miss_rsp_valid``        in   fetch response beat for this tile
+north  ``miss_rsp_data[127:0]``  in   extent 4g + j on beat j
+north  ``cqe_valid``             out  completion entry valid
+north  ``cqe_ready``             in   entry taken
+north  ``cqe_data[127:0]``       out  completion entry
+north  ``tile_id[2:0]``          in   static tile number
+north  ``ctl_enable``            in   tile enable
+north  ``inv_valid``             in   invalidate, one-cycle pulse
+north  ``inv_ns[5:0]``           in   namespace index to invalidate
+north  ``inv_ack``               out  invalidate done, one-cycle pulse
+north  ``evt_capsule``           out  pulse: a good capsule was taken
+north  ``evt_descriptor``        out  pulse: a descriptor was handed over
+north  ``evt_malformed``         out  pulse: a capsule was dropped
+north  ``evt_command_error``     out  pulse: a command failed decode
+north  ``evt_miss``              out  pulse: a fetch request was accepted
+north  ``evt_completion_error``  out  pulse: a storage completion was dropped
+north  ``clk``                   in   core clock
+north  ``rst_n``                 in   reset, synchronous to ``clk``
+north  ``scan_en``               in   scan shift enable
+north  ``scan_in[3:0]``          in   scan chain inputs
+north  ``scan_out[3:0]``         out  scan chain outputs
+=====  ========================  ===  =======================================
 
 Every port is registered inside the tile, and no path runs combinationally
 from a tile input to a tile output. ``scan_out`` is driven 0 in the RTL, and
@@ -271,7 +271,7 @@ which their capsules were taken, across all queues.
 Lookup and splitting
 ~~~~~~~~~~~~~~~~~~~~
 
-The extent cache holds ``CACHE_ENTRIES`` extents (8 in this design). A
+The extent cache holds ``CACHE_ENTRIES`` extents (9 in this design). A
 command of namespace n covers blocks SLBA to SLBA + NLB. At lookup, the cache
 finds the covered run: the longest chain of cached extents of n that starts at
 the command's current block b and continues without a gap, up to the
@@ -457,25 +457,25 @@ and a window command until its SRAM access is done. An address not in the
 table reads 0 and ends with ``PSLVERR``. A write to a read-only register ends
 with ``PSLVERR`` and changes nothing.
 
-========  =================  ======  =====  ==================================================
-offset    register           access  reset  fields
-========  =================  ======  =====  ==================================================
-0x000     ``ID``             RO      0x53435001  design identifier
-0x004     ``STATUS``         RO      --     [0] core_reset: the core is in reset
-0x008     ``CONTROL``        RW      0      [7:0] tile enable, bit k for tile k
-0x00C     ``UPDATE_STATUS``  RO      0      [0] invalidate pending, [1] some namespace is under update
-0x010     ``UPDATE_BEGIN``   WO      --     [5:0] namespace index n
-0x014     ``UPDATE_END``     WO      --     [5:0] namespace index n
-0x018     ``UPDATING_LO``    RO      0      namespaces 0 to 31 under update, bit n
-0x01C     ``UPDATING_HI``    RO      0      namespaces 32 to 63 under update
-0x020     ``WINDOW_SELECT``  RW      0      [5:0] namespace index, [11:8] extent index i
-0x024     ``WINDOW_DATA0``   RW      0      extent bits 31:0
-0x028     ``WINDOW_DATA1``   RW      0      extent bits 63:32
-0x02C     ``WINDOW_DATA2``   RW      0      extent bits 95:64
-0x030     ``WINDOW_DATA3``   RW      0      extent bits 127:96
-0x034     ``WINDOW_COMMAND`` WO      --     1: write the extent from the data registers, 2: read it into them
-0x100     ``EVENT``          RO/W    0      counter of tile k, event e at 0x100 + 0x20 k + 4 e
-========  =================  ======  =====  ==================================================
+======  ==================  ======  ==========  =================================================================
+offset  register            access  reset       fields
+======  ==================  ======  ==========  =================================================================
+0x000   ``ID``              RO      0x53435001  design identifier
+0x004   ``STATUS``          RO      --          [0] core_reset: the core is in reset
+0x008   ``CONTROL``         RW      0           [7:0] tile enable, bit k for tile k
+0x00C   ``UPDATE_STATUS``   RO      0           [0] invalidate pending, [1] some namespace is under update
+0x010   ``UPDATE_BEGIN``    WO      --          [5:0] namespace index n
+0x014   ``UPDATE_END``      WO      --          [5:0] namespace index n
+0x018   ``UPDATING_LO``     RO      0           namespaces 0 to 31 under update, bit n
+0x01C   ``UPDATING_HI``     RO      0           namespaces 32 to 63 under update
+0x020   ``WINDOW_SELECT``   RW      0           [5:0] namespace index, [11:8] extent index i
+0x024   ``WINDOW_DATA0``    RW      0           extent bits 31:0
+0x028   ``WINDOW_DATA1``    RW      0           extent bits 63:32
+0x02C   ``WINDOW_DATA2``    RW      0           extent bits 95:64
+0x030   ``WINDOW_DATA3``    RW      0           extent bits 127:96
+0x034   ``WINDOW_COMMAND``  WO      --          1: write the extent from the data registers, 2: read it into them
+0x100   ``EVENT``           RO/W    0           counter of tile k, event e at 0x100 + 0x20 k + 4 e
+======  ==================  ======  ==========  =================================================================
 
 Event e is 0 capsule, 1 descriptor, 2 malformed, 3 command error, 4 miss and
 5 completion error, from the tile's ``evt_*`` pulses. Counters wrap at 2^32,

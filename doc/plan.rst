@@ -100,7 +100,7 @@ Sizing parameter
 
 ``CACHE_ENTRIES`` sets the depth of the extent cache, and with it most of the
 tile's size (accepted 8 to 14). It is set from the first synthesis to the
-value that brings the tile nearest 26,000 cells, which is 8 (see Sizes).
+value that brings the tile nearest 26,000 cells, which is 9 (see Sizes).
 
 The top
 -------
@@ -297,19 +297,21 @@ Sizes
 
 The tile was synthesized with the project's flow (Yosys, ASAP7 LVT at SS,
 Kogge-Stone adders, flip-flops before scan insertion) at each cache depth that
-we tried. The counts include the clock gates and the port buffers.
+we tried, on the RTL as it stands at this landing. The counts include the
+clock gates and the port buffers.
 
 =================  ======  ==========  ===========
 ``CACHE_ENTRIES``  cells   flip-flops  area (um2)
 =================  ======  ==========  ===========
-8                  26,019  5,295       3,623
-9                  26,962  5,449       3,758
-10                 27,755  5,605       3,869
-12                 29,367  5,923       4,093
-14                 31,638  6,249       4,403
+8                  25,026  5,327       3,526
+9                  25,822  5,481       3,655
+10                 27,130  5,637       3,803
+12                 29,186  5,955       4,084
+14                 31,191  6,281       4,381
 =================  ======  ==========  ===========
 
-Eight entries bring the tile nearest the planned 26,000 cells, so
-``CACHE_ENTRIES`` is 8. Each entry costs about 840 cells, of which about 157
-are flip-flops (the 128-bit entry, its masks and its share of the splitter's
-run state) and the rest its comparators and its row of the ordering tables.
+Nine entries bring the tile nearest the planned 26,000 cells, so
+``CACHE_ENTRIES`` is 9. Each entry costs about 1,000 cells, of which about
+160 are flip-flops (the 128-bit entry, its masks and its share of the
+splitter's run state) and the rest its comparators and its row of the
+ordering tables.

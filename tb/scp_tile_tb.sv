@@ -7,6 +7,7 @@ module scp_tile_tb;
   // Tile ports
   logic         clk;
   logic         rst_n;
+  logic         rst_n_next;
   logic         cap_valid;
   logic         cap_ready;
   logic [127:0] cap_data;
@@ -44,6 +45,8 @@ module scp_tile_tb;
 
   scp_tile dut (.*);
 
+  localparam int CACHE_DEPTH = 9;
+
   // One command as the bench follows it
   class tb_command;
     scp_ref_command pred;
@@ -55,6 +58,7 @@ module scp_tile_tb;
     int next;
     int first_valid_edge;
     int last_edge;
+    int dsc_edges[$];
     bit finished;
 
     function new();
@@ -109,6 +113,9 @@ module scp_tile_tb;
   bit hold_cid[int];
   bit error_cid[int];
   int ext_slot[64][$];
+  tb_command kept_by_cid[int];
+  bit keep_commands;
+  int fetch_log[$];
   int in_flight;
   int cid_next;
   int errors;
@@ -198,7 +205,7 @@ module scp_tile_tb;
   int measured_qualified;
   int misses_while_measuring;
 
-  // Random helpers
+  // Random stimulus functions
   function automatic int urand(int lo, int hi);
     return (hi <= lo) ? lo : int'($urandom_range(hi, lo));
   endfunction
@@ -315,6 +322,9 @@ module scp_tile_tb;
       c.old_pred = old_tbl.predict(parser.sqe, parser.queue);
     end
     c.taken_edge = edge_count;
+    if (keep_commands) begin
+      kept_by_cid[int'(c.pred.cid)] = c;
+    end
     in_flight++;
     c.in_flight_at_take = in_flight;
     exp_capsule++;
@@ -402,6 +412,7 @@ module scp_tile_tb;
       descriptor_gap_sum += edge_count - c.last_edge;
     end
     c.last_edge = edge_count;
+    c.dsc_edges.push_back(edge_count);
     c.next++;
     if (c.next == c.pred.descriptors.size()) begin
       c.finished = 1;
@@ -536,6 +547,7 @@ module scp_tile_tb;
     g = int'(miss_req_group);
     exp_miss++;
     fetches++;
+    fetch_log.push_back(4 * n + g);
     if (updating[n]) begin
       fail($sformatf("fetch of namespace %0d accepted while under update", n));
     end
@@ -939,6 +951,10 @@ module scp_tile_tb;
     dsc_ready <= !dsc_force_low && chance(dsc_ready_pct);
     cqe_ready <= !cqe_force_low && chance(cqe_ready_pct);
     miss_ready_allow <= chance(miss_ready_pct);
+
+    // Scenarios set rst_n_next, and rst_n follows at the next edge. Written directly from a scenario task, rst_n
+    // reached the gates of a netlist that uses it combinationally one edge late.
+    rst_n <= rst_n_next;
   end
 
   // Clock
@@ -1217,7 +1233,7 @@ module scp_tile_tb;
         cycles(urand(4, 12));
       end
       @(negedge clk);
-      rst_n = 0;
+      rst_n_next = 0;
       rsp_noise = 1;
       dsc_force_low = 0;
       cqe_force_low = 0;
@@ -1233,7 +1249,7 @@ module scp_tile_tb;
       void'(send_random(n, 40, urand(0, 15), 0, 0));
       expect_capsule_after_reset = 1;
       @(negedge clk);
-      rst_n = 1;
+      rst_n_next = 1;
       dsc_ready_pct = dsc_pct;
       cqe_ready_pct = cqe_pct;
       miss_ready_pct = miss_pct;
@@ -1460,6 +1476,28 @@ module scp_tile_tb;
         wait_until_idle();
       end
 
+      // An invalidate while a run is walked, and the port stalls as the run's last descriptor reaches the output
+      // register: the acknowledge waits until it is handed over
+      layout(6, 16, 160, 200, 0, 1, 1, 36'd0);
+      for (int d = 0; d < 2; d++) begin
+        for (int stall = 1; stall < 6; stall++) begin
+          void'(send_command(6, ext_lo(6, urand(0, 15)), 150, 12));
+          wait_cond_descriptor_valid(300);
+          inv_request_ns = 6;
+          inv_trigger = INV_NOW;
+          inv_delay = d;
+          inv_request = 1;
+          cycles(stall);
+          dsc_force_low = 1;
+          cycles(20);
+          dsc_force_low = 0;
+          wait_ack();
+          cycles(4);
+          updating[6] = 0;
+          wait_until_idle();
+        end
+      end
+
       // A run of n held by dsc_ready low
       for (int i = 0; i < 4; i++) begin
         n = urand(0, 5);
@@ -1522,11 +1560,321 @@ module scp_tile_tb;
       wait_until_idle();
     endtask
 
+    // Cache model, exact only from a reset on while the directed steps below make every install
+    bit model_valid[CACHE_DEPTH];
+    int model_ns[CACHE_DEPTH];
+    logic [35:0] model_start[CACHE_DEPTH];
+    logic [35:0] model_end[CACHE_DEPTH];
+    int model_pointer;
+    int model_fetches[$];
+    int model_run_starts[$];
+
+    function automatic int model_entry(int n, logic [35:0] b);
+      for (int i = 0; i < CACHE_DEPTH; i++) begin
+        if (model_valid[i] && model_ns[i] == n && model_start[i] <= b && b <= model_end[i]) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    // The first entry at or after the pointer that is not held; overlapping entries of n are cleared
+    function automatic int model_install(int n, logic [127:0] e, bit [CACHE_DEPTH-1:0] held);
+      int victim;
+      victim = -1;
+      for (int k = 0; k < CACHE_DEPTH && victim < 0; k++) begin
+        if (!held[(model_pointer + k) % CACHE_DEPTH]) begin
+          victim = (model_pointer + k) % CACHE_DEPTH;
+        end
+      end
+      for (int i = 0; i < CACHE_DEPTH; i++) begin
+        if (model_valid[i] && model_ns[i] == n && model_start[i] <= extent_end(e) &&
+            extent_start(e) <= model_end[i]) begin
+          model_valid[i] = 0;
+        end
+      end
+      model_valid[victim] = 1;
+      model_ns[victim] = n;
+      model_start[victim] = extent_start(e);
+      model_end[victim] = extent_end(e);
+      model_pointer = (victim + 1) % CACHE_DEPTH;
+      return victim;
+    endfunction
+
+    // Fetches of a command looked up alone, and the descriptors at which a new run starts
+    function automatic void model_predict(int n, logic [35:0] first, logic [35:0] last, bit [CACHE_DEPTH-1:0] held);
+      logic [35:0] b;
+      logic [35:0] part_end;
+      int i;
+      int g;
+      int index;
+      model_fetches.delete();
+      model_run_starts.delete();
+      model_run_starts.push_back(0);
+      b = first;
+      index = 0;
+      forever begin
+        i = model_entry(n, b);
+        if (i < 0) begin
+          g = tbl.covering_group(n, b);
+          for (int k = 0; k <= g && k < 4; k++) begin
+            model_fetches.push_back(4 * n + k);
+          end
+          if (g == 4) begin
+            return;
+          end
+          i = model_install(n, tbl.read_extent(n, tbl.covering(n, b)), held);
+          if (index > 0) begin
+            model_run_starts.push_back(index);
+          end
+        end
+        part_end = (model_end[i] < last) ? model_end[i] : last;
+        index += int'((part_end - b) / 36'd32) + 1;
+        if (part_end == last) begin
+          return;
+        end
+        b = part_end + 36'd1;
+      end
+    endfunction
+
+    function automatic string fetch_text(int from);
+      string text;
+      text = "";
+      for (int k = from; k < fetch_log.size(); k++) begin
+        text = {text, $sformatf(" %0d/%0d", fetch_log[k] / 4, fetch_log[k] % 4)};
+      end
+      return text;
+    endfunction
+
+    function automatic void model_compare(int start, string what);
+      string want;
+      bit same;
+      same = fetch_log.size() - start == model_fetches.size();
+      want = "";
+      foreach (model_fetches[k]) begin
+        want = {want, $sformatf(" %0d/%0d", model_fetches[k] / 4, model_fetches[k] % 4)};
+        if (same && fetch_log[start + k] != model_fetches[k]) begin
+          same = 0;
+        end
+      end
+      if (!same) begin
+        fail($sformatf("%s: fetches (namespace/group)%s, expected%s, pointer %0d", what, fetch_text(start), want,
+                       model_pointer));
+      end
+    endfunction
+
+    // Within one run the descriptors leave one a cycle, the port being ready throughout
+    function automatic void check_run_gaps(int cid);
+      tb_command c;
+      bit run_start;
+      if (!kept_by_cid.exists(cid)) begin
+        fail($sformatf("CID %h was not taken", cid));
+        return;
+      end
+      c = kept_by_cid[cid];
+      for (int k = 1; k < c.dsc_edges.size(); k++) begin
+        run_start = 0;
+        foreach (model_run_starts[j]) begin
+          run_start |= model_run_starts[j] == k;
+        end
+        if (!run_start && c.dsc_edges[k] != c.dsc_edges[k - 1] + 1) begin
+          fail($sformatf("CID %h: descriptor %0d at edge %0d after %0d, within one run", cid, k, c.dsc_edges[k],
+                         c.dsc_edges[k - 1]));
+        end
+      end
+    endfunction
+
+    task automatic model_command(int n, logic [35:0] first, logic [35:0] last);
+      int start;
+      int cid;
+      start = fetch_log.size();
+      model_predict(n, first, last, '0);
+      cid = send_command(n, first, int'(last - first) + 1, urand(0, 15));
+      wait_until_idle();
+      model_compare(start, $sformatf("namespace %0d blocks %h to %h", n, first, last));
+      check_run_gaps(cid);
+    endtask
+
+    // Every cached extent still hits
+    task automatic model_probe();
+      int start;
+      start = fetch_log.size();
+      for (int i = 0; i < CACHE_DEPTH; i++) begin
+        if (model_valid[i]) begin
+          void'(send_command(model_ns[i], model_start[i] + 36'(urand(0, int'(model_end[i] - model_start[i]))), 1,
+                             urand(0, 15)));
+        end
+      end
+      wait_until_idle();
+      model_fetches.delete();
+      model_compare(start, "probe of the cached extents");
+    endtask
+
+    // A hit on entry x waits at the stalled port while a miss installs, so entry x is held at that install
+    task automatic model_stall_step(int w);
+      int x;
+      int n;
+      int k;
+      int tries;
+      int start;
+      int waited;
+      logic [35:0] b;
+      x = model_pointer;
+      while (!model_valid[x] || chance(50)) begin
+        x = urand(0, CACHE_DEPTH - 1);
+      end
+      tries = 0;
+      do begin
+        n = 8 + urand(0, 3);
+        k = w + urand(0, 3);
+        b = ext_lo(n, k) + 36'(urand(0, int'(ext_hi(n, k) - ext_lo(n, k))));
+        tries++;
+      end while (model_entry(n, b) >= 0 && tries < 40);
+      if (model_entry(n, b) >= 0) begin
+        return;
+      end
+      start = fetch_log.size();
+      dsc_force_low = 1;
+      void'(send_command(model_ns[x], model_start[x] + 36'(urand(0, int'(model_end[x] - model_start[x]))), 1,
+                         urand(0, 15)));
+      model_predict(n, b, b, CACHE_DEPTH'(1) << x);
+      void'(send_command(n, b, 1, urand(0, 15)));
+      waited = 0;
+      while ((fetch_log.size() < start + model_fetches.size() || rsp_active || cap_requests.size() > 0 ||
+              cap_tx.size() > 0) && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      cycles(12);
+      dsc_force_low = 0;
+      wait_until_idle();
+      model_compare(start, $sformatf("namespace %0d block %h missed while entry %0d was held", n, b, x));
+    endtask
+
+    // Single-block installs of other extents until the pointer is at entry target
+    task automatic model_fill_to(int target, int n, int k_lo, int k_hi);
+      int fill_n;
+      int fill_k;
+      int tries;
+      while (model_pointer != target) begin
+        tries = 0;
+        do begin
+          fill_n = 8 + urand(0, 3);
+          fill_k = urand(0, 15);
+          tries++;
+        end while ((model_entry(fill_n, ext_lo(fill_n, fill_k)) >= 0 ||
+                    (fill_n == n && fill_k >= k_lo && fill_k <= k_hi)) && tries < 100);
+        model_command(fill_n, ext_lo(fill_n, fill_k), ext_lo(fill_n, fill_k));
+      end
+    endtask
+
+    // Two neighbouring extents of n installed into the two entries given, in that order, then a span from the lower
+    // extent over the upper one into a third that is not cached
+    task automatic model_pair_step(int first_entry, int second_entry, bit lower_first);
+      int n;
+      int k;
+      int tries;
+      tries = 0;
+      do begin
+        n = 8 + urand(0, 3);
+        k = urand(0, 13);
+        tries++;
+      end while ((model_entry(n, ext_lo(n, k)) >= 0 || model_entry(n, ext_lo(n, k + 1)) >= 0 ||
+                  model_entry(n, ext_lo(n, k + 2)) >= 0) && tries < 100);
+      if (tries >= 100) begin
+        return;
+      end
+      model_fill_to(first_entry, n, k, k + 2);
+      model_command(n, ext_lo(n, lower_first ? k : k + 1), ext_lo(n, lower_first ? k : k + 1));
+      model_fill_to(second_entry, n, k, k + 2);
+      model_command(n, ext_lo(n, lower_first ? k + 1 : k), ext_lo(n, lower_first ? k + 1 : k));
+      model_command(n, ext_lo(n, k) + 36'(urand(0, int'(ext_hi(n, k) - ext_lo(n, k)))),
+                    ext_lo(n, k + 2) + 36'(urand(0, int'(ext_hi(n, k + 2) - ext_lo(n, k + 2)))));
+    endtask
+
+    // Namespaces 8 to 11 share their block ranges, so installs meet cached extents of other namespaces. The blocks
+    // have bits 17, 32 and 35 set, and the parts of up to 48 blocks keep every run short of the next install.
+    task automatic run_cache_model(int steps);
+      logic [127:0] e;
+      logic [35:0] first;
+      logic [35:0] last;
+      int n;
+      int k;
+      int k2;
+      int w;
+      int pick;
+      int again_n;
+      logic [35:0] again_first;
+      logic [35:0] again_last;
+      layout(8, 16, 6, 48, 0, 1, 1, 36'h9_0001_FF80);
+      for (n = 9; n < 12; n++) begin
+        ext_slot[n] = ext_slot[8];
+        for (int i = 0; i < 16; i++) begin
+          e = tbl.read_extent(8, i);
+          if (e[127]) begin
+            e[111:72] = {$urandom, 8'($urandom)};
+            e[119:112] = 8'($urandom);
+            e[125:120] = 6'($urandom);
+          end else begin
+            e = unused_extent();
+          end
+          tbl.write_extent(n, i, e);
+        end
+      end
+      for (int i = 0; i < CACHE_DEPTH; i++) begin
+        model_valid[i] = 0;
+      end
+      model_pointer = 0;
+      keep_commands = 1;
+      w = 0;
+      again_n = -1;
+      for (int step = 0; step < steps; step++) begin
+        if (chance(15)) begin
+          w = urand(0, 12);
+        end
+        n = 8 + urand(0, 3);
+        k = w + urand(0, 3);
+        first = ext_lo(n, k) + 36'(urand(0, int'(ext_hi(n, k) - ext_lo(n, k))));
+        pick = urand(0, 10);
+        if (pick == 10) begin
+          k2 = urand(0, CACHE_DEPTH - 1);
+          model_pair_step(k2, (k2 + urand(1, CACHE_DEPTH - 1)) % CACHE_DEPTH, chance(50));
+        end else if (pick < 3 && step >= 2 * CACHE_DEPTH) begin
+          model_stall_step(w);
+        end else if (pick < 5) begin
+          model_command(n, first, first + 36'(urand(0, int'(ext_hi(n, k) - first))));
+        end else if (pick < 7 && again_n >= 0) begin
+          // The last span again, now over the extents that its misses installed
+          model_command(again_n, again_first, again_last);
+          again_n = -1;
+        end else begin
+          k2 = (k + urand(1, 2) > 15) ? 15 : k + urand(1, 2);
+          last = ext_lo(n, k2) + 36'(urand(0, int'(ext_hi(n, k2) - ext_lo(n, k2))));
+          again_n = n;
+          again_first = first;
+          again_last = (last < first) ? first : last;
+          model_command(again_n, again_first, again_last);
+        end
+        model_probe();
+      end
+      for (int i = 0; i < CACHE_DEPTH; i++) begin
+        for (int j = 0; j < CACHE_DEPTH; j++) begin
+          if (i != j) begin
+            model_pair_step(i, j, chance(50));
+            model_probe();
+          end
+        end
+      end
+      keep_commands = 0;
+      kept_by_cid.delete();
+    endtask
+
     // A looked-up run must keep its entries while later installs pick victims. B's last extent is installed first,
     // then a swept number of others and B's first two, so that for some sweep value (the cache depth less three) the
     // round-robin victim of C's first install is B's last entry while B waits with the descriptor port stalled.
     task automatic run_victim();
       int k;
+      run_cache_model(150);
       layout(0, 16, 200, 300, 0, 1, 1, 36'd0);
       layout(1, 16, 150, 250, 0, 1, 1, 36'd0);
       layout(2, 16, 30, 50, 0, 1, 1, 36'd0);
@@ -1684,22 +2032,48 @@ module scp_tile_tb;
       stc_tx.push_back(stc_pack(5'(tag), 6'd1, 8'h00));
       wait_until_idle();
 
-      // Full scoreboard: 32 commands hold every tag, the 33rd waits
-      taken_before = exp_capsule;
-      for (int i = 0; i < 40; i++) begin
-        void'(send_command(1, ext_lo(1, i % 8), 2, i % 16, 0, 1));
+      // Full scoreboard: 32 commands hold every tag, the 33rd waits. Commands of one descriptor come first, then
+      // commands of up to 12.
+      for (int round = 0; round < 2; round++) begin
+        taken_before = exp_capsule;
+        for (int i = 0; i < 40; i++) begin
+          if (round == 0) begin
+            void'(send_command(1, ext_lo(1, i % 8), 2, i % 16, 0, 1));
+          end else begin
+            void'(send_command(0, 36'(urand(0, 3000)), 32 * (1 + i % 12) - urand(0, 31), i % 16, 0, 1));
+          end
+        end
+        cycles(600);
+        seen_tags = 0;
+        for (int t = 0; t < 32; t++) begin
+          seen_tags += (tag_owner[t] != null);
+        end
+        if (seen_tags != 32) begin
+          fail($sformatf("%0d tags in use with 40 commands sent and no completions", seen_tags));
+        end
+        if (exp_capsule - taken_before > 35) begin
+          fail($sformatf("%0d capsules taken with every tag busy", exp_capsule - taken_before));
+        end
+
+        // Heads of the queues returned first: the commands behind them, on the higher tags, wait for their returns
+        for (int q = 0; q < 16; q++) begin
+          if (cqe_q[q].size() > 0) begin
+            hold_cid.delete(int'(cqe_q[q][0].pred.cid));
+          end
+        end
+        cycles(300);
+        release_all_holds();
+        wait_until_idle();
       end
-      cycles(300);
-      seen_tags = 0;
-      for (int t = 0; t < 32; t++) begin
-        seen_tags += (tag_owner[t] != null);
+
+      // A range stop on every tag, each after a descriptor whose return is held
+      for (int i = 0; i < 32; i++) begin
+        void'(send_command(1, ext_hi(1, 7) - 36'(i % 2), 4, i % 16, 0, 1));
       end
-      if (seen_tags != 32) begin
-        fail($sformatf("%0d tags in use with 40 commands sent and no completions", seen_tags));
+      while (cap_tx.size() > 0 || cap_requests.size() > 0) begin
+        cycles(1);
       end
-      if (exp_capsule - taken_before > 35) begin
-        fail($sformatf("%0d capsules taken with every tag busy", exp_capsule - taken_before));
-      end
+      cycles(200);
       release_all_holds();
       wait_until_idle();
 
@@ -1746,6 +2120,8 @@ module scp_tile_tb;
       void'(send_capsule(8'h02, 32'hffff_ffff, 64'h10_0000_0000, 16'd0, 4));
       void'(send_capsule(8'h02, 32'd1, 64'h10_0000_0000, 16'd0, 4));
       void'(send_capsule(8'h01, 32'd2, 64'hf_ffff_fff0, 16'd16, 5));
+      void'(send_capsule(8'h02, 32'd2, 64'hf_ffff_0001, 16'hffff, 5));
+      void'(send_capsule(8'h01, 32'd1, 64'hf_ffff_8000, 16'h8000, 5));
       void'(send_capsule(8'h01, 32'd2, 64'hffff_ffff_ffff_ffff, 16'd1, 5));
       void'(send_capsule(8'h02, 32'd2, 64'hf_ffff_fff0, 16'd15, 6));
       void'(send_capsule(8'h02, 32'd64, 64'd10, 16'd0, 6));
@@ -1863,6 +2239,7 @@ module scp_tile_tb;
 
     // Idle inputs
     rst_n = 0;
+    rst_n_next = 0;
     cap_valid = 0;
     cap_data = '0;
     cap_last = 0;
@@ -1882,6 +2259,7 @@ module scp_tile_tb;
 
     // Every bench variable is set here, because gate-level runs start them at random values
     last_valid = null;
+    keep_commands = 0;
     in_flight = 0;
     cid_next = 0;
     errors = 0;
@@ -1981,7 +2359,7 @@ module scp_tile_tb;
 
     scenario = new();
     scenario.cycles(10);
-    rst_n = 1;
+    rst_n_next = 1;
     scenario.cycles(3);
 
     case (test_name)

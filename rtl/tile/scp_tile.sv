@@ -1,6 +1,6 @@
 // Command tile: capsule ingress, decode, lookup path, scoreboard and completion entries
 module scp_tile #(
-  parameter int CACHE_ENTRIES = 8
+  parameter int CACHE_ENTRIES = 9
 ) (
   input  logic         cap_valid,
   output logic         cap_ready,
