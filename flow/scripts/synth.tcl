@@ -17,6 +17,12 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# Each synchronizer stands beside the logic that it serves, and equal ones
+# (the edge ports' reset synchronizers all sample rst_n) must not be merged
+# into one flop that drives the whole die.
+yosys proc
+setattr -set keep 1 {scp_*sync*/t:$dff}
+
 set adder_args {}
 if {$::env(ADDER_MAP) ne ""} {
     set adder_args [list -extra-map $::env(ADDER_MAP)]
