@@ -315,3 +315,13 @@ Nine entries bring the tile nearest the planned 26,000 cells, so
 160 are flip-flops (the 128-bit entry, its masks and its share of the
 splitter's run state) and the rest its comparators and its row of the
 ordering tables.
+
+The top's own logic synthesizes to 40,760 cells with 13,073 flip-flops
+(top-place-06), against an estimate of 16,000 cells. The stream slices hold
+about 10,600 of those flip-flops: 48 skid slices of two registers each carry
+capsules (133 bits), descriptors and completion entries (128 bits) and
+storage completions (32 bits), and the merge adds one edge slice for each
+egress stream. The event counters hold 1,536 more. The slice count follows
+the wire budget above, and the flat timing run after routing will show
+whether fewer slices would do. Until then the top stays over its estimate,
+and no function was removed to lower it.

@@ -21,7 +21,7 @@ hierarchy -check -top $design
 # (the edge ports' reset synchronizers all sample rst_n) must not be merged
 # into one flop that drives the whole die.
 yosys proc
-setattr -set keep 1 {scp_*sync*/t:$dff}
+setattr -set keep 1 w:*_sync.meta* w:*_sync.sync_out* %u w:*_sync.stage* %u %ci1 {t:$dff} %i
 
 set adder_args {}
 if {$::env(ADDER_MAP) ne ""} {

@@ -1,0 +1,13 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+tile-place-01,2026-12-20,scp_tile,place,-89.1,-38632,,,,4623,"default adder map, 88 um outline; ripple carry in the splitter (tile-place-01.rst)"
+tile-place-02,2026-12-20,scp_tile,place,0.0,0.0,,,,4595,"Kogge-Stone adders; 88 um outline at 63.0% utilization (tile-outline.rst)"
+tile-trial-94,2026-12-20,scp_tile,place,0.0,0.0,,,,4604,"94 um outline trial at 55.0% utilization (tile-outline.rst)"
+tile-place-03,2026-12-20,scp_tile,place,0.0,0.0,,,,4490,"88 um core in a 90.16 um outline, 58.6% utilization, 28486 cells"
+top-place-01,2026-12-20,scp_top,place,-25.2,-91.6,,,,10305,"18308 flops; chains at 3000 flops; column pitch off the M5 tracks (top-place-01.rst)"
+top-place-02,2026-12-20,scp_top,place,-12.9,-32.4,,,,7691,"576 unconstrained slice registers behind tied tile outputs (top-place-02.rst)"
+top-place-03,2026-12-20,scp_top,place,-34.4,-84.7,,,,7694,"90.16 um tiles; legalizer reach; chains at 3000 flops, 45851 cells (top-place-03.rst)"
+tile-place-04,2026-12-20,scp_tile,place,0.0,0.0,,,,3901,"CACHE_ENTRIES 8, 24611 cells, 51.0% on the 88 um core; buffers of global placement got their supplies (check_global)"
+top-place-04,2026-12-20,scp_top,place,-170.5,-1691.4,,,,7711,"44-bit scan ports, chains at 1500 flops; one reset synchronizer gates every edge port (top-place-04.rst)"
+top-place-05,2026-12-20,scp_top,place,-31.3,-55.6,,,,7715,"a synchronizer for each edge port, merged back into one by synthesis (top-place-05.rst)"
+tile-place-05,2026-12-20,scp_tile,place,0.0,0.0,,,,4034,"CACHE_ENTRIES 9, 25282 cells, 52.7% on the 88 um core (tile-place-05.rst)"
+top-place-06,2026-12-20,scp_top,place,0.0,0.0,,,,7705,"port synchronizers kept apart in synthesis; 45846 cells, 13073 scan flops (top-place-06.rst)"
