@@ -14,13 +14,13 @@ First review
 ====  ========  ================================================  ================================================  ==============================================
 id    severity  failing case                                      fix                                               covered by
 ====  ========  ================================================  ================================================  ==============================================
-R1    high      A command spanning more extents than the cache    Lookup resolves only the covered run from the     tile bench run ``all_extents``; pipeline
+R1    high      A command spanning more extents than the cache    Lookup resolves only the covered run from the     tile bench run ``span16``; pipeline
                 holds hangs its tile: with 12 entries, a read     current block, the splitter issues it, and the    model (Mannikin-SCP protocol models)
                 over all 16 extents of 256 blocks evicts extent   rest goes back to lookup. Entries of a run in
                 0 on the 13th install and misses on block 0       flight are never victims.
                 forever.
 R2    high      Stale extents after an invalidate is              Update-begin, invalidate, acknowledge, window     message and pipeline models; top bench run
-                acknowledged: (a) installed from a response       writes, update-end. Fetches of a namespace under  ``update_race``; tile bench run
+                acknowledged: (a) installed from a response       writes, update-end. Fetches of a namespace under  ``update``; tile bench run
                 that came before the invalidate, (b) issued by    update are held. An invalidate restarts a miss    ``invalidate``
                 a long run after the acknowledge, (c) groups      and drops an extent not yet installed, and a
                 read from two table versions, (d) a window        clear wins over an install. The acknowledge
@@ -56,14 +56,14 @@ Second review
 ====  ========  ================================================  ================================================  ==============================================
 id    severity  failing case                                      fix                                               covered by
 ====  ========  ================================================  ================================================  ==============================================
-S1    high      A run looked up but not yet in the splitter can   An entry is held from the lookup of its run       tile bench runs ``held_entry`` and
+S1    high      A run looked up but not yet in the splitter can   An entry is held from the lookup of its run       tile bench runs ``victim`` and
                 lose its entry: command B's run waits behind A's  until the run's last descriptor is handed over.   ``invalidate``; pipeline model
                 stalled run, and C's install overwrites B's       The acknowledge waits for every earlier run of
                 entry, so B issues with C's target. Likewise an   the namespace in any stage.
                 invalidate acknowledged with the splitter empty
                 lets a run in the ordering stage issue old
                 descriptors after the acknowledge.
-S2    high      A command that runs out of mapped blocks after    On a failed miss the entry is marked as having    tile bench run ``miss``
+S2    high      A command that runs out of mapped blocks after    On a failed miss the entry is marked as having    tile bench run ``misses``
                 issuing descriptors either hangs (no last         no more descriptors, with the range status. It
                 descriptor ever comes) or frees its tag with a    completes and frees its tag only when the
                 transfer outstanding, so the old completion is    transfers already issued are back.
