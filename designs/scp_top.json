@@ -59,7 +59,9 @@
    "+test=update +seed=3",
    "+test=core_reset +seed=4",
    "+test=apb_reset +seed=5",
-   "+test=stalls +seed=6"
+   "+test=stalls +seed=6",
+   "+test=cache +seed=7",
+   "+test=scoreboard +seed=8"
   ],
   "timescale": "1ns/1ps"
  },

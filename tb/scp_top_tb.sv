@@ -5,6 +5,7 @@ module scp_top_tb;
   import scp_cluster_ref_pkg::*;
 
   localparam int STREAMS = 2;
+  localparam int CACHE_DEPTH = 9;
   localparam int QUEUE_SLOTS = TILES * QUEUES;
   localparam int RETURN_AT_ONCE = 0;
   localparam int RETURN_RANDOM = 1;
@@ -211,6 +212,13 @@ module scp_top_tb;
   int return_mode = RETURN_AT_ONCE;
   int return_percent = 100;
   bit return_hold[TILES];
+  int stc_grace[TILES];
+  bit egress_backlog = 0;
+  bit merge_check = 0;
+  int previous_tile[STREAMS];
+  int rotations_checked = 0;
+  bit probe_record[STREAMS];
+  int probe_tiles[STREAMS][$];
   int error_percent = 0;
   bit miss_exact[TILES];
   longint last_activity[TILES];
@@ -454,6 +462,34 @@ module scp_top_tb;
     end
   endfunction
 
+  function automatic int entries_left(int k);
+    int count;
+    count = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      count += entry_expect[QUEUES * k + q].size();
+    end
+    return count;
+  endfunction
+
+  // While all four tiles of a stream have entries waiting, the merge serves them in turn
+  function automatic void check_rotation(int s, int t);
+    bit backlog;
+    int want;
+    backlog = 1;
+    for (int k = 4 * s; k < 4 * s + 4; k++) begin
+      backlog &= entries_left(k) >= 4;
+    end
+    if (backlog && previous_tile[s] >= 0) begin
+      want = 4 * s + (previous_tile[s] - 4 * s + 1) % 4;
+      rotations_checked++;
+      if (t != want) begin
+        fail($sformatf("stream %0d: entry of tile %0d after one of tile %0d, expected tile %0d while every tile has entries waiting",
+                       s, t, previous_tile[s], want));
+      end
+    end
+    previous_tile[s] = t;
+  endfunction
+
   function automatic void take_entry(int s, logic [127:0] e);
     bench_command c;
     int t;
@@ -467,6 +503,12 @@ module scp_top_tb;
     if (cqe_sqid_upper(e) != '0 || egress_stream(t) != s) begin
       fail($sformatf("stream %0d: completion entry %h names SQID %h, which is not a tile of this stream", s, e, e[95:80]));
       return;
+    end
+    if (merge_check) begin
+      check_rotation(s, t);
+    end
+    if (probe_record[s]) begin
+      probe_tiles[s].push_back(t);
     end
     if (entry_expect[slot].size() == 0) begin
       fail($sformatf("stream %0d: unexpected completion entry %h for tile %0d queue %0d", s, e, t, slot % QUEUES));
@@ -538,6 +580,22 @@ module scp_top_tb;
     end
     if ($isunknown(scan_out)) begin
       fail("unknown scan_out");
+    end
+  endfunction
+
+  // A stream with entries waiting carries one a cycle while cqe_ready is high, also at the edges that sample rst_n
+  // low before the core is in reset
+  function automatic void check_egress_open();
+    int waiting;
+    for (int s = 0; s < STREAMS; s++) begin
+      waiting = 0;
+      for (int k = 4 * s; k < 4 * s + 4; k++) begin
+        waiting += entries_left(k);
+      end
+      if (waiting >= 8 && cqe_ready[s] && cqe_valid[s] !== 1'b1) begin
+        fail($sformatf("stream %0d: no completion entry with %0d waiting, as rst_n falls before the core is in reset",
+                       s, waiting));
+      end
     end
   endfunction
 
@@ -642,6 +700,9 @@ module scp_top_tb;
 
     // Handshakes of the edge
     if (monitoring && !was_in_reset) begin
+      if (egress_backlog && !sync_first) begin
+        check_egress_open();
+      end
       for (int k = 0; k < TILES; k++) begin
         if (cap_valid[k] && cap_ready[k]) begin
           take_beat(k);
@@ -662,8 +723,11 @@ module scp_top_tb;
           take_entry(s, cqe_data[128*s +: 128]);
         end
       end
-      if (checking_known && cycle_count > reset_left_cycle + 8 && stc_ready != '1) begin
-        fail($sformatf("stc_ready %b is low outside reset", stc_ready));
+      for (int k = 0; k < TILES; k++) begin
+        if (checking_known && cycle_count > reset_left_cycle + longint'(stc_grace[k]) && stc_ready[k] !== 1'b1) begin
+          fail($sformatf("tile %0d: stc_ready low outside reset, %0d cycles after the reset ended", k,
+                         cycle_count - reset_left_cycle));
+        end
       end
     end
     if (monitoring && was_in_reset) begin
@@ -1149,6 +1213,26 @@ module scp_top_tb;
       end
     end
     wait_cycles(20);
+  endtask
+
+  // Until every command has all its descriptors and credits back, so that only completion entries are left, and
+  // then until those have reached the merge
+  task automatic wait_entries_only(longint limit_cycles);
+    longint start;
+    bit waiting;
+    start = cycle_count;
+    do begin
+      @(posedge clk);
+      waiting = 0;
+      for (int k = 0; k < TILES; k++) begin
+        waiting |= beats[k].size() != 0 || presenting[k] || dsc_command[k].size() != 0 || stc_queue[k].size() != 0 ||
+                   unsent[k].size() != 0;
+      end
+    end while (waiting && cycle_count - start <= limit_cycles);
+    if (waiting) begin
+      fail($sformatf("descriptors and completions not done after %0d cycles:%s", limit_cycles, pending_text()));
+    end
+    wait_cycles(50);
   endtask
 
   // Event counters. Each tile's counters are read once every command of that tile has completed, so that the reads
@@ -1693,6 +1777,24 @@ module scp_top_tb;
     end
   endtask
 
+  // Storage completions for free tags, waiting for the first cycle after a core reset: a burst of six in one half of
+  // the tiles, a single one in the other. A single completion must leave stc_ready high. A burst may find it low
+  // for up to two cycles, while the tiles leave reset behind the slices, so those tiles keep an allowance and are
+  // held to the count of dropped completions instead.
+  bit release_burst_low = 1;
+
+  function automatic void queue_release_completions();
+    bit burst;
+    for (int k = 0; k < TILES; k++) begin
+      burst = (k < 4) == release_burst_low;
+      stc_grace[k] = burst ? 8 : 0;
+      for (int c = 0; c < (burst ? 6 : 1); c++) begin
+        queue_bad_completion(k, 5'(edge_random.next()), 6'(edge_random.range(1, 63)));
+      end
+    end
+    release_burst_low = !release_burst_low;
+  endfunction
+
   task automatic run_core_reset();
     int spaces[$];
     logic [31:0] data;
@@ -1730,6 +1832,7 @@ module scp_top_tb;
       end
     join
     wait (resets_entered > entered);
+    queue_release_completions();
 
     // The APB side in core reset
     polls = 0;
@@ -1784,14 +1887,25 @@ module scp_top_tb;
     push_mixed_traffic(spaces, 12, 4);
     finish_traffic(30000);
 
-    // A second, short reset with no APB access during it
+    // A second, short reset with no APB access during it. Completion entries are held back first, so that both
+    // streams have a backlog as rst_n falls.
+    for (int s = 0; s < STREAMS; s++) begin
+      cqe_ready_percent[s] = 0;
+    end
     push_mixed_traffic(spaces, 12, 2);
-    wait_cycles(host_random.range(100, 200));
+    wait_entries_only(20000);
+    for (int s = 0; s < STREAMS; s++) begin
+      cqe_ready_percent[s] = 100;
+    end
+    egress_backlog = 1;
+    wait_cycles(host_random.range(2, 6));
     entered = resets_entered;
     @(posedge clk);
     #(clk_period_ns * 0.83 * 1ns);
     rst_n = 1'b0;
     wait (resets_entered > entered);
+    egress_backlog = 0;
+    queue_release_completions();
     push_mixed_traffic(spaces, 1, 0);
     wait_cycles(36);
     #(clk_period_ns * 0.29 * 1ns);
@@ -2041,6 +2155,349 @@ module scp_top_tb;
     check_event(0, EVENT_DESCRIPTOR);
   endtask
 
+  // A command over extents first to last of n, each whole
+  function automatic void push_extents(int k, int n, int first, int last);
+    push_command(k, random_opcode(), n, 64'(space_start(n, first)),
+                 16'(space_end(n, last) - space_start(n, first)), 0, 0);
+  endfunction
+
+  // Installs that pass over held entries, the cache filled to its depth with a run over all of it that ends before
+  // the command, runs held at a tile's output while their namespace is invalidated, blocks across 2^16 and decode
+  // failures in every tile
+  task automatic run_cache();
+    int space_w;
+    int space_m;
+    int space_q;
+    int lengths[$];
+    int m_lengths[$];
+    logic [35:0] m_first;
+    int depth;
+    int held;
+    int taken;
+    int waited;
+    logic [63:0] slba;
+    logic [35:0] last;
+
+    // Extents of W of at most 32 blocks, so that a whole extent is one descriptor, from just below block 2^16 to
+    // past it
+    space_w = 26;
+    space_m = 41;
+    space_q = 53;
+    for (int i = 0; i < 12; i++) begin
+      lengths.push_back(host_random.range(20, 32));
+    end
+    build_space_lengths(space_w, 36'h1_0000 - 36'(host_random.range(60, 150)), lengths, -1, -1);
+
+    // Extent 1 of M ends on an odd block and extent 2 on an even one, so that a step past a run of the two that
+    // mixed both ends would skip a block
+    for (int i = 0; i < 4; i++) begin
+      m_lengths.push_back(host_random.range(20, 60));
+    end
+    m_lengths[2] = m_lengths[2] | 1;
+    m_first = 36'(host_random.range(0, 50000));
+    if (((m_first + 36'(m_lengths[0] + m_lengths[1])) & 36'd1) == 36'd1) begin
+      m_first = m_first + 36'd1;
+    end
+    build_space_lengths(space_m, m_first, m_lengths, -1, -1);
+    build_space(space_q, 36'(host_random.range(0, 50000)), 8, 20, 32, -1, -1);
+    program_spaces('{space_w, space_m, space_q});
+    background_spaces = '{space_w, space_m, space_q};
+    set_streams(100, 100, RETURN_AT_ONCE, 100);
+    for (int k = 0; k < TILES; k++) begin
+      miss_exact[k] = 0;
+    end
+    enable_tiles(8'hFF);
+
+    // From a cold cache, extents 0 to 7 of Q and then extent 1 of M fill the entries in order, and the pointer
+    // wraps to entry 0. A run over Q's first five extents is held in the splitter while extent 2 of M is
+    // installed, so that install passes over the held entries to entry 5. A command from extent 1 of M into
+    // extent 3 then finds a run whose higher extent sits in the lower entry.
+    for (int k = 0; k < TILES; k++) begin
+      push_extents(k, space_q, 0, 7);
+      push_extents(k, space_m, 1, 1);
+    end
+    wait_drained(20000, 0);
+    for (int k = 0; k < TILES; k++) begin
+      dsc_ready_low[k] = 1;
+      push_extents(k, space_q, 0, 4);
+    end
+    wait_cycles(100);
+    for (int k = 0; k < TILES; k++) begin
+      push_extents(k, space_m, 2, 2);
+    end
+    wait_cycles(300);
+    for (int k = 0; k < TILES; k++) begin
+      dsc_ready_low[k] = 0;
+    end
+    wait_drained(20000, 0);
+    for (int k = 0; k < TILES; k++) begin
+      slba = 64'(space_start(space_m, 1) + 36'(host_random.range(0, 5)));
+      last = space_start(space_m, 3) + 36'(host_random.range(0, 5));
+      push_command(k, random_opcode(), space_m, slba, 16'(last - slba[35:0]), 0, 0);
+    end
+    wait_drained(20000, 0);
+
+    // One command for each extent of W from 0 up, which replaces every cache entry
+    for (int k = 0; k < TILES; k++) begin
+      for (int i = 0; i < CACHE_DEPTH; i++) begin
+        push_extents(k, space_w, i, i);
+      end
+    end
+    wait_drained(20000, 0);
+
+    // A run over every entry that stops before the next extent. Its fetch must wait while the splitter holds them
+    // all.
+    for (int k = 0; k < TILES; k++) begin
+      dsc_ready_low[k] = 1;
+      slba = 64'(space_start(space_w, 0) + 36'(host_random.range(0, 5)));
+      last = space_start(space_w, CACHE_DEPTH) + 36'(host_random.range(0, 5));
+      push_command(k, random_opcode(), space_w, slba, 16'(last - slba[35:0]), 0, 0);
+    end
+    wait_cycles(400);
+    for (int k = 0; k < TILES; k++) begin
+      dsc_ready_low[k] = 0;
+    end
+    wait_drained(20000, 0);
+    for (int k = 0; k < TILES; k++) begin
+      push_command(k, random_opcode(), space_m, 64'(space_start(space_m, 0)), 16'(host_random.range(0, 15)), 0, 0);
+    end
+    wait_drained(20000, 0);
+
+    // One tile at a time, the last descriptor of a run looked up before the begin waits in the tile's output
+    // register (tiles 0 to 3) or its skid register (tiles 4 to 7), with a run of M behind it. The top's slices hold four descriptors of tiles in columns 0 and 1 and two of the others, so the run
+    // is made that much longer, and its extents are cached first so that it is one run. The invalidate stays
+    // pending until dsc_ready rises.
+    for (int k = 0; k < TILES; k++) begin
+      depth = (k % 4 < 2) ? 4 : 2;
+      held = depth + 1 + k / 4;
+      push_extents(k, space_w, 2, 1 + held);
+      wait_drained(20000, 0);
+      dsc_ready_low[k] = 1;
+      taken = tile_commands[k].size();
+      push_extents(k, space_w, 2, 1 + held);
+      push_command(k, random_opcode(), space_m, 64'(space_start(space_m, 0) + 36'(host_random.range(0, 3))),
+                   16'(host_random.range(0, 15)), 0, 0);
+      waited = 0;
+      while (tile_commands[k].size() < taken + 2 && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (tile_commands[k].size() < taken + 2) begin
+        fail($sformatf("tile %0d has not taken its two commands after 2000 cycles", k));
+      end
+      wait_cycles(400);
+      reg_write(REG_UPDATE_BEGIN, 32'(space_w));
+      under_update[space_w] = 1;
+      reg_expect(REG_UPDATE_STATUS, 32'h3);
+      reg_expect(REG_UPDATE_STATUS, 32'h3);
+      dsc_ready_low[k] = 0;
+      wait_invalidate_done();
+      for (int j = 0; j < TILES; j++) begin
+        cache[j].invalidate(space_w);
+      end
+      under_update[space_w] = 0;
+      reg_write(REG_UPDATE_END, 32'(space_w));
+      reg_expect(REG_UPDATE_STATUS, 32'h0);
+    end
+
+    // Decode failures and commands across block 2^16 in every tile
+    for (int k = 0; k < TILES; k++) begin
+      push_decode_errors(k, space_w);
+      push_extents(k, space_w, host_random.range(0, 3), host_random.range(5, 11));
+    end
+    finish_traffic(30000);
+  endtask
+
+  // Every scoreboard filled with completions held: exactly 32 commands issue, the rest wait for a tag
+  task automatic fill_scoreboards(int n);
+    int base[TILES];
+    int issued;
+    longint quiet_since;
+    longint last_count;
+    longint total;
+    logic [63:0] slba;
+    logic [35:0] last;
+    bench_command held;
+
+    for (int k = 0; k < TILES; k++) begin
+      base[k] = tile_commands[k].size();
+      return_hold[k] = 1;
+      for (int c = 0; c < TAGS + 4; c++) begin
+        slba = 64'(space_start(n, 0) + 36'(host_random.range(0, int'(space_end(n, 6) - space_start(n, 0)))));
+        last = slba[35:0] + 36'(host_random.range(32, 90));
+        if (last > space_end(n, 7)) begin
+          last = space_end(n, 7);
+        end
+        push_command(k, random_opcode(), n, slba, 16'(last - slba[35:0]), 0, 0);
+      end
+    end
+
+    // Until no tile has issued a descriptor for 300 cycles
+    quiet_since = cycle_count;
+    last_count = 0;
+    while (cycle_count - quiet_since < 300) begin
+      wait_cycles(1);
+      total = 0;
+      for (int k = 0; k < TILES; k++) begin
+        total += descriptors_taken[k];
+      end
+      if (total != last_count) begin
+        last_count = total;
+        quiet_since = cycle_count;
+      end
+    end
+    for (int k = 0; k < TILES; k++) begin
+      issued = 0;
+      for (int i = base[k]; i < tile_commands[k].size(); i++) begin
+        if (tile_commands[k][i].seen > 0) begin
+          issued++;
+        end
+        if (i < base[k] + TAGS && tile_commands[k][i].seen != tile_commands[k][i].expected) begin
+          fail($sformatf("tile %0d command %0d has %0d of %0d descriptors with its scoreboard not yet full", k, i,
+                         tile_commands[k][i].seen, tile_commands[k][i].expected));
+        end
+        if (i >= base[k] + TAGS && tile_commands[k][i].seen != 0) begin
+          fail($sformatf("tile %0d command %0d issues descriptors with 32 commands outstanding", k, i));
+        end
+      end
+      if (issued != TAGS) begin
+        fail($sformatf("tile %0d issued descriptors for %0d commands with no completion returned, expected 32", k,
+                       issued));
+      end
+    end
+
+    // Completions back to back, one credit at a time for most commands
+    for (int k = 0; k < TILES; k++) begin
+      for (int i = base[k]; i < base[k] + TAGS && i < tile_commands[k].size(); i++) begin
+        held = tile_commands[k][i];
+        while (held.unsent > 0) begin
+          queue_completion(k, held, (i % 3 == 0) ? held.unsent : 1);
+        end
+      end
+      unsent[k].delete();
+      return_hold[k] = 0;
+    end
+    wait_drained(20000, 1);
+  endtask
+
+  // A backlog of completion entries in every tile, released at once
+  task automatic merge_backlog(int n);
+    int i;
+    logic [35:0] first;
+    logic [35:0] last;
+
+    set_streams(100, 0, RETURN_AT_ONCE, 100);
+    for (int k = 0; k < TILES; k++) begin
+      for (int c = 0; c < 28; c++) begin
+        i = host_random.range(0, 7);
+        first = space_start(n, i) + 36'(host_random.range(0, int'(space_end(n, i) - space_start(n, i))));
+        last = first + 36'(host_random.range(0, 31));
+        if (last > space_end(n, i)) begin
+          last = space_end(n, i);
+        end
+        push_command(k, random_opcode(), n, 64'(first), 16'(last - first), 0, 0);
+      end
+    end
+    wait_entries_only(20000);
+    for (int s = 0; s < STREAMS; s++) begin
+      previous_tile[s] = -1;
+      cqe_ready_percent[s] = 100;
+    end
+    merge_check = 1;
+    wait_drained(20000, 0);
+    merge_check = 0;
+    note($sformatf("%0d entries checked against the round robin of a full backlog", rotations_checked));
+  endtask
+
+  // One command of a single descriptor in tile k, followed until it is done and its entry has had time to reach
+  // the merge
+  task automatic complete_single(int k, int n);
+    int index;
+    int waited;
+    logic [35:0] first;
+    index = tile_commands[k].size();
+    first = space_start(n, 0) + 36'(host_random.range(0, 20));
+    push_command(k, random_opcode(), n, 64'(first), 16'(host_random.range(0, 10)), 0, 0);
+    waited = 0;
+    while ((tile_commands[k].size() <= index || !command_done(tile_commands[k][index])) && waited < 5000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= 5000) begin
+      fail($sformatf("tile %0d: command not done after 5000 cycles", k));
+    end
+    wait_cycles(50);
+  endtask
+
+  // Round robin after an entry that was alone at the merge. With cqe_ready low, the stream's output slice takes
+  // two entries of tile w, and a third of w and one of w + 1 then wait at the merge together, where w + 1 must
+  // win. An entry of w + 2 passes first, so that the merge does not start from w + 1.
+  task automatic merge_probe(int n, int s, int w);
+    int tile_w;
+    int tile_next;
+    int want[$];
+    tile_w = 4 * s + w;
+    tile_next = 4 * s + (w + 1) % 4;
+    set_streams(100, 100, RETURN_AT_ONCE, 100);
+    complete_single(4 * s + (w + 2) % 4, n);
+    wait_drained(5000, 0);
+    cqe_ready_percent[s] = 0;
+    complete_single(tile_w, n);
+    complete_single(tile_w, n);
+    fork
+      complete_single(tile_w, n);
+      complete_single(tile_next, n);
+    join
+    probe_tiles[s].delete();
+    probe_record[s] = 1;
+    cqe_ready_percent[s] = 100;
+    wait_drained(5000, 0);
+    probe_record[s] = 0;
+    want = '{tile_w, tile_w, tile_next, tile_w};
+    if (probe_tiles[s] != want) begin
+      fail($sformatf("stream %0d: entries came from tiles %p, expected %p", s, probe_tiles[s], want));
+    end
+  endtask
+
+  // Full scoreboards twice, a merge of held-up entries, and every event counter cleared
+  task automatic run_scoreboard();
+    int space_s;
+
+    space_s = 30;
+    build_space(space_s, 36'(host_random.range(0, 50000)), 8, 40, 90, -1, -1);
+    program_spaces('{space_s});
+    background_spaces = '{space_s};
+    set_streams(100, 100, RETURN_RANDOM, 60);
+    enable_tiles(8'hFF);
+    fill_scoreboards(space_s);
+    fill_scoreboards(space_s);
+    merge_backlog(space_s);
+    merge_probe(space_s, 0, host_random.range(0, 3));
+    merge_probe(space_s, 1, host_random.range(0, 3));
+    finish_traffic(20000);
+
+    // Counters cleared while every tile is idle, then events of every kind
+    for (int k = 0; k < TILES; k++) begin
+      for (int e = 0; e < EVENTS; e++) begin
+        reg_write(event_address(k, e), host_random.next());
+        expected_events[k][e] = 0;
+      end
+    end
+    set_streams(90, 90, RETURN_RANDOM, 60);
+    for (int k = 0; k < TILES; k++) begin
+      queue_bad_completion(k, 5'(host_random.next()), 6'(host_random.range(1, 63)));
+    end
+    wait_cycles(40);
+    for (int k = 0; k < TILES; k++) begin
+      push_malformed(k, host_random.range(1, 3), 0);
+      push_command(k, 8'h00, space_s, 64'(space_start(space_s, 0)), 16'd3, 0, 0);
+      for (int c = 0; c < 3; c++) begin
+        push_random_command(k, space_s, 0, 7, 0, 80, host_random.range(0, 3), 0);
+      end
+    end
+    finish_traffic(20000);
+  endtask
+
   // Main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2061,6 +2518,7 @@ module scp_top_tb;
       dsc_ready_percent[k] = 100;
       dsc_ready_low[k] = 0;
       return_hold[k] = 0;
+      stc_grace[k] = 0;
       miss_exact[k] = 1;
       last_activity[k] = 0;
       beats_taken[k] = 0;
@@ -2069,6 +2527,8 @@ module scp_top_tb;
     for (int s = 0; s < STREAMS; s++) begin
       cqe_ready_percent[s] = 100;
       entries_taken[s] = 0;
+      previous_tile[s] = -1;
+      probe_record[s] = 0;
     end
     for (int n = 0; n < NAMESPACES; n++) begin
       first_version[n] = 1;
@@ -2092,6 +2552,8 @@ module scp_top_tb;
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "stalls": run_stalls();
+      "cache": run_cache();
+      "scoreboard": run_scoreboard();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
