@@ -46,8 +46,14 @@ both self-checking testbenches against the reference model, the placed tile
 and top, and `signoff run --early` on both levels.
 
 Open: clock trees, routing, GDS, hand-off views, power and IR drop, flat
-timing across the hierarchy, coverage, and the full `signoff run`. Items that
-signoff judges and that are not met yet are listed in `signoff/pending`.
+timing across the hierarchy, coverage, and the full `signoff run`. No item
+that signoff has judged so far is open, so there is no `signoff/pending` yet.
+
+Known weakness: after a core reset ends, the top's `stc_ready` stays low for
+one or two more cycles while the slices and tiles leave reset, although the
+specification has it low only in reset. The top-level bench tolerates up to
+8 cycles there and checks a single completion strictly; the RTL or the
+specification must change before RTL freeze.
 
 ## Building and testing
 
