@@ -17,8 +17,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Scan enable is held low in this mode, so the scan flops take D and the
-# clock gates follow their enables. Shift is timed in its own mode.
-set_case_analysis 0 [get_ports scan_en]
+# clock gates follow their enables. Shift is timed in its own mode. The flow
+# leaves it free after the clock tree, so that hold repair covers the chains.
+if {![info exists ::test_pins_free] || !$::test_pins_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # port loads and drivers
 set_load 10 [all_outputs]

@@ -30,8 +30,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 # Test controls are static in this mode. Holding test_mode low selects the
 # reset synchronizers' outputs, and holding scan_en low makes every scan
 # flop take D and every clock gate follow its enable.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves both free after the clock tree, so that hold repair
+# covers the chains.
+if {![info exists ::test_pins_free] || !$::test_pins_free} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # port loads and drivers
 set_load 10 [all_outputs]

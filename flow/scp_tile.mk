@@ -37,13 +37,25 @@ tile_env = $(common_env) DESIGN=scp_tile LEVEL_DIR=$(TILE_DIR) \
 	M5_STRAP_OFFSET_UM=$(TILE_M5_STRAP_OFFSET_UM) M5_STRAP_PITCH_UM=$(TILE_M5_STRAP_PITCH_UM) M5_STRAP_PAIR_UM=0.312 \
 	M6_STRAP_OFFSET_UM=$(TILE_M6_STRAP_OFFSET_UM) M6_STRAP_PITCH_UM=$(TILE_M6_STRAP_PITCH_UM)
 
-.PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-global tile-place tile-abstract
+# clock tree and routing
+TILE_HOLD_MARGIN_PS := 10
+TILE_ROUTE_ADJUSTMENT := 0.25
+
+tile_routed_env = $(tile_env) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="" HOLD_MARGIN_PS=$(TILE_HOLD_MARGIN_PS) \
+	ROUTE_ADJUSTMENT=$(TILE_ROUTE_ADJUSTMENT)
+
+.PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-global tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-abstract
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_4_scan.odb
 tile-pins: $(TILE_DIR)/3_pins.odb
 tile-pdn: $(TILE_DIR)/4_pdn.odb
 tile-global: $(TILE_DIR)/5_2_stitch.odb
 tile-place: $(TILE_DIR)/5_3_place.odb
+tile-cts: $(TILE_DIR)/6_3_cts.odb
+tile-grt: $(TILE_DIR)/7_1_grt.odb
+tile-route: $(TILE_DIR)/7_2_route.odb
+tile-final: $(TILE_DIR)/final.odb
+tile-gds: $(TILE_DIR)/final.gds
 tile-abstract: $(TILE_DIR)/scp_tile.lef $(TILE_DIR)/scp_tile_SS.lib $(TILE_DIR)/scp_tile_FF.lib $(TILE_DIR)/scp_tile_TT.lib
 
 $(TILE_DIR)/1_synth.v: $(TILE_FILES) $(TILE_JSON) $(SYNTH_LIBS) flow/common.mk flow/scripts/synth.tcl
@@ -75,7 +87,30 @@ $(TILE_DIR)/5_2_stitch.odb: $(TILE_DIR)/5_1_global.odb flow/scripts/scan_stitch.
 $(TILE_DIR)/5_3_place.odb: $(TILE_DIR)/5_2_stitch.odb flow/scripts/place_detail.tcl constraints/scp_tile.func.sdc
 	$(call stage,5_3_place,$(tile_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/place_detail.tcl)
 
-$(TILE_DIR)/scp_tile_%.lib: $(TILE_DIR)/5_3_place.odb flow/scripts/abstract.tcl $(call corner_libs,%)
+$(TILE_DIR)/6_1_tree.odb: $(TILE_DIR)/5_3_place.odb flow/scripts/cts.tcl $(FAST_FLOW_LIBS)
+	$(call stage,6_1_tree,$(tile_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/cts.tcl)
+
+$(TILE_DIR)/6_2_restitch.odb: $(TILE_DIR)/6_1_tree.odb flow/scripts/scan_stitch.py
+	$(call stage,6_2_restitch,$(tile_env) RESTITCH=1 INPUT_DB=$< OUTPUT_DB=$@ \
+		$(OPENROAD) -python -no_splash -exit flow/scripts/scan_stitch.py)
+
+$(TILE_DIR)/6_3_cts.odb: $(TILE_DIR)/6_2_restitch.odb flow/scripts/cts_repair.tcl
+	$(call stage,6_3_cts,$(tile_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< \
+		$(OPENROAD) -no_splash -exit flow/scripts/cts_repair.tcl)
+
+$(TILE_DIR)/7_1_grt.odb: $(TILE_DIR)/6_3_cts.odb flow/scripts/route_global.tcl
+	$(call stage,7_1_grt,$(tile_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_global.tcl)
+
+$(TILE_DIR)/7_2_route.odb: $(TILE_DIR)/7_1_grt.odb flow/scripts/route_detail.tcl
+	$(call stage,7_2_route,$(tile_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_detail.tcl)
+
+$(TILE_DIR)/final.odb: $(TILE_DIR)/7_2_route.odb flow/scripts/final.tcl
+	$(call stage,8_final,$(tile_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/final.tcl)
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.odb flow/scripts/gds.py
+	$(call stage,8_gds,$(call gds_stream,scp_tile,$(TILE_DIR),$(CELL_GDS)))
+
+$(TILE_DIR)/scp_tile_%.lib: $(TILE_DIR)/final.odb flow/scripts/abstract.tcl $(call corner_libs,%)
 	$(call stage,6_view_$*,$(tile_env) FLOW_LIBS="$(call corner_libs,$*)" CORNER=$* INPUT_DB=$< \
 		$(OPENROAD) -no_splash -exit flow/scripts/abstract.tcl)
 

@@ -34,12 +34,26 @@ top_env = $(common_env) DESIGN=scp_top LEVEL_DIR=$(TOP_DIR) \
 	SCAN_CHAINS="clk:1 pclk:1" SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) \
 	SYNC_FIRST_STAGE='(\.meta(\[\d+\])?|\.stage1_n)_reg$$'
 
-.PHONY: top-synth top-floorplan top-pins top-pdn top-place
+# clock tree and routing
+TOP_HOLD_MARGIN_PS := 10
+TOP_ROUTE_ADJUSTMENT := 0.25
+MACRO_LEFS_scp_top = $(SRAM_LEF) $(TILE_DIR)/scp_tile.lef
+
+top_routed_env = $(top_env) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="$(SRAM_LIB) $(TILE_DIR)/scp_tile_FF.lib" \
+	HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) \
+	TILE_LATENCY_REPORT=$(TILE_DIR)/reports/6_cts.latency.txt
+
+.PHONY: top-synth top-floorplan top-pins top-pdn top-place top-cts top-grt top-route top-final top-gds
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_4_scan.odb
 top-pins: $(TOP_DIR)/3_pins.odb
 top-pdn: $(TOP_DIR)/4_pdn.odb
 top-place: $(TOP_DIR)/5_3_place.odb
+top-cts: $(TOP_DIR)/6_1_cts.odb
+top-grt: $(TOP_DIR)/7_1_grt.odb
+top-route: $(TOP_DIR)/7_2_route.odb
+top-final: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds
 
 $(TOP_DIR)/1_synth.v: $(TOP_FILES) $(TOP_JSON) $(SYNTH_LIBS) flow/common.mk flow/scripts/synth.tcl
 	$(call stage,1_synth,$(top_env) RTL_FILES="$(TOP_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" \
@@ -73,3 +87,23 @@ $(TOP_DIR)/5_2_stitch.odb: $(TOP_DIR)/5_1_global.odb flow/scripts/scan_stitch.py
 
 $(TOP_DIR)/5_3_place.odb: $(TOP_DIR)/5_2_stitch.odb flow/scripts/place_detail.tcl flow/scripts/report.tcl constraints/scp_top.func.sdc
 	$(call stage,5_3_place,$(top_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/place_detail.tcl)
+
+$(TOP_DIR)/6_1_cts.odb: $(TOP_DIR)/5_3_place.odb flow/scripts/cts_top.tcl $(FAST_FLOW_LIBS) $(TILE_DIR)/scp_tile_FF.lib
+	$(call stage,6_1_cts,$(top_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/cts_top.tcl)
+
+$(TOP_DIR)/7_1_grt.odb: $(TOP_DIR)/6_1_cts.odb flow/scripts/route_global.tcl
+	$(call stage,7_1_grt,$(top_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_global.tcl)
+
+$(TOP_DIR)/7_2_route.odb: $(TOP_DIR)/7_1_grt.odb flow/scripts/route_detail.tcl
+	$(call stage,7_2_route,$(top_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_detail.tcl)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/7_2_route.odb flow/scripts/final.tcl
+	$(call stage,8_final,$(top_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/final.tcl)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TILE_DIR)/final.gds flow/scripts/gds.py
+	$(call stage,8_gds,$(call gds_stream,scp_top,$(TOP_DIR),$(CELL_GDS) $(TILE_DIR)/final.gds))
+
+# IR feed points for sign-off, committed as signoff/scp_top.power.toml
+.PHONY: top-bumps
+top-bumps: $(TOP_DIR)/4_pdn.odb flow/scripts/bump_sources.py
+	INPUT_DB=$< OUTPUT_TOML=signoff/scp_top.power.toml $(OPENROAD) -python -no_splash -exit flow/scripts/bump_sources.py

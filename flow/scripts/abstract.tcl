@@ -1,4 +1,4 @@
-# Abstract and timing view of the placed tile, one corner a session
+# Abstract and timing view of the routed tile, one corner a session
 source flow/scripts/open.tcl
 
 # With several corners loaded, every view would get the slow clock-to-output.
@@ -7,11 +7,12 @@ read_libraries
 read_db $::env(INPUT_DB)
 
 # The view is written without port drivers, since the top's own drivers and
-# wires take their place.
+# wires take their place, and with the built tree's latencies.
 set ::timing_view 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set view $level/scp_tile_$corner.lib
 write_timing_model -library_name scp_tile_$corner $view
 

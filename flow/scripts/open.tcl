@@ -3,9 +3,21 @@ set_thread_count $::env(THREADS)
 suppress_message STA 1212
 set level $::env(LEVEL_DIR)
 
+# From the clock tree on, a stage holds the slow corner for setup and the
+# fast one for hold.
 proc read_libraries {} {
+    if {![info exists ::env(FAST_LIBS)]} {
+        foreach lib [concat $::env(FLOW_LIBS) $::env(MACRO_LIBS)] {
+            read_liberty $lib
+        }
+        return
+    }
+    define_corners slow fast
     foreach lib [concat $::env(FLOW_LIBS) $::env(MACRO_LIBS)] {
-        read_liberty $lib
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
+        read_liberty -corner fast $lib
     }
 }
 
@@ -13,6 +25,14 @@ proc read_libraries {} {
 proc open_stage {} {
     read_libraries
     read_db $::env(INPUT_DB)
+
+    # After the tree is built, clocks are propagated, and scan_en and
+    # test_mode are left free, so that hold repair also covers the shift
+    # paths. The modes' own SDCs hold them by case analysis at sign-off.
+    if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+        set ::clock_tree_built 1
+        set ::test_pins_free 1
+    }
     read_sdc $::env(SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE)

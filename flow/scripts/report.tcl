@@ -51,10 +51,12 @@ proc report_stage {name} {
     set utilization [expr {100.0 * $occupied / ([$core dx] * [$core dy] / 1e6)}]
 
     set wns [expr {min(0.0, [sta::worst_slack_cmd max])}]
+    set hold_wns [expr {min(0.0, [sta::worst_slack_cmd min])}]
     set summary [open $reports/$name.summary.txt w]
     foreach line [list \
         [format "wns_ps %.1f" [sta::time_sta_ui $wns]] \
         [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] \
+        [format "hold_wns_ps %.1f" [sta::time_sta_ui $hold_wns]] \
         "cells $cells" \
         "scan_flops $flops" \
         [format "slvt_pct %.1f" [expr {100.0 * $slvt / max($cells, 1)}]] \

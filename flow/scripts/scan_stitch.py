@@ -1,4 +1,5 @@
-# Stitch scan chains by location on the globally placed design
+# Stitch scan chains by location on the globally placed design, and again
+# after the clock tree, so that each chain runs through one leaf net at a time
 import math
 import os
 import re
@@ -10,6 +11,7 @@ block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 max_length = int(os.environ.get("SCAN_MAX_LENGTH", "0"))
 sync_pattern = os.environ.get("SYNC_FIRST_STAGE", "")
+restitch = os.environ.get("RESTITCH", "0") == "1"
 
 
 def driver(net):
@@ -90,6 +92,16 @@ for unit in units.values():
     domains.setdefault(root, []).append(unit)
 
 
+# Flops on one clock net in a row, so that a link between neighbours sees
+# almost no skew. Links between leaf nets are the ones that need hold
+# buffers, and before this grouping they were most of the chain.
+def group_by_clock_net(units):
+    first_seen = {}
+    for position, unit in enumerate(units):
+        first_seen.setdefault(unit[0].findITerm("CLK").getNet().getName(), position)
+    return sorted(units, key=lambda unit: first_seen[unit[0].findITerm("CLK").getNet().getName()])
+
+
 # Chains of a domain split its flops into bands across the die, and each band
 # is walked in columns, down one and up the next, so every chain starts and
 # ends near the north edge.
@@ -106,6 +118,7 @@ def order(units, chains):
             column = sorted(band[first:first + per_column], key=lambda unit: centre(unit[0])[1],
                             reverse=index % 2 == 0)
             chain.extend(column)
+        chain = group_by_clock_net(chain)
         ordered.append([inst for unit in chain for inst in unit])
     return ordered
 
@@ -141,30 +154,94 @@ def tied_off(bterm):
     return True
 
 
-scan_inputs = sorted((b for b in block.getBTerms() if re.fullmatch(r"scan_in\[\d+\]", b.getName())
-                      and (b.getNet() is None or not b.getNet().getITerms())), key=port_index)
-scan_outputs = sorted((b for b in block.getBTerms() if re.fullmatch(r"scan_out\[\d+\]", b.getName())
-                       and tied_off(b)), key=port_index)
-if len(scan_inputs) < len(chains) or len(scan_outputs) < len(chains):
-    raise SystemExit(f"stitch: {len(chains)} chains need pin pairs, but only {len(scan_inputs)} scan inputs "
-                     f"and {len(scan_outputs)} scan outputs are free")
+# The net that a port drives, past its input buffer
+def past_buffer(net):
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("BUF"):
+        return loads[0].getInst().getFirstOutput().getNet()
+    return net
+
+
+# The pin that takes a chain's last bit: an output port, or its buffer's input
+def tail_sink(bterm):
+    source = driver(bterm.getNet()) if bterm.getNet() is not None else None
+    if source is not None and source.getInst().getMaster().getName().startswith("BUF"):
+        return source.getInst().findITerm("A")
+    return bterm
+
 
 ties = set()
-for (domain, chain), scan_in, scan_out in zip(chains, scan_inputs, scan_outputs):
-    if scan_in.getNet() is None:
-        scan_in.connect(odb.dbNet_create(block, scan_in.getName()))
-    chain[0].findITerm("SI").connect(scan_in.getNet())
-    for previous, inst in zip(chain, chain[1:]):
-        inst.findITerm("SI").connect(output_net(previous))
+if restitch:
+    # The ports keep their chains. Every link is undone, and the chains are
+    # laid again in the new order between the same pins.
+    heads = []
+    for bterm in sorted((b for b in block.getBTerms() if re.fullmatch(r"scan_in\[\d+\]", b.getName())),
+                        key=port_index):
+        if bterm.getNet() is None:
+            continue
+        head = past_buffer(bterm.getNet())
+        if any(iterm.getMTerm().getName() == "SI" for iterm in head.getITerms()):
+            heads.append(head)
+    tails = []
+    for bterm in sorted((b for b in block.getBTerms() if re.fullmatch(r"scan_out\[\d+\]", b.getName())),
+                        key=port_index):
+        if bterm.getNet() is not None and not tied_off(bterm):
+            tails.append(tail_sink(bterm))
+    if len(heads) != len(chains) or len(tails) != len(chains):
+        raise SystemExit(f"stitch: {len(chains)} chains, but {len(heads)} scan inputs and {len(tails)} scan "
+                         "outputs are in use")
+    for inst in flops:
+        inst.findITerm("SI").disconnect()
+    for tail in tails:
+        tail.disconnect()
+    for (domain, chain), head, tail in zip(chains, heads, tails):
+        chain[0].findITerm("SI").connect(head)
+        for previous, inst in zip(chain, chain[1:]):
+            inst.findITerm("SI").connect(output_net(previous))
+        tail.connect(output_net(chain[-1]))
 
-    tie_net = scan_out.getNet()
-    if tie_net is not None:
-        scan_out.disconnect()
-        ties.add(tie_net.getName())
-    scan_out.connect(output_net(chain[-1]))
+    # Links left with no load: their buffers and the chain-only nets go.
+    changed = True
+    while changed:
+        changed = False
+        for net in list(block.getNets()):
+            if net.getBTerms() or net.isSpecial() or any(i.isInputSignal() for i in net.getITerms()):
+                continue
+            source = driver(net)
+            if source is None:
+                continue
+            master = source.getInst().getMaster().getName()
+            if master.startswith("BUF") or master.startswith("INV"):
+                odb.dbInst_destroy(source.getInst())
+                odb.dbNet_destroy(net)
+                changed = True
+            elif master.startswith("SDFH"):
+                odb.dbNet_destroy(net)
+else:
+    scan_inputs = sorted((b for b in block.getBTerms() if re.fullmatch(r"scan_in\[\d+\]", b.getName())
+                          and (b.getNet() is None or not b.getNet().getITerms())), key=port_index)
+    scan_outputs = sorted((b for b in block.getBTerms() if re.fullmatch(r"scan_out\[\d+\]", b.getName())
+                           and tied_off(b)), key=port_index)
+    if len(scan_inputs) < len(chains) or len(scan_outputs) < len(chains):
+        raise SystemExit(f"stitch: {len(chains)} chains need pin pairs, but only {len(scan_inputs)} scan inputs "
+                         f"and {len(scan_outputs)} scan outputs are free")
+    for (domain, chain), scan_in, scan_out in zip(chains, scan_inputs, scan_outputs):
+        if scan_in.getNet() is None:
+            scan_in.connect(odb.dbNet_create(block, scan_in.getName()))
+        chain[0].findITerm("SI").connect(scan_in.getNet())
+        for previous, inst in zip(chain, chain[1:]):
+            inst.findITerm("SI").connect(output_net(previous))
+
+        tie_net = scan_out.getNet()
+        if tie_net is not None:
+            scan_out.disconnect()
+            ties.add(tie_net.getName())
+        scan_out.connect(output_net(chain[-1]))
+
+for domain, chain in chains:
     length = sum(abs(a - b) for p, q in zip(chain, chain[1:]) for a, b in zip(centre(p), centre(q)))
-    print(f"stitch: {scan_in.getName()} to {scan_out.getName()}, {domain}, {len(chain)} flops, "
-          f"about {length:.0f} um of wire")
+    leaves = len({inst.findITerm("CLK").getNet().getName() for inst in chain})
+    print(f"stitch: {domain}, {len(chain)} flops on {leaves} clock nets, about {length:.0f} um of wire")
 
 # Tie cells and buffers left with no load go.
 for name in ties:

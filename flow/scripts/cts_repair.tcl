@@ -1,0 +1,21 @@
+# Setup and hold repair with the tree's latencies
+source flow/scripts/open.tcl
+open_stage
+
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_skew > $level/reports/6_cts.skew.txt
+report_clock_latency > $level/reports/6_cts.latency.txt
+
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+source flow/scripts/report.tcl
+report_stage 6_cts
+
+write_db $level/6_3_cts.odb

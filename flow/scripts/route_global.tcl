@@ -1,0 +1,31 @@
+# Global route, then repair with the routes' parasitics
+source flow/scripts/open.tcl
+open_stage
+
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+set_wire_rc -clock -layer M5
+
+# Overflow stops the stage: detailed routing starts only from a clean plan.
+set reports $level/reports
+global_route -congestion_iterations 30 -congestion_report_file $reports/7_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+source flow/scripts/report.tcl
+report_stage 7_grt_before_repair
+
+# Timing repair on the global routes. Electrical repair is left to the
+# placement stage: here it took over 15 minutes on the tile without ending.
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_congestion_incremental.rpt
+# ASAP7's technology LEF has no antenna rules, so this inserts no diode.
+repair_antennas
+global_connect
+
+estimate_parasitics -global_routing
+report_stage 7_grt
+
+write_db $level/7_1_grt.odb

@@ -1,0 +1,89 @@
+// scp_egress_pipe with the reset of each slice's main valid left out. The
+// four-state reset check must find the top's output valids unknown.
+module scp_egress_pipe #(
+  parameter int WIDTH  = 128,
+  parameter int STAGES = 1
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             port_enable,
+  input  logic             scan_en,
+  input  logic             source_valid,
+  output logic             source_ready,
+  input  logic [WIDTH-1:0] source_data,
+  output logic             port_valid,
+  input  logic             port_ready,
+  output logic [WIDTH-1:0] port_data
+);
+
+  logic [STAGES:0] link_valid;
+  logic [STAGES:0] link_ready;
+  logic [WIDTH-1:0] link_data [STAGES+1];
+
+  // Source side
+  assign link_valid[0] = source_valid;
+  assign link_data[0] = source_data;
+  assign source_ready = link_ready[0];
+
+  // Slices
+  for (genvar s = 0; s < STAGES; s++) begin : g_slice
+    logic             main_valid;
+    logic             skid_valid;
+    logic [WIDTH-1:0] main_data;
+    logic [WIDTH-1:0] skid_data;
+    logic             take;
+    logic             main_free;
+    logic             main_load;
+    logic             skid_load;
+    logic             main_clk;
+    logic             skid_clk;
+
+    assign take = link_valid[s] & !skid_valid;
+    assign main_free = !main_valid | link_ready[s+1];
+    assign main_load = main_free & (skid_valid | take);
+    assign skid_load = !main_free & take;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        skid_valid <= 1'b0;
+      end else if (main_free) begin
+        main_valid <= skid_valid | take;
+        skid_valid <= 1'b0;
+      end else if (take) begin
+        skid_valid <= 1'b1;
+      end
+    end
+
+    scp_clock_gate u_main_gate (
+      .clk         (clk),
+      .enable      (main_load),
+      .test_enable (scan_en),
+      .gated_clk   (main_clk)
+    );
+
+    always_ff @(posedge main_clk) begin
+      main_data <= skid_valid ? skid_data : link_data[s];
+    end
+
+    scp_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_data <= link_data[s];
+    end
+
+    assign link_ready[s] = !skid_valid;
+    assign link_valid[s+1] = main_valid;
+    assign link_data[s+1] = main_data;
+  end
+
+  // Port side
+  assign port_valid = link_valid[STAGES] & port_enable;
+  assign link_ready[STAGES] = port_ready & port_enable;
+  assign port_data = link_data[STAGES];
+
+endmodule
