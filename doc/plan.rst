@@ -266,10 +266,16 @@ Scan
 
 Every flip-flop is a scan flop (ASAP7 ``SDFH``, which has no asynchronous
 reset, hence the synchronous resets throughout). A tile has four chains of
-about 1,330 flops. The top's own flops take chains 32 to 43: its ``clk``
-flops in chains of at most 1,500 each, and its ``pclk`` flops in one chain.
-Every chain has its own pin pair at the top. No chain mixes clocks or ends on a synchronizer's first stage.
-Chains are stitched by location on the placed database.
+about 1,370 flops. The top's own flops take chains 32 to 41: its ``clk``
+flops in nine chains of at most 1,500 each, and its ``pclk`` flops in one
+chain. Pins 42 and 43 are spare. Every chain has its own pin pair at the top.
+No chain mixes clocks or ends on a synchronizer's first stage.
+
+Chains are stitched by location after global placement, with the flops of
+one clock net kept together, and stitched again after the clock tree in the
+same way, now by leaf net. A link between two flops on one leaf net sees
+almost no skew and needs no hold buffer. On the tile this cut hold buffers
+from 4,929 to 1,219 (run record tile-cts-02).
 
 Verification
 ------------

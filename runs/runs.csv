@@ -11,3 +11,6 @@ top-place-04,2026-12-20,scp_top,place,-170.5,-1691.4,,,,7711,"44-bit scan ports,
 top-place-05,2026-12-20,scp_top,place,-31.3,-55.6,,,,7715,"a synchronizer for each edge port, merged back into one by synthesis (top-place-05.rst)"
 tile-place-05,2026-12-20,scp_tile,place,0.0,0.0,,,,4034,"CACHE_ENTRIES 9, 25282 cells, 52.7% on the 88 um core (tile-place-05.rst)"
 top-place-06,2026-12-20,scp_top,place,0.0,0.0,,,,7705,"port synchronizers kept apart in synthesis; 45846 cells, 13073 scan flops (top-place-06.rst)"
+tile-cts-01,2026-12-21,scp_tile,cts,0.0,0.0,0.0,,,4741,"4929 hold buffers, 61.9% of the core before routing (tile-cts-02.rst)"
+tile-cts-02,2026-12-21,scp_tile,cts,0.0,0.0,0.0,,,4535,"chains restitched by clock leaf net; 1219 hold buffers, 59.2% (tile-cts-02.rst)"
+tile-grt-01,2026-12-21,scp_tile,global route,-10.7,-118.5,0.0,0,,4540,"no overflow; 246333 um of wire; 59.3%"

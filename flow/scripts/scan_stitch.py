@@ -182,41 +182,48 @@ if restitch:
         head = past_buffer(bterm.getNet())
         if any(iterm.getMTerm().getName() == "SI" for iterm in head.getITerms()):
             heads.append(head)
+    # Only outputs that a scan flop drives are this level's; a tile drives
+    # the others at the top.
     tails = []
     for bterm in sorted((b for b in block.getBTerms() if re.fullmatch(r"scan_out\[\d+\]", b.getName())),
                         key=port_index):
-        if bterm.getNet() is not None and not tied_off(bterm):
-            tails.append(tail_sink(bterm))
+        if bterm.getNet() is None or tied_off(bterm):
+            continue
+        sink = tail_sink(bterm)
+        source = driver(sink.getNet())
+        if source is not None and source.getInst().getMaster().getName().startswith("SDFH"):
+            tails.append(sink)
     if len(heads) != len(chains) or len(tails) != len(chains):
         raise SystemExit(f"stitch: {len(chains)} chains, but {len(heads)} scan inputs and {len(tails)} scan "
                          "outputs are in use")
-    for inst in flops:
-        inst.findITerm("SI").disconnect()
-    for tail in tails:
-        tail.disconnect()
+    loosened = set()
+    for sink in [inst.findITerm("SI") for inst in flops] + tails:
+        if sink.getNet() is not None:
+            loosened.add(sink.getNet().getName())
+        sink.disconnect()
     for (domain, chain), head, tail in zip(chains, heads, tails):
         chain[0].findITerm("SI").connect(head)
         for previous, inst in zip(chain, chain[1:]):
             inst.findITerm("SI").connect(output_net(previous))
         tail.connect(output_net(chain[-1]))
 
-    # Links left with no load: their buffers and the chain-only nets go.
-    changed = True
-    while changed:
-        changed = False
-        for net in list(block.getNets()):
-            if net.getBTerms() or net.isSpecial() or any(i.isInputSignal() for i in net.getITerms()):
-                continue
-            source = driver(net)
-            if source is None:
-                continue
-            master = source.getInst().getMaster().getName()
-            if master.startswith("BUF") or master.startswith("INV"):
-                odb.dbInst_destroy(source.getInst())
-                odb.dbNet_destroy(net)
-                changed = True
-            elif master.startswith("SDFH"):
-                odb.dbNet_destroy(net)
+    # Old links left with no load: their buffers and the chain-only nets go.
+    while loosened:
+        net = block.findNet(loosened.pop())
+        if net is None or net.getBTerms() or any(i.isInputSignal() for i in net.getITerms()):
+            continue
+        source = driver(net)
+        if source is None:
+            continue
+        master = source.getInst().getMaster().getName()
+        if master.startswith("BUF") or master.startswith("INV"):
+            upstream = source.getInst().findITerm("A").getNet()
+            odb.dbInst_destroy(source.getInst())
+            odb.dbNet_destroy(net)
+            if upstream is not None:
+                loosened.add(upstream.getName())
+        elif master.startswith("SDFH"):
+            odb.dbNet_destroy(net)
 else:
     scan_inputs = sorted((b for b in block.getBTerms() if re.fullmatch(r"scan_in\[\d+\]", b.getName())
                           and (b.getNet() is None or not b.getNet().getITerms())), key=port_index)
