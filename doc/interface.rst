@@ -39,7 +39,13 @@ The core domain is in reset from the second rising ``clk`` edge at which
 ``rst_n`` is sampled low until the second edge at which it is sampled high
 again. In that time the top completes no handshake on ``cap``, ``dsc``,
 ``stc`` and ``cqe`` (``cap_ready``, ``dsc_valid``, ``stc_ready`` and
-``cqe_valid`` are held low). The reset clears the tiles and the top's core
+``cqe_valid`` are held low). ``cap_ready`` and ``stc_ready`` are high again at
+the third edge at which ``rst_n`` is sampled high, while the tiles are still
+leaving reset, and the register slices then hold up to four storage
+completions for tiles 0, 1, 4 and 5 and two for tiles 2, 3, 6 and 7. So a
+tile's ``stc_ready`` is low only while its slices are full, and from the
+eighth such edge (tiles 0, 1, 4 and 5) or the seventh (tiles 2, 3, 6 and 7)
+on it is low only in reset. The reset clears the tiles and the top's core
 logic and drops every command, capsule, descriptor and completion in flight,
 with no completion entry for them. The extent table keeps its contents, except
 the word that a window write was writing at that moment, which is undefined.
@@ -343,7 +349,8 @@ Scoreboard
 
 The scoreboard has one entry a tag. It counts descriptors issued and credits
 returned. A storage completion is taken in any cycle (``stc_ready`` is low
-only in reset) and updates its entry in one cycle, back to back on one tag. A
+only in reset, and at the top also in the first edges after it, as given under
+Core in reset) and updates its entry in one cycle, back to back on one tag. A
 descriptor counts as issued no later than its handshake, so a completion that
 arrives after the handshake of the descriptors it covers is always counted.
 
@@ -410,10 +417,10 @@ south    ``scan_in[43:0]``                  in     scan chains
 south    ``scan_out[43:0]``                 out
 =======  =================================  =====  ==================================
 
-Scan chain 4k + c is chain c of tile k (0 to 31). Chains 32 to 43 hold the
-top's own flops: those on ``clk`` in chains of at most 1,500 flops, and those
-on ``pclk`` in one chain of their own. The stitching report of the flow names
-the chain on each pin pair.
+Scan chain 4k + c is chain c of tile k (0 to 31). Chains 32 to 40 hold the
+top's 12,983 ``clk`` flops, about 1,440 each, and chain 41 its 90 ``pclk``
+flops. Pins 42 and 43 are spare, with ``scan_out`` driven 0. The stitching
+report of the flow names the chain on each pin pair.
 
 Streams
 ~~~~~~~

@@ -29,3 +29,8 @@ input_pct = [0.0, 65.0]
 output_pct = [0.0, 65.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
+
+[[coverage.exclude]]
+module = "scp_lookup"
+text = ["default: begin"]
+reason = "the phase register holds only the six codes of phase_t, and no input leads to codes 6 and 7"

@@ -1339,6 +1339,14 @@ module scp_tile_tb;
       release_all_holds();
       wait_until_idle();
 
+      // Range stop found while the run ahead of it is still held at a stalled descriptor port
+      layout(9, 2, 120, 120, 0, 1, 1, 36'd500);
+      dsc_force_low = 1;
+      void'(send_command(9, 36'd600, 200, 6));
+      cycles(250);
+      dsc_force_low = 0;
+      wait_until_idle();
+
       // Random misses with gaps and slow fetch acceptance
       rsp_gap_pct = 40;
       rsp_gap_max = 4;

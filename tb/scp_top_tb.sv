@@ -177,6 +177,7 @@ module scp_top_tb;
   longint first_failure_cycle = 0;
   logic sync_first = 1'b1;
   logic sync_second = 1'b1;
+  logic scan_reset_next = 1'b1;
   bit monitoring = 0;
   bit checking_known = 0;
   int resets_entered = 0;
@@ -687,12 +688,16 @@ module scp_top_tb;
     end
   endfunction
 
+  // In scan test the synchronizers are bypassed, so the core is in reset exactly at the edges that sample rst_n low.
+  // The scan reset runs set rst_n through scan_reset_next at an edge, so that the next edge is known here.
   always @(posedge clk) begin
     logic was_in_reset;
+    logic next_in_reset;
     cycle_count++;
-    was_in_reset = !sync_second;
+    was_in_reset = test_mode ? !rst_n : !sync_second;
     sync_second = sync_first;
     sync_first = rst_n;
+    next_in_reset = test_mode ? !scan_reset_next : !sync_second;
 
     if (checking_known) begin
       check_known();
@@ -725,9 +730,13 @@ module scp_top_tb;
       end
       for (int k = 0; k < TILES; k++) begin
         if (checking_known && cycle_count > reset_left_cycle + longint'(stc_grace[k]) && stc_ready[k] !== 1'b1) begin
-          fail($sformatf("tile %0d: stc_ready low outside reset, %0d cycles after the reset ended", k,
-                         cycle_count - reset_left_cycle));
+          fail($sformatf("tile %0d: stc_ready low at edge %0d of those that sample rst_n high after reset", k,
+                         cycle_count - reset_left_cycle + 2));
         end
+      end
+      if (checking_known && cycle_count == reset_left_cycle + 1 && (stc_ready !== '1 || cap_ready !== '1)) begin
+        fail($sformatf("stc_ready %b cap_ready %b at the third edge that samples rst_n high after reset", stc_ready,
+                       cap_ready));
       end
     end
     if (monitoring && was_in_reset) begin
@@ -735,12 +744,12 @@ module scp_top_tb;
     end
 
     // Reset entry and release as the synchronizer sees them
-    if (!sync_second && !was_in_reset) begin
+    if (next_in_reset && !was_in_reset) begin
       monitoring = 1;
       resets_entered++;
       flush_core();
     end
-    if (sync_second && was_in_reset) begin
+    if (!next_in_reset && was_in_reset) begin
       resets_left++;
       reset_left_cycle = cycle_count;
       checking_known = 1;
@@ -749,10 +758,13 @@ module scp_top_tb;
     // Inputs for the next edge
     if (!monitoring) begin
       drive_idle();
-    end else if (!sync_second) begin
+    end else if (next_in_reset) begin
       drive_in_reset();
     end else begin
       drive_streams();
+    end
+    if (test_mode) begin
+      rst_n <= scan_reset_next;
     end
     cap_valid <= next_cap_valid;
     cap_last <= next_cap_last;
@@ -1621,6 +1633,24 @@ module scp_top_tb;
     push_command(7, 8'h01, space_t, slba, 16'hFFFF, 0, 0);
     push_decode_errors(7, space_t);
     finish_traffic(40000);
+
+    // A range stop found while the run ahead of it is held at a stalled descriptor port. Extents 5 to 8 of A are
+    // cached first, so that they form one run of more descriptors than the tile and the slices hold, and the
+    // command ends in the gap after extent 8.
+    for (int k = 0; k < 4; k += 3) begin
+      push_extents(k, space_a, 5, 8);
+    end
+    wait_drained(20000, 0);
+    for (int k = 0; k < 4; k += 3) begin
+      dsc_ready_low[k] = 1;
+      push_command(k, random_opcode(), space_a, 64'(space_start(space_a, 5)),
+                   16'(space_end(space_a, 8) + 36'd1 - space_start(space_a, 5)), 0, 0);
+    end
+    wait_cycles(400);
+    for (int k = 0; k < 4; k += 3) begin
+      dsc_ready_low[k] = 0;
+    end
+    finish_traffic(20000);
   endtask
 
   task automatic run_update();
@@ -1778,16 +1808,17 @@ module scp_top_tb;
   endtask
 
   // Storage completions for free tags, waiting for the first cycle after a core reset: a burst of six in one half of
-  // the tiles, a single one in the other. A single completion must leave stc_ready high. A burst may find it low
-  // for up to two cycles, while the tiles leave reset behind the slices, so those tiles keep an allowance and are
-  // held to the count of dropped completions instead.
+  // the tiles, a single one in the other. A single completion must leave stc_ready high. A burst fills the slices
+  // while the tile behind them is still in reset, so stc_ready may be low until the eighth edge that samples rst_n
+  // high in columns 0 and 1 (four slice registers) and the seventh in columns 2 and 3 (two). stc_grace counts from
+  // the second such edge.
   bit release_burst_low = 1;
 
   function automatic void queue_release_completions();
     bit burst;
     for (int k = 0; k < TILES; k++) begin
       burst = (k < 4) == release_burst_low;
-      stc_grace[k] = burst ? 8 : 0;
+      stc_grace[k] = !burst ? 0 : (k % 4 < 2) ? 5 : 4;
       for (int c = 0; c < (burst ? 6 : 1); c++) begin
         queue_bad_completion(k, 5'(edge_random.next()), 6'(edge_random.range(1, 63)));
       end
@@ -1921,6 +1952,115 @@ module scp_top_tb;
     enable_tiles(8'hFF);
     push_mixed_traffic(spaces, 8, 4);
     finish_traffic(30000);
+
+    // A reset that begins as an access ends. The next access starts while the acknowledge of the last one is still
+    // seen high, then sees the core in reset and ends with PSLVERR.
+    push_mixed_traffic(spaces, 6, 4);
+    wait_cycles(host_random.range(50, 150));
+    entered = resets_entered;
+    fork
+      begin
+        reg_expect(REG_CONTROL, 32'h0000_00FF);
+        reg_write(REG_CONTROL, 32'h0000_0001, 1);
+      end
+      begin
+        @(posedge apb_pready);
+        #(1ns);
+        rst_n = 1'b0;
+        wait (resets_entered > entered);
+        queue_release_completions();
+        push_mixed_traffic(spaces, 1, 0);
+      end
+    join
+    wait_cycles(40);
+    #(clk_period_ns * 0.45 * 1ns);
+    left = resets_left;
+    rst_n = 1'b1;
+    wait (resets_left > left);
+    resume_after_reset(spaces);
+
+    // The shortest reset, three pclk cycles, begun just before an access and timed so that the core leaves reset
+    // while that access's request is still seen high there. The access ends with PSLVERR and never takes effect.
+    push_mixed_traffic(spaces, 6, 4);
+    wait_cycles(host_random.range(50, 150));
+    wait_reset_alignment();
+    #(0.1ns);
+    entered = resets_entered;
+    left = resets_left;
+    rst_n = 1'b0;
+    fork
+      reg_write(REG_CONTROL, 32'h0000_00FF, 1);
+      begin
+        #(30ns);
+        rst_n = 1'b1;
+      end
+      begin
+        wait (resets_entered > entered);
+        queue_release_completions();
+        push_mixed_traffic(spaces, 1, 0);
+      end
+    join
+    wait (resets_left > left);
+    resume_after_reset(spaces);
+
+    // Scan test, where the synchronizers are bypassed
+    push_mixed_traffic(spaces, 6, 4);
+    wait_cycles(host_random.range(50, 150));
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(2);
+    entered = resets_entered;
+    scan_reset_next = 1'b0;
+    wait (resets_entered > entered);
+    queue_release_completions();
+    push_mixed_traffic(spaces, 1, 0);
+    wait_cycles(40);
+    left = resets_left;
+    scan_reset_next = 1'b1;
+    wait (resets_left > left);
+    wait_cycles(2);
+    @(negedge clk);
+    test_mode = 1'b0;
+    resume_after_reset(spaces);
+  endtask
+
+  // After a core reset: CONTROL reads 0 once the core runs, then the tiles are enabled again for some traffic
+  task automatic resume_after_reset(int spaces[$]);
+    wait_core_running();
+    reg_expect(REG_CONTROL, 32'h0);
+    for (int w = 0; w < 4; w++) begin
+      window_shadow[w] = '0;
+    end
+    select_shadow = '0;
+    enable_tiles(8'hFF);
+    push_mixed_traffic(spaces, 4, 4);
+    finish_traffic(30000);
+  endtask
+
+  // Until a clk edge two periods before one that follows a pclk rise by at most 0.12 ns. A reset that falls just
+  // after it enters the core just after a pclk rise, so the APB side sees it, and drops a request, as late as it can.
+  realtime pclk_rise_time = 0;
+
+  always @(posedge pclk) begin
+    pclk_rise_time = $realtime;
+  end
+
+  task automatic wait_reset_alignment();
+    real period;
+    real previous;
+    real lead;
+    @(posedge clk);
+    previous = $realtime / 1ns;
+    for (int i = 0; i < 2000; i++) begin
+      @(posedge clk);
+      period = $realtime / 1ns - previous;
+      previous = $realtime / 1ns;
+      lead = 2.0 * period - (pclk_rise_time / 1ns + 10.0 - $realtime / 1ns);
+      if (lead > 0.0 && lead <= 0.12) begin
+        return;
+      end
+    end
+    fail("no clk edge found close after a pclk rise");
   endtask
 
   // An APB reset during an access, then an access in the first cycle after presetn rises
@@ -2020,7 +2160,96 @@ module scp_top_tb;
       repeat (host_random.range(5, 25)) background_access();
       apb_reset_during(phase);
     end
+    for (int i = 0; i < 3; i++) begin
+      repeat (host_random.range(2, 6)) background_access();
+      apb_pulse_during_answer();
+    end
     finish_traffic(40000);
+
+    // Window reads abandoned one pclk cycle in, while every tile keeps the arbiter busy with fetches for blocks past
+    // the last extent. A read that waits behind most of the tiles is still waiting when its request falls.
+    for (int k = 0; k < TILES; k++) begin
+      for (int c = 0; c < 40; c++) begin
+        push_command(k, random_opcode(), space, 64'(space_end(space, 7) + 36'(host_random.range(1, 400))),
+                     16'(host_random.range(0, 20)), 0, 0);
+      end
+    end
+    wait_cycles(100);
+    for (int t = 0; t < 14; t++) begin
+      window_abandon(space, host_random.range(0, EXTENTS - 1));
+    end
+    finish_traffic(40000);
+  endtask
+
+  // An APB reset of one pclk cycle while the core answers a write of WINDOW_DATA0, then a read of it at once. The
+  // read starts while the acknowledge of the abandoned write is still seen high, and is served normally.
+  task automatic apb_pulse_during_answer();
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] written;
+    previous = window_shadow[0];
+    written = host_random.next();
+    fork
+      begin
+        logic [31:0] unused;
+        bit unused_error;
+        apb_access(1'b1, REG_WINDOW_DATA0, written, unused, unused_error);
+      end
+      begin
+        @(posedge pclk);
+        #(1ns);
+        presetn = 1'b0;
+        @(posedge pclk);
+        #(1ns);
+        presetn = 1'b1;
+      end
+    join
+    reg_read(REG_WINDOW_DATA0, data);
+    if (data !== previous && data !== written) begin
+      fail($sformatf("WINDOW_DATA0 after a write cut by a one-cycle APB reset is %h, neither %h nor %h", data,
+                     previous, written));
+    end
+    window_shadow[0] = data;
+  endtask
+
+  // A window read of extent i of n abandoned by an APB reset: the data registers hold the extent or what they held
+  task automatic window_abandon(int n, int i);
+    logic [31:0] data;
+    logic [31:0] previous[4];
+    logic [127:0] word;
+    bit loaded;
+    bit kept;
+    reg_write(REG_WINDOW_SELECT, window_select(n, i));
+    select_shadow = window_select(n, i);
+    previous = window_shadow;
+    fork
+      begin
+        logic [31:0] unused;
+        bit unused_error;
+        apb_access(1'b1, REG_WINDOW_COMMAND, WINDOW_READ, unused, unused_error);
+      end
+      begin
+        @(posedge pclk);
+        #(1ns);
+        presetn = 1'b0;
+      end
+    join
+    repeat (4) @(posedge pclk);
+    #(3.3ns);
+    presetn = 1'b1;
+    word = models[models.size() - 1].read_extent(n, i);
+    loaded = 1;
+    kept = 1;
+    for (int w = 0; w < 4; w++) begin
+      reg_read(window_data_address(w), data);
+      loaded &= data === word[32*w +: 32];
+      kept &= data === previous[w];
+      window_shadow[w] = data;
+    end
+    if (!loaded && !kept) begin
+      fail($sformatf("window data after an abandoned read of namespace %0d extent %0d is neither the old contents nor the extent",
+                     n, i));
+    end
   endtask
 
   // Random stalls on every stream, a full scoreboard, bad completions, transfer errors and malformed capsules
