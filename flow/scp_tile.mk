@@ -21,8 +21,9 @@ TILE_M5_STRAP_PITCH_UM := 5.4
 TILE_M6_STRAP_OFFSET_UM := 0.513
 TILE_M6_STRAP_PITCH_UM := 5.4
 
-# placement
-TILE_PLACE_DENSITY := 0.70
+# placement: at a target density of 0.70 the cells packed to 80 to 100%
+# along the north edge, and detailed routing there did not converge in time
+TILE_PLACE_DENSITY := 0.60
 
 # scan: four chains on clk, each of at most 1,500 flops
 TILE_SCAN_CHAINS := clk:4
@@ -39,10 +40,10 @@ tile_env = $(common_env) DESIGN=scp_tile LEVEL_DIR=$(TILE_DIR) \
 
 # clock tree and routing
 TILE_HOLD_MARGIN_PS := 10
-TILE_ROUTE_ADJUSTMENT := 0.25
+TILE_ROUTE_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25
 
 tile_routed_env = $(tile_env) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="" HOLD_MARGIN_PS=$(TILE_HOLD_MARGIN_PS) \
-	ROUTE_ADJUSTMENT=$(TILE_ROUTE_ADJUSTMENT)
+	ROUTE_ADJUSTMENTS="$(TILE_ROUTE_ADJUSTMENTS)"
 
 .PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-global tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-abstract
 tile-synth: $(TILE_DIR)/1_synth.v

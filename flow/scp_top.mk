@@ -35,12 +35,15 @@ top_env = $(common_env) DESIGN=scp_top LEVEL_DIR=$(TOP_DIR) \
 	SYNC_FIRST_STAGE='(\.meta(\[\d+\])?|\.stage1_n)_reg$$'
 
 # clock tree and routing
+TOP_CLOCK_TREE := flow/scripts/cts.tcl
 TOP_HOLD_MARGIN_PS := 10
-TOP_ROUTE_ADJUSTMENT := 0.25
+# M2 is kept for pin access: the tile's detailed route spent most of its
+# time on M2 end-of-line and spacing repairs with M2 half full.
+TOP_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 MACRO_LEFS_scp_top = $(SRAM_LEF) $(TILE_DIR)/scp_tile.lef
 
 top_routed_env = $(top_env) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="$(SRAM_LIB) $(TILE_DIR)/scp_tile_FF.lib" \
-	HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) \
+	HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" \
 	TILE_LATENCY_REPORT=$(TILE_DIR)/reports/6_cts.latency.txt
 
 .PHONY: top-synth top-floorplan top-pins top-pdn top-place top-cts top-grt top-route top-final top-gds
@@ -49,7 +52,7 @@ top-floorplan: $(TOP_DIR)/2_4_scan.odb
 top-pins: $(TOP_DIR)/3_pins.odb
 top-pdn: $(TOP_DIR)/4_pdn.odb
 top-place: $(TOP_DIR)/5_3_place.odb
-top-cts: $(TOP_DIR)/6_1_cts.odb
+top-cts: $(TOP_DIR)/6_3_cts.odb
 top-grt: $(TOP_DIR)/7_1_grt.odb
 top-route: $(TOP_DIR)/7_2_route.odb
 top-final: $(TOP_DIR)/final.odb
@@ -88,10 +91,18 @@ $(TOP_DIR)/5_2_stitch.odb: $(TOP_DIR)/5_1_global.odb flow/scripts/scan_stitch.py
 $(TOP_DIR)/5_3_place.odb: $(TOP_DIR)/5_2_stitch.odb flow/scripts/place_detail.tcl flow/scripts/report.tcl constraints/scp_top.func.sdc
 	$(call stage,5_3_place,$(top_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/place_detail.tcl)
 
-$(TOP_DIR)/6_1_cts.odb: $(TOP_DIR)/5_3_place.odb flow/scripts/cts_top.tcl $(FAST_FLOW_LIBS) $(TILE_DIR)/scp_tile_FF.lib
-	$(call stage,6_1_cts,$(top_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/cts_top.tcl)
+$(TOP_DIR)/6_1_tree.odb: $(TOP_DIR)/5_3_place.odb $(TOP_CLOCK_TREE) $(FAST_FLOW_LIBS) $(TILE_DIR)/scp_tile_FF.lib
+	$(call stage,6_1_tree,$(top_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit $(TOP_CLOCK_TREE))
 
-$(TOP_DIR)/7_1_grt.odb: $(TOP_DIR)/6_1_cts.odb flow/scripts/route_global.tcl
+$(TOP_DIR)/6_2_restitch.odb: $(TOP_DIR)/6_1_tree.odb flow/scripts/scan_stitch.py
+	$(call stage,6_2_restitch,$(top_env) RESTITCH=1 INPUT_DB=$< OUTPUT_DB=$@ \
+		$(OPENROAD) -python -no_splash -exit flow/scripts/scan_stitch.py)
+
+$(TOP_DIR)/6_3_cts.odb: $(TOP_DIR)/6_2_restitch.odb flow/scripts/cts_repair.tcl
+	$(call stage,6_3_cts,$(top_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< \
+		$(OPENROAD) -no_splash -exit flow/scripts/cts_repair.tcl)
+
+$(TOP_DIR)/7_1_grt.odb: $(TOP_DIR)/6_3_cts.odb flow/scripts/route_global.tcl
 	$(call stage,7_1_grt,$(top_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_global.tcl)
 
 $(TOP_DIR)/7_2_route.odb: $(TOP_DIR)/7_1_grt.odb flow/scripts/route_detail.tcl

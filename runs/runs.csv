@@ -14,3 +14,5 @@ top-place-06,2026-12-20,scp_top,place,0.0,0.0,,,,7705,"port synchronizers kept a
 tile-cts-01,2026-12-21,scp_tile,cts,0.0,0.0,0.0,,,4741,"4929 hold buffers, 61.9% of the core before routing (tile-cts-02.rst)"
 tile-cts-02,2026-12-21,scp_tile,cts,0.0,0.0,0.0,,,4535,"chains restitched by clock leaf net; 1219 hold buffers, 59.2% (tile-cts-02.rst)"
 tile-grt-01,2026-12-21,scp_tile,global route,-10.7,-118.5,0.0,0,,4540,"no overflow; 246333 um of wire; 59.3%"
+tile-route-01,2026-12-21,scp_tile,detailed route,,,,0,2864,4540,"density 0.70; stopped in pass 3 after 55 min; scan_en unbuffered (tile-route-01.rst)"
+tile-cts-03,2026-12-21,scp_tile,cts,0.0,0.0,0.0,,,4537,"placement density 0.60: 11 bins of 313 at 80% or more, against 41"

@@ -8,6 +8,11 @@ estimate_parasitics -placement
 report_clock_skew > $level/reports/6_cts.skew.txt
 report_clock_latency > $level/reports/6_cts.latency.txt
 
+# Scan enable and test mode were constants until now, so no stage has
+# buffered them yet: scan_en alone reaches every scan flop.
+repair_design
+detailed_placement
+
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement

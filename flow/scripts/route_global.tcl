@@ -3,7 +3,9 @@ source flow/scripts/open.tcl
 open_stage
 
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set_wire_rc -clock -layer M5
 
 # Overflow stops the stage: detailed routing starts only from a clean plan.

@@ -162,12 +162,19 @@ def past_buffer(net):
     return net
 
 
-# The pin that takes a chain's last bit: an output port, or its buffer's input
+# The pin that takes a chain's last bit: an output port, or the input of the
+# buffers and inverters that repair put ahead of it
 def tail_sink(bterm):
-    source = driver(bterm.getNet()) if bterm.getNet() is not None else None
-    if source is not None and source.getInst().getMaster().getName().startswith("BUF"):
-        return source.getInst().findITerm("A")
-    return bterm
+    sink = bterm
+    while True:
+        net = sink.getNet()
+        source = driver(net)
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()] + list(net.getBTerms())
+        if source is None or len(loads) != 1:
+            return sink
+        if not source.getInst().getMaster().getName().startswith(("BUF", "INV")):
+            return sink
+        sink = source.getInst().findITerm("A")
 
 
 ties = set()
