@@ -39,7 +39,7 @@ def clock_root(net):
 def following_flop(net, limit=4):
     """The flop that a synchronizer stage feeds, through buffers and inverters."""
     for _ in range(limit):
-        sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        sinks = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getMTerm().getName() != "SI"]
         if len(sinks) != 1:
             return None
         inst = sinks[0].getInst()
@@ -154,12 +154,13 @@ def tied_off(bterm):
     return True
 
 
-# The net that a port drives, past its input buffer
+# The net that a port drives, past its input buffer and any repair buffers
 def past_buffer(net):
-    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
-    if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("BUF"):
-        return loads[0].getInst().getFirstOutput().getNet()
-    return net
+    while True:
+        loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        if len(loads) != 1 or not loads[0].getInst().getMaster().getName().startswith("BUF"):
+            return net
+        net = loads[0].getInst().getFirstOutput().getNet()
 
 
 # The pin that takes a chain's last bit: an output port, or the input of the
@@ -198,6 +199,8 @@ if restitch:
             continue
         sink = tail_sink(bterm)
         source = driver(sink.getNet())
+        while source is not None and source.getInst().getMaster().getName().startswith(("BUF", "INV")):
+            source = driver(source.getInst().findITerm("A").getNet())
         if source is not None and source.getInst().getMaster().getName().startswith("SDFH"):
             tails.append(sink)
     if len(heads) != len(chains) or len(tails) != len(chains):
