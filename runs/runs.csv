@@ -16,3 +16,4 @@ tile-cts-02,2026-12-21,scp_tile,cts,0.0,0.0,0.0,,,4535,"chains restitched by clo
 tile-grt-01,2026-12-21,scp_tile,global route,-10.7,-118.5,0.0,0,,4540,"no overflow; 246333 um of wire; 59.3%"
 tile-route-01,2026-12-21,scp_tile,detailed route,,,,0,2864,4540,"density 0.70; stopped in pass 3 after 55 min; scan_en unbuffered (tile-route-01.rst)"
 tile-cts-03,2026-12-21,scp_tile,cts,0.0,0.0,0.0,,,4537,"placement density 0.60: 11 bins of 313 at 80% or more, against 41"
+top-cts-01,2026-12-21,scp_top,cts,,,-886.5,,,,"stock tree against the placement-time tile view; stopped in hold repair (top-cts-01.rst)"
