@@ -27,16 +27,18 @@ R2    high      Stale extents after an invalidate is              Update-begin, 
                 write acknowledged before its SRAM access.        waits for the runs looked up before it. Window
                                                                   accesses hold ``apb_pready`` until their SRAM
                                                                   access is done.
-R3    high      Storage completions cross a core reset: a late    ``stc_ready`` at tile and top, low only in        tile bench run ``reset``
-                completion of an old tag is counted for the new   reset. The back end shares the core reset. The
-                command on that tag after the reset.              scoreboard drops completions for a free tag or
-                                                                  with excess credits.
+R3    high      Storage completions cross a core reset: a late    ``stc_ready`` at tile and top, low only in        tile bench run ``reset``; top bench run
+                completion of an old tag is counted for the new   reset, and at the top also while the slices are   ``core_reset``
+                command on that tag after the reset.              full in the first edges after it. The back end
+                                                                  shares the core reset. The scoreboard drops
+                                                                  completions for a free tag or with excess
+                                                                  credits.
 R4    medium    Handshake outputs lag an asynchronous reset by    The top gates its handshake outputs with the      top bench run ``core_reset``
                 up to a cycle, so a beat is taken while in        synchronized core reset. Since the second
                 reset.                                            review (S4) the assertion is synchronized too.
-R5    high      The tile outline was sized on netlist area: the   Outline from a trial that has been placed, had    tile trial placement run; utilization check
-                tree, repair and taps add 8 to 24%, so the        its tree built and been repaired: about
-                routed tile would be at 67 to 77%.                7,700 um2, 88 by 88 um.
+R5    high      The tile outline was sized on netlist area: the   Outline from a trial that has been placed, had    run tile-cts-04 (60.6% after the tree and
+                tree, repair and taps add 8 to 24%, so the        its tree built and been repaired: about           repair); the utilization check on the
+                routed tile would be at 67 to 77%.                7,700 um2, 88 by 88 um.                           routed tile
 R6    medium    Two of four SRAMs could not face the arbiter:     Two facing groups, each an MY macro, a logic      top placement and global route
                 stacked pairs need 168 um, and side by side the   column of about 20 um and an R0 macro.
                 outer macro's pins face the inner's back.
@@ -83,3 +85,8 @@ Checked and found sound: the channel and spine routing capacity, the port
 budgets and the 35/65 boundary split at SS with OCV, the SRAM read path, the
 miss-response broadcast, the ingress bandwidth, the six-cycle hit pipeline,
 the merge rate, the IR split arithmetic and the scan chain lengths.
+
+Two coverings have not run yet. The top's clock tree report and flat timing
+(R7) wait for the top to be built on the routed tile's views, and the
+per-instance IR table (R9) waits for the sign-off runs of both levels.
+

@@ -50,5 +50,18 @@ Every top port is registered near its pin, behind a port buffer.
 
 The top's supply grid ends in M8 and M9 meshes sized for a bump array at a
 50 um pitch with VDD and VSS alternating, bumps at (25 + 50i, 25 + 50j) um from
-the die's lower left corner. The static IR drop was analysed with those bumps
-as the only sources.
+the die's lower left corner. The top's static IR analysis takes five points
+on each bump's own M9 strap under its pad as the only sources; the points are
+generated from the grid by ``make top-bumps``.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the GDS, gate netlist and extracted SPEF of both
+levels, the tile's abstract LEF and its timing views at SS, TT and FF, and
+the SDCs of both modes. The SDCs take their port budgets from the mean clock
+arrival at the port registers through a procedure of the sign-off tools
+(``at_mean_arrival``), which they source from the tools' installation. A chip
+flow without those tools needs the same input and output delays against a
+clock whose latency is that mean arrival.
+

@@ -189,7 +189,12 @@ The estimate is 26,000 cells with about 5,700 flip-flops. Scan flops at
 on ASAP7, so the routed tile holds about 4,700 um2, and 62% of that gives a
 core of about 7,700 um2, roughly 88 by 88 um. The outline is fixed at RTL
 freeze from a trial that has been placed, had its tree built and been
-repaired, taps included.
+repaired, taps included (see RTL freeze).
+
+Global placement aims at a density of 0.60, close to the tile's real
+utilization, so that cells spread over the whole core. At 0.70 they packed
+the north edge, where most pins are, to 80 to 100% in 5 um bins, and
+detailed routing there did not converge (run record tile-route-01).
 
 Capsule pins sit on the northern 20 um of the west edge and descriptor and
 storage-completion pins on the northern 20 um of the east edge, all on M4. The
@@ -331,3 +336,30 @@ egress stream. The event counters hold 1,536 more. The slice count follows
 the wire budget above, and the flat timing run after routing will show
 whether fewer slices would do. Until then the top stays over its estimate,
 and no function was removed to lower it.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. From there on an RTL
+change needs a reason from a report, a review or a failing test, and the
+coverage runs of both levels are part of CI. The runs up to the freeze asked
+for no RTL change: both benches pass, coverage is 100% of lines and branches
+at both levels, and the tile meets timing at SS after its tree and at global
+route within 12 ps, which the routing stages repair.
+
+The tile outline stays as it was planned. The trial through placement, the
+clock tree with its scan restitch, and setup and hold repair, taps included
+(run tile-cts-04), holds 29,600 cells in 4,642 um2
+of cells, 60.6% of the core, and global routing leaves it at 60.6% with no
+overflow. The routed tile is therefore expected just under 62%, and the
+project's utilization check judges the routed database.
+
+=====================  =========================================
+outline                value
+=====================  =========================================
+tile die               90.16 x 90.16 um, 8,128.8 um2
+tile core              87.966 x 87.750 um, 1.08 um margins
+top die                450 x 300 um, 135,000 um2
+tile column pitch      97.968 um, channels 7.808 um
+=====================  =========================================
+

@@ -17,3 +17,6 @@ tile-grt-01,2026-12-21,scp_tile,global route,-10.7,-118.5,0.0,0,,4540,"no overfl
 tile-route-01,2026-12-21,scp_tile,detailed route,,,,0,2864,4540,"density 0.70; stopped in pass 3 after 55 min; scan_en unbuffered (tile-route-01.rst)"
 tile-cts-03,2026-12-21,scp_tile,cts,0.0,0.0,0.0,,,4537,"placement density 0.60: 11 bins of 313 at 80% or more, against 41"
 top-cts-01,2026-12-21,scp_top,cts,,,-886.5,,,,"stock tree against the placement-time tile view; stopped in hold repair (top-cts-01.rst)"
+tile-cts-04,2026-12-21,scp_tile,cts,0.0,0.0,0.0,,,4642,"density 0.60 and scan_en buffered (427 buffers); 2049 hold buffers; 29600 cells, 60.6% (RTL freeze trial)"
+tile-grt-02,2026-12-21,scp_tile,global route,-11.3,-188.8,0.0,0,,4648,"no overflow; 60.6%"
+top-place-07,2026-12-21,scp_top,place,-57.8,-57.8,,,,7722,"chains grouped by clock net; 45961 cells, 59.1%; reset synchronizer to stc_ready[0] over a long wire"
