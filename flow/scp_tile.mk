@@ -24,6 +24,10 @@ TILE_M6_STRAP_PITCH_UM := 5.4
 # placement: at a target density of 0.70 the cells packed to 80 to 100%
 # along the north edge, and detailed routing there did not converge in time
 TILE_PLACE_DENSITY := 0.60
+# In tile-route-02 most detailed-route violations were still M2 end-of-line
+# and spacing at pin access between abutting cells: one free site on each
+# side of every cell in legalization.
+TILE_PLACE_PAD_SITES := 1
 
 # scan: four chains on clk, each of at most 1,500 flops
 TILE_SCAN_CHAINS := clk:4
@@ -34,13 +38,14 @@ tile_env = $(common_env) DESIGN=scp_tile LEVEL_DIR=$(TILE_DIR) \
 	MACRO_LEFS="" MACRO_LIBS="" \
 	DIE_WIDTH_UM=$(TILE_OUTLINE_UM) DIE_HEIGHT_UM=$(TILE_OUTLINE_UM) CORE_MARGIN_UM=$(TILE_CORE_MARGIN_UM) \
 	SIDE_PIN_SPAN_UM=$(TILE_SIDE_PIN_SPAN_UM) MACRO_ROW_HALO_UM=2 MAX_ROUTING_LAYER=M5 \
-	PLACE_DENSITY=$(TILE_PLACE_DENSITY) SCAN_CHAINS=$(TILE_SCAN_CHAINS) SCAN_MAX_LENGTH=$(TILE_SCAN_MAX_LENGTH) \
+	PLACE_DENSITY=$(TILE_PLACE_DENSITY) PLACE_PAD_SITES=$(TILE_PLACE_PAD_SITES) SCAN_CHAINS=$(TILE_SCAN_CHAINS) SCAN_MAX_LENGTH=$(TILE_SCAN_MAX_LENGTH) \
 	M5_STRAP_OFFSET_UM=$(TILE_M5_STRAP_OFFSET_UM) M5_STRAP_PITCH_UM=$(TILE_M5_STRAP_PITCH_UM) M5_STRAP_PAIR_UM=0.312 \
 	M6_STRAP_OFFSET_UM=$(TILE_M6_STRAP_OFFSET_UM) M6_STRAP_PITCH_UM=$(TILE_M6_STRAP_PITCH_UM)
 
 # clock tree and routing
 TILE_HOLD_MARGIN_PS := 10
-TILE_ROUTE_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25
+# M2 and M3 keep room for pin access, as at the top.
+TILE_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.35 M4 0.25 M5 0.25
 
 tile_routed_env = $(tile_env) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="" HOLD_MARGIN_PS=$(TILE_HOLD_MARGIN_PS) \
 	ROUTE_ADJUSTMENTS="$(TILE_ROUTE_ADJUSTMENTS)"
@@ -117,3 +122,18 @@ $(TILE_DIR)/scp_tile_%.lib: $(TILE_DIR)/final.odb flow/scripts/abstract.tcl $(ca
 
 $(TILE_DIR)/scp_tile.lef: $(TILE_DIR)/scp_tile_SS.lib flow/scripts/abstract_lef.py
 	$(call stage,6_lef,$(PYTHON) flow/scripts/abstract_lef.py $(TILE_DIR)/scp_tile.raw.lef $@)
+
+# Early views from the globally routed tile, so that the top can be placed and
+# its tree built while the tile is detailed-routed. The top's final runs take
+# the views of the routed tile (TILE_VIEWS in the top's settings).
+TILE_EARLY_DIR := $(TILE_DIR)/early
+.PHONY: tile-early-views
+tile-early-views: $(TILE_EARLY_DIR)/scp_tile.lef $(TILE_EARLY_DIR)/scp_tile_SS.lib $(TILE_EARLY_DIR)/scp_tile_FF.lib
+
+$(TILE_EARLY_DIR)/scp_tile_%.lib: $(TILE_DIR)/7_1_grt.odb flow/scripts/abstract.tcl $(call corner_libs,%)
+	@mkdir -p $(TILE_EARLY_DIR)
+	$(call stage,6_early_view_$*,$(tile_env) LEVEL_DIR=$(TILE_EARLY_DIR) EARLY_VIEW=1 FLOW_LIBS="$(call corner_libs,$*)" \
+		CORNER=$* INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/abstract.tcl)
+
+$(TILE_EARLY_DIR)/scp_tile.lef: $(TILE_EARLY_DIR)/scp_tile_SS.lib flow/scripts/abstract_lef.py
+	$(call stage,6_early_lef,$(PYTHON) flow/scripts/abstract_lef.py $(TILE_EARLY_DIR)/scp_tile.raw.lef $@)

@@ -20,17 +20,22 @@ TOP_M7_STRAP_PITCH_UM := 10.8
 
 # placement
 TOP_PLACE_DENSITY := 0.60
+TOP_PLACE_PAD_SITES := 1
 
 # scan: core chains of at most 1,500 flops and one pclk chain
 TOP_SCAN_MAX_LENGTH := 1500
 
+# The tile's abstract and timing views: the routed tile's, or its early views
+# (TILE_VIEWS=$(TILE_DIR)/early) while the tile is still being routed.
+TILE_VIEWS ?= $(TILE_DIR)
+
 top_env = $(common_env) DESIGN=scp_top LEVEL_DIR=$(TOP_DIR) \
 	SDC=constraints/scp_top.func.sdc SHIFT_SDC=constraints/scp_top.shift.sdc \
-	MACRO_LEFS="$(SRAM_LEF) $(TILE_DIR)/scp_tile.lef" MACRO_LIBS="$(SRAM_LIB) $(TILE_DIR)/scp_tile_SS.lib" \
+	MACRO_LEFS="$(SRAM_LEF) $(TILE_VIEWS)/scp_tile.lef" MACRO_LIBS="$(SRAM_LIB) $(TILE_VIEWS)/scp_tile_SS.lib" \
 	DIE_WIDTH_UM=$(TOP_DIE_WIDTH_UM) DIE_HEIGHT_UM=$(TOP_DIE_HEIGHT_UM) CORE_MARGIN_UM=$(TOP_CORE_MARGIN_UM) \
 	TILE_COLUMN_PITCH_UM=$(TILE_COLUMN_PITCH_UM) SPINE_HEIGHT_UM=$(SPINE_HEIGHT_UM) \
 	SRAM_COLUMN_UM=$(SRAM_COLUMN_UM) SRAM_GROUP_GAP_UM=$(SRAM_GROUP_GAP_UM) MACRO_ROW_HALO_UM=2 \
-	M7_STRAP_PITCH_UM=$(TOP_M7_STRAP_PITCH_UM) MAX_ROUTING_LAYER=M7 PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	M7_STRAP_PITCH_UM=$(TOP_M7_STRAP_PITCH_UM) MAX_ROUTING_LAYER=M7 PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_PAD_SITES=$(TOP_PLACE_PAD_SITES) \
 	SCAN_CHAINS="clk:1 pclk:1" SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) \
 	SYNC_FIRST_STAGE='(\.meta(\[\d+\])?|\.stage1_n)_reg$$'
 
@@ -40,9 +45,9 @@ TOP_HOLD_MARGIN_PS := 10
 # M2 is kept for pin access: the tile's detailed route spent most of its
 # time on M2 end-of-line and spacing repairs with M2 half full.
 TOP_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2
-MACRO_LEFS_scp_top = $(SRAM_LEF) $(TILE_DIR)/scp_tile.lef
+MACRO_LEFS_scp_top = $(SRAM_LEF) $(TILE_VIEWS)/scp_tile.lef
 
-top_routed_env = $(top_env) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="$(SRAM_LIB) $(TILE_DIR)/scp_tile_FF.lib" \
+top_routed_env = $(top_env) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="$(SRAM_LIB) $(TILE_VIEWS)/scp_tile_FF.lib" \
 	HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" \
 	TILE_LATENCY_REPORT=$(TILE_DIR)/reports/6_cts.latency.txt
 
@@ -63,7 +68,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_FILES) $(TOP_JSON) $(SYNTH_LIBS) flow/common.mk flow
 		DFF_LIB=$(lastword $(SYNTH_LIBS)) SYNTH_BLACKBOXES="scp_tile fakeram_256x128" CLOCK_PERIOD_PS=1066.6 ADDER_MAP="$(ADDER_MAP)" \
 		MACRO_LIBS="$(SRAM_LIB)" $(YOSYS) -c flow/scripts/synth.tcl)
 
-$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/1_synth.v $(TILE_DIR)/scp_tile.lef $(TILE_DIR)/scp_tile_SS.lib \
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/1_synth.v $(TILE_VIEWS)/scp_tile.lef $(TILE_VIEWS)/scp_tile_SS.lib \
 		flow/scp_top.mk flow/scripts/floorplan.tcl flow/scripts/open.tcl
 	$(call stage,2_1_floorplan,$(top_env) $(OPENROAD) -no_splash -exit flow/scripts/floorplan.tcl)
 
@@ -91,7 +96,7 @@ $(TOP_DIR)/5_2_stitch.odb: $(TOP_DIR)/5_1_global.odb flow/scripts/scan_stitch.py
 $(TOP_DIR)/5_3_place.odb: $(TOP_DIR)/5_2_stitch.odb flow/scripts/place_detail.tcl flow/scripts/report.tcl constraints/scp_top.func.sdc
 	$(call stage,5_3_place,$(top_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/place_detail.tcl)
 
-$(TOP_DIR)/6_1_tree.odb: $(TOP_DIR)/5_3_place.odb $(TOP_CLOCK_TREE) $(FAST_FLOW_LIBS) $(TILE_DIR)/scp_tile_FF.lib
+$(TOP_DIR)/6_1_tree.odb: $(TOP_DIR)/5_3_place.odb $(TOP_CLOCK_TREE) $(FAST_FLOW_LIBS) $(TILE_VIEWS)/scp_tile_FF.lib
 	$(call stage,6_1_tree,$(top_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit $(TOP_CLOCK_TREE))
 
 $(TOP_DIR)/6_2_restitch.odb: $(TOP_DIR)/6_1_tree.odb flow/scripts/scan_stitch.py

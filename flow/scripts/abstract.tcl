@@ -11,8 +11,16 @@ read_db $::env(INPUT_DB)
 set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# An early view, from the tile before detailed routing, rests on the
+# placement's wire estimates; the hand-off views rest on extraction.
+if {[info exists ::env(EARLY_VIEW)]} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+} else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 set view $level/scp_tile_$corner.lib
 write_timing_model -library_name scp_tile_$corner $view
 

@@ -41,4 +41,10 @@ proc open_stage {} {
     # of the top's grid. These are the extraction rules' values.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+
+    # Free sites beside every cell in legalization, so that neighbours'
+    # pins can be reached on M2 without end-of-line conflicts.
+    if {[info exists ::env(PLACE_PAD_SITES)] && $::env(PLACE_PAD_SITES) > 0} {
+        set_placement_padding -global -left $::env(PLACE_PAD_SITES) -right $::env(PLACE_PAD_SITES)
+    }
 }
