@@ -104,8 +104,11 @@ $(TILE_DIR)/6_3_cts.odb: $(TILE_DIR)/6_2_restitch.odb flow/scripts/cts_repair.tc
 	$(call stage,6_3_cts,$(tile_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< \
 		$(OPENROAD) -no_splash -exit flow/scripts/cts_repair.tcl)
 
-$(TILE_DIR)/7_1_grt.odb: $(TILE_DIR)/6_3_cts.odb flow/scripts/route_global.tcl
+$(TILE_DIR)/7_1_repaired.odb: $(TILE_DIR)/6_3_cts.odb flow/scripts/route_global.tcl
 	$(call stage,7_1_grt,$(tile_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_global.tcl)
+
+$(TILE_DIR)/7_1_grt.odb: $(TILE_DIR)/7_1_repaired.odb flow/scripts/route_global_again.tcl
+	$(call stage,7_1_grt_again,$(tile_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_global_again.tcl)
 
 $(TILE_DIR)/7_2_route.odb: $(TILE_DIR)/7_1_grt.odb flow/scripts/route_detail.tcl
 	$(call stage,7_2_route,$(tile_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_detail.tcl)

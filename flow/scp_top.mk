@@ -40,7 +40,9 @@ top_env = $(common_env) DESIGN=scp_top LEVEL_DIR=$(TOP_DIR) \
 	SYNC_FIRST_STAGE='(\.meta(\[\d+\])?|\.stage1_n)_reg$$'
 
 # clock tree and routing
-TOP_CLOCK_TREE := flow/scripts/cts.tcl
+# the H-tree from the south-edge port to the tiles, with the register trees
+# balanced to the tiles' insertion delay
+TOP_CLOCK_TREE := flow/scripts/cts_top.tcl
 TOP_HOLD_MARGIN_PS := 10
 # M2 is kept for pin access: the tile's detailed route spent most of its
 # time on M2 end-of-line and spacing repairs with M2 half full.
@@ -48,7 +50,7 @@ TOP_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 MACRO_LEFS_scp_top = $(SRAM_LEF) $(TILE_VIEWS)/scp_tile.lef
 
 top_routed_env = $(top_env) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="$(SRAM_LIB) $(TILE_VIEWS)/scp_tile_FF.lib" \
-	HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" \
+	HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) HOLD_MAX_BUFFER_PERCENT=40 ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" \
 	TILE_LATENCY_REPORT=$(TILE_DIR)/reports/6_cts.latency.txt
 
 .PHONY: top-synth top-floorplan top-pins top-pdn top-place top-cts top-grt top-route top-final top-gds
@@ -107,8 +109,11 @@ $(TOP_DIR)/6_3_cts.odb: $(TOP_DIR)/6_2_restitch.odb flow/scripts/cts_repair.tcl
 	$(call stage,6_3_cts,$(top_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< \
 		$(OPENROAD) -no_splash -exit flow/scripts/cts_repair.tcl)
 
-$(TOP_DIR)/7_1_grt.odb: $(TOP_DIR)/6_3_cts.odb flow/scripts/route_global.tcl
+$(TOP_DIR)/7_1_repaired.odb: $(TOP_DIR)/6_3_cts.odb flow/scripts/route_global.tcl
 	$(call stage,7_1_grt,$(top_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_global.tcl)
+
+$(TOP_DIR)/7_1_grt.odb: $(TOP_DIR)/7_1_repaired.odb flow/scripts/route_global_again.tcl
+	$(call stage,7_1_grt_again,$(top_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_global_again.tcl)
 
 $(TOP_DIR)/7_2_route.odb: $(TOP_DIR)/7_1_grt.odb flow/scripts/route_detail.tcl
 	$(call stage,7_2_route,$(top_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_detail.tcl)

@@ -18,16 +18,13 @@ report_stage 7_grt_before_repair
 
 # Timing repair on the global routes. Electrical repair is left to the
 # placement stage: here it took over 15 minutes on the tile without ending.
-global_route -start_incremental
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_congestion_incremental.rpt
-# ASAP7's technology LEF has no antenna rules, so this inserts no diode.
-repair_antennas
 global_connect
 
-estimate_parasitics -global_routing
-report_stage 7_grt
-
-write_db $level/7_1_grt.odb
+# The repaired database is routed again from scratch in a session of its own
+# (route_global_again.tcl): on the tile, with M2 and M3 held back for pin
+# access, incremental global routing of the repaired nets ran for over 25
+# minutes without an end.
+write_db $level/7_1_repaired.odb
