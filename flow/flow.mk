@@ -74,9 +74,15 @@ floorplan-check-fails: $(TILE_DIR)/5_2_stitch.odb
 
 # ---------------------------------------------------------------- pictures
 
-.PHONY: tile-image top-image
+.PHONY: tile-image top-image tile-final-image top-final-image
 tile-image: $(TILE_DIR)/5_3_place.png
 top-image: $(TOP_DIR)/5_3_place.png
+tile-final-image: $(TILE_DIR)/final.png
+top-final-image: $(TOP_DIR)/final.png
+
+%/final.png: %/final.gds flow/scripts/gds_image.py
+	klayout -zz -r flow/scripts/gds_image.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ \
+		-rd size=1600 > $*/logs/final_image.log 2>&1
 
 %/5_3_place.png: %/5_3_place.odb flow/scripts/picture_shapes.py flow/scripts/image.py
 	INPUT_DB=$< OUTPUT_SHAPES=$*/5_3_place.shapes $(OPENROAD) -python -no_splash -exit \

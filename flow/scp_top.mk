@@ -20,7 +20,10 @@ TOP_M7_STRAP_PITCH_UM := 10.8
 
 # placement
 TOP_PLACE_DENSITY := 0.60
-TOP_PLACE_PAD_SITES := 1
+# No free sites beside the cells here: the top's logic sits in the spine and
+# at the die's edges, and with one site a side the legalizer could not place
+# 175 cells after hold repair (DPL-0036).
+TOP_PLACE_PAD_SITES := 0
 
 # scan: core chains of at most 1,500 flops and one pclk chain
 TOP_SCAN_MAX_LENGTH := 1500

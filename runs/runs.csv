@@ -20,3 +20,7 @@ top-cts-01,2026-12-21,scp_top,cts,,,-886.5,,,,"stock tree against the placement-
 tile-cts-04,2026-12-21,scp_tile,cts,0.0,0.0,0.0,,,4642,"density 0.60 and scan_en buffered (427 buffers); 2049 hold buffers; 29600 cells, 60.6% (RTL freeze trial)"
 tile-grt-02,2026-12-21,scp_tile,global route,-11.3,-188.8,0.0,0,,4648,"no overflow; 60.6%"
 top-place-07,2026-12-21,scp_top,place,-57.8,-57.8,,,,7722,"chains grouped by clock net; 45961 cells, 59.1%; reset synchronizer to stc_ready[0] over a long wire"
+tile-cts-05,2026-12-21,scp_tile,cts,0.0,0.0,0.0,,,4645,"one free site beside every cell in legalization; 29617 cells, 60.6%"
+tile-grt-03,2026-12-21,scp_tile,global route,,,,,,4653,"M2 0.5 M3 0.35 above 0.25: first route clear after 13 rounds, incremental route after repair ran 25 min without an end, fresh route after repair not clear after 60 rounds; stopped"
+tile-grt-04,2026-12-21,scp_tile,global route,-22.2,-48.6,0.0,0,,4653,"M2 0.45 M3 0.3 above 0.2, routed again from scratch after repair; clear after 21 rounds; 29730 cells, 60.7%"
+top-place-08,2026-12-21,scp_top,place,-35.6,-35.6,,,,7730,"one free site beside every cell; early tile views from tile-grt-03's repaired database; 46104 cells, 59.1%"
