@@ -44,8 +44,10 @@ tile_env = $(common_env) DESIGN=scp_tile LEVEL_DIR=$(TILE_DIR) \
 
 # clock tree and routing
 TILE_HOLD_MARGIN_PS := 10
-# M2 and M3 keep room for pin access, as at the top.
-TILE_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.35 M4 0.25 M5 0.25
+# M2 and M3 keep room for pin access, as at the top. With 0.5 on M2, 0.35
+# on M3 and 0.25 above, the tile's first global route needed 13 rounds to
+# clear its overflow, and the route after repair did not clear it in 60.
+TILE_ROUTE_ADJUSTMENTS := M2 0.45 M3 0.3 M4 0.2 M5 0.2
 
 tile_routed_env = $(tile_env) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="" HOLD_MARGIN_PS=$(TILE_HOLD_MARGIN_PS) \
 	ROUTE_ADJUSTMENTS="$(TILE_ROUTE_ADJUSTMENTS)"
@@ -126,14 +128,14 @@ $(TILE_DIR)/scp_tile_%.lib: $(TILE_DIR)/final.odb flow/scripts/abstract.tcl $(ca
 $(TILE_DIR)/scp_tile.lef: $(TILE_DIR)/scp_tile_SS.lib flow/scripts/abstract_lef.py
 	$(call stage,6_lef,$(PYTHON) flow/scripts/abstract_lef.py $(TILE_DIR)/scp_tile.raw.lef $@)
 
-# Early views from the globally routed tile, so that the top can be placed and
+# Early views from the tile repaired at global route, so that the top can be placed and
 # its tree built while the tile is detailed-routed. The top's final runs take
 # the views of the routed tile (TILE_VIEWS in the top's settings).
 TILE_EARLY_DIR := $(TILE_DIR)/early
 .PHONY: tile-early-views
 tile-early-views: $(TILE_EARLY_DIR)/scp_tile.lef $(TILE_EARLY_DIR)/scp_tile_SS.lib $(TILE_EARLY_DIR)/scp_tile_FF.lib
 
-$(TILE_EARLY_DIR)/scp_tile_%.lib: $(TILE_DIR)/7_1_grt.odb flow/scripts/abstract.tcl $(call corner_libs,%)
+$(TILE_EARLY_DIR)/scp_tile_%.lib: $(TILE_DIR)/7_1_repaired.odb flow/scripts/abstract.tcl $(call corner_libs,%)
 	@mkdir -p $(TILE_EARLY_DIR)
 	$(call stage,6_early_view_$*,$(tile_env) LEVEL_DIR=$(TILE_EARLY_DIR) EARLY_VIEW=1 FLOW_LIBS="$(call corner_libs,$*)" \
 		CORNER=$* INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/abstract.tcl)

@@ -8,9 +8,26 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 set_wire_rc -clock -layer M5
 
-# Overflow stops the stage: detailed routing starts only from a clean plan.
+# The tree gives its root nets a non-default rule of double spacing. Where
+# global routing cannot clear its overflow it drops those rules one net at a
+# time, and starts its rounds again after each: at the top that took hours.
+if {[info exists ::env(DROP_CLOCK_NDR)] && $::env(DROP_CLOCK_NDR)} {
+    set dropped 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr dropped
+        }
+    }
+    puts "route_global: non-default rules taken off $dropped nets"
+}
+
+# Overflow stops the stage, so that detailed routing starts only from a
+# clean plan, unless the level's settings allow it for a first pass.
 set reports $level/reports
-global_route -congestion_iterations 30 -congestion_report_file $reports/7_congestion.rpt -verbose
+set rounds [expr {[info exists ::env(GRT_ROUNDS)] ? $::env(GRT_ROUNDS) : 30}]
+set allow [expr {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
+global_route -congestion_iterations $rounds {*}$allow -congestion_report_file $reports/7_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 source flow/scripts/report.tcl
@@ -18,9 +35,13 @@ report_stage 7_grt_before_repair
 
 # Timing repair on the global routes. Electrical repair is left to the
 # placement stage: here it took over 15 minutes on the tile without ending.
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-detailed_placement
+if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+    detailed_placement
+} else {
+    puts "route_global: no repair at global route in this level's settings"
+}
 global_connect
 
 # The repaired database is routed again from scratch in a session of its own

@@ -8,8 +8,11 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 set_wire_rc -clock -layer M5
 
+# Without repair the first route stands: its guides are in the database.
 set reports $level/reports
-global_route -congestion_iterations 30 -congestion_report_file $reports/7_congestion_repaired.rpt -verbose
+if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
+    global_route -congestion_iterations 30 -congestion_report_file $reports/7_congestion_repaired.rpt -verbose
+}
 
 # ASAP7's technology LEF has no antenna rules, so this inserts no diode.
 repair_antennas
