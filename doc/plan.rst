@@ -282,6 +282,29 @@ same way, now by leaf net. A link between two flops on one leaf net sees
 almost no skew and needs no hold buffer. On the tile this cut hold buffers
 from 4,929 to 1,219 (run record tile-cts-02).
 
+Placement and routing
+---------------------
+
+The tile is placed at a target density of 0.60, with one free site beside
+every cell in legalization, so that neighbouring cells' pins can be reached
+on M2. Global routing holds back 45% of M2, 30% of M3 and 20% of M4 and M5.
+Timing repair at global route is followed by a second global route from
+scratch, since the incremental route of the repaired nets did not end.
+
+The top's cells are not padded: its logic sits in the spine, the channels
+and the I/O strips, and padded cells could not all be legalized after hold
+repair (run record top-cts-03). Its clock tree is built by the project's
+H-tree stage: a trunk from the south-edge port up the channel between
+columns 1 and 2, the H-tree along the spine to the quarter points and the
+eight tile clock pins, and register trees under taps at the quarter points,
+whose groups are delayed to the tiles' register arrival.
+
+Neither level's routing has converged yet. The first full pass stops the
+detailed router after its second pass at both levels, and lets the top's
+global route keep the overflow it has after 10 rounds (run record
+tile-route-03), so that both levels reach a GDS and a sign-off run that
+shows every class of fault.
+
 Verification
 ------------
 

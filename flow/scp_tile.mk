@@ -49,7 +49,13 @@ TILE_HOLD_MARGIN_PS := 10
 # clear its overflow, and the route after repair did not clear it in 60.
 TILE_ROUTE_ADJUSTMENTS := M2 0.45 M3 0.3 M4 0.2 M5 0.2
 
-tile_routed_env = $(tile_env) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="" HOLD_MARGIN_PS=$(TILE_HOLD_MARGIN_PS) \
+# First pass: the detailed router's first two passes took 37 and 59 minutes
+# and left 12,374 and 2,682 violations (tile-route-03), so this pass stops
+# after the second (an end iteration of 1 runs passes 0 and 1), and the tile
+# goes on to its GDS and sign-off with the violations that it leaves.
+TILE_DRT_END_ITER := 1
+
+tile_routed_env = $(tile_env) DRT_END_ITER=$(TILE_DRT_END_ITER) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="" HOLD_MARGIN_PS=$(TILE_HOLD_MARGIN_PS) \
 	ROUTE_ADJUSTMENTS="$(TILE_ROUTE_ADJUSTMENTS)"
 
 .PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-global tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-abstract

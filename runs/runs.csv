@@ -24,3 +24,9 @@ tile-cts-05,2026-12-21,scp_tile,cts,0.0,0.0,0.0,,,4645,"one free site beside eve
 tile-grt-03,2026-12-21,scp_tile,global route,,,,,,4653,"M2 0.5 M3 0.35 above 0.25: first route clear after 13 rounds, incremental route after repair ran 25 min without an end, fresh route after repair not clear after 60 rounds; stopped"
 tile-grt-04,2026-12-21,scp_tile,global route,-22.2,-48.6,0.0,0,,4653,"M2 0.45 M3 0.3 above 0.2, routed again from scratch after repair; clear after 21 rounds; 29730 cells, 60.7%"
 top-place-08,2026-12-21,scp_top,place,-35.6,-35.6,,,,7730,"one free site beside every cell; early tile views from tile-grt-03's repaired database; 46104 cells, 59.1%"
+top-cts-02,2026-12-21,scp_top,cts,,,,,,,"H-tree; one free site beside every cell: 175 cells unplaced after hold repair (DPL-0036), stopped (top-cts-03.rst)"
+top-cts-03,2026-12-21,scp_top,cts,-300.2,-2893.7,0.0,,,9390,"H-tree, no padding; tile pins 268.5 ps, spread 1.7 ps; 11057 hold buffers; 60955 cells, 60.3% (top-cts-03.rst)"
+tile-route-03,2026-12-21,scp_tile,detailed route,,,,0,2682,4653,"from tile-grt-04; passes of 37 and 59 min left 12374 and 2682 violations; stopped in the third (tile-route-03.rst)"
+top-grt-01,2026-12-21,scp_top,global route,,,,,,9390,"M2 0.5 M3 0.4 above 0.2; overflow not cleared after 15 rounds in 50 min; stopped (tile-route-03.rst)"
+top-grt-02,2026-12-21,scp_top,global route,,,,,,9390,"M2 0.3 M3 0.25 above 0.15, side run; overflow not cleared after 9 rounds; stopped"
+top-grt-03,2026-12-21,scp_top,global route,,,,57606,,9390,"10 rounds, overflow allowed, non-default rules off 356 nets, no repair; most overflow over the tiles, where the abstract's obstruction also covers the pins (tile-route-03.rst)"

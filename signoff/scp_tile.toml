@@ -1,6 +1,8 @@
 # Mannikin-SCP command tile
 include = "signoff/scp_tile.limits.toml"
 design = "designs/scp_tile.json"
+# A routed tile of about 30,000 cells: every tool gets twice its time-out.
+patience = 2
 
 [files]
 synth = "build/scp_tile/1_synth.v"

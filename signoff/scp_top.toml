@@ -1,6 +1,8 @@
 # Mannikin-SCP cluster top
 include = ["signoff/scp_top.limits.toml", "signoff/scp_top.power.toml"]
 design = "designs/scp_top.json"
+# About 224,000 cells with the tiles: every tool gets four times its time-out.
+patience = 4
 
 [files]
 synth = "build/scp_top/1_synth.v"
