@@ -300,9 +300,10 @@ eight tile clock pins, and register trees under taps at the quarter points,
 whose groups are delayed to the tiles' register arrival.
 
 Neither level's routing has converged yet. The first full pass stops the
-detailed router after its second pass at both levels, and lets the top's
-global route keep the overflow it has after 10 rounds (run record
-tile-route-03), so that both levels reach a GDS and a sign-off run that
+detailed router after its second pass at the tile and its first at the
+top, and lets the top's global route keep the overflow it has after 10
+rounds (run record tile-route-03), so that both levels reach a GDS and a
+sign-off run that
 shows every class of fault.
 
 Verification

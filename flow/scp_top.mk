@@ -53,10 +53,10 @@ TOP_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 # First pass: global routing at these adjustments had not cleared its
 # overflow after 15 rounds in 50 minutes, nor after 9 at lower ones, so the
 # top is routed with the overflow it has after 10 rounds, without repair at
-# global route, and with the detailed router stopped after its second pass
-# (an end iteration of 1), as at the tile. The tree's non-default rules are taken off before global
+# global route, and with the detailed router stopped after its first pass
+# (an end iteration of 0): its first pass alone takes over an hour. The tree's non-default rules are taken off before global
 # routing.
-TOP_GRT_SETTINGS := GRT_ROUNDS=10 GRT_ALLOW_CONGESTION=1 GRT_REPAIR=0 DROP_CLOCK_NDR=1 DRT_END_ITER=1
+TOP_GRT_SETTINGS := GRT_ROUNDS=10 GRT_ALLOW_CONGESTION=1 GRT_REPAIR=0 DROP_CLOCK_NDR=1 DRT_END_ITER=0
 MACRO_LEFS_scp_top = $(SRAM_LEF) $(TILE_VIEWS)/scp_tile.lef
 
 top_routed_env = $(top_env) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="$(SRAM_LIB) $(TILE_VIEWS)/scp_tile_FF.lib" \

@@ -49,7 +49,8 @@ taking the tree's non-default rules off one clock net at a time and starting
 its rounds again after each. Both were stopped, and the top's first pass
 routes globally for 10 rounds with the overflow it then has, after taking
 the non-default rules off all 356 nets, without repair at global route, and
-with the detailed router stopped after its second pass.
+with the detailed router stopped after its first pass (a run that was to
+stop after its second was at 30% of its first pass after 25 minutes).
 
 top-grt-03
 ----------
