@@ -51,9 +51,9 @@ TILE_ROUTE_ADJUSTMENTS := M2 0.45 M3 0.3 M4 0.2 M5 0.2
 
 # First pass: the detailed router's first two passes took 37 and 59 minutes
 # and left 12,374 and 2,682 violations (tile-route-03), so this pass stops
-# after the second (an end iteration of 1 runs passes 0 and 1), and the tile
-# goes on to its GDS and sign-off with the violations that it leaves.
-TILE_DRT_END_ITER := 1
+# after the first (an end iteration of 0), and the tile goes on to its GDS
+# and sign-off with the violations that it leaves.
+TILE_DRT_END_ITER := 0
 
 tile_routed_env = $(tile_env) DRT_END_ITER=$(TILE_DRT_END_ITER) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="" HOLD_MARGIN_PS=$(TILE_HOLD_MARGIN_PS) \
 	ROUTE_ADJUSTMENTS="$(TILE_ROUTE_ADJUSTMENTS)"
@@ -118,8 +118,11 @@ $(TILE_DIR)/7_1_repaired.odb: $(TILE_DIR)/6_3_cts.odb flow/scripts/route_global.
 $(TILE_DIR)/7_1_grt.odb: $(TILE_DIR)/7_1_repaired.odb flow/scripts/route_global_again.tcl
 	$(call stage,7_1_grt_again,$(tile_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_global_again.tcl)
 
-$(TILE_DIR)/7_2_route.odb: $(TILE_DIR)/7_1_grt.odb flow/scripts/route_detail.tcl
+$(TILE_DIR)/7_2_routed.odb: $(TILE_DIR)/7_1_grt.odb flow/scripts/route_detail.tcl
 	$(call stage,7_2_route,$(tile_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_detail.tcl)
+
+$(TILE_DIR)/7_2_route.odb: $(TILE_DIR)/7_2_routed.odb flow/scripts/route_fill.tcl
+	$(call stage,7_2_fill,$(tile_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_fill.tcl)
 
 $(TILE_DIR)/final.odb: $(TILE_DIR)/7_2_route.odb flow/scripts/final.tcl
 	$(call stage,8_final,$(tile_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/final.tcl)

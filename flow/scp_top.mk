@@ -125,8 +125,11 @@ $(TOP_DIR)/7_1_repaired.odb: $(TOP_DIR)/6_3_cts.odb flow/scripts/route_global.tc
 $(TOP_DIR)/7_1_grt.odb: $(TOP_DIR)/7_1_repaired.odb flow/scripts/route_global_again.tcl
 	$(call stage,7_1_grt_again,$(top_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_global_again.tcl)
 
-$(TOP_DIR)/7_2_route.odb: $(TOP_DIR)/7_1_grt.odb flow/scripts/route_detail.tcl
+$(TOP_DIR)/7_2_routed.odb: $(TOP_DIR)/7_1_grt.odb flow/scripts/route_detail.tcl
 	$(call stage,7_2_route,$(top_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_detail.tcl)
+
+$(TOP_DIR)/7_2_route.odb: $(TOP_DIR)/7_2_routed.odb flow/scripts/route_fill.tcl
+	$(call stage,7_2_fill,$(top_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_fill.tcl)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/7_2_route.odb flow/scripts/final.tcl
 	$(call stage,8_final,$(top_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/final.tcl)

@@ -1,4 +1,4 @@
-# Detailed route and filler cells
+# Detailed route
 source flow/scripts/open.tcl
 open_stage
 
@@ -9,9 +9,6 @@ set reports $level/reports
 set passes [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
 detailed_route -output_drc $reports/7_drc.rpt -droute_end_iter $passes -verbose 1
 
-# Fillers carry only rails, so they go in after routing.
-filler_placement {DECAP.*_ASAP7_75t_L FILLER.*_ASAP7_75t_L}
-global_connect
-check_placement
-
-write_db $level/7_2_route.odb
+# Fillers follow in a stage of their own (route_fill.tcl), so that the
+# routed database is kept whatever happens after it.
+write_db $level/7_2_routed.odb
