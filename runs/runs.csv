@@ -30,3 +30,6 @@ tile-route-03,2026-12-21,scp_tile,detailed route,,,,0,2682,4653,"from tile-grt-0
 top-grt-01,2026-12-21,scp_top,global route,,,,,,9390,"M2 0.5 M3 0.4 above 0.2; overflow not cleared after 15 rounds in 50 min; stopped (tile-route-03.rst)"
 top-grt-02,2026-12-21,scp_top,global route,,,,,,9390,"M2 0.3 M3 0.25 above 0.15, side run; overflow not cleared after 9 rounds; stopped"
 top-grt-03,2026-12-21,scp_top,global route,,,,57606,,9390,"10 rounds, overflow allowed, non-default rules off 356 nets, no repair; most overflow over the tiles, where the abstract's obstruction also covers the pins (tile-route-03.rst)"
+tile-route-04,2026-12-21,scp_tile,detailed route,,,,0,2682,4653,"passes 0 and 1 in 1 h 29 min, 12374 then 2682 violations; the filler stage matched no master (DPL-0039) and the database was lost"
+top-route-01,2026-12-21,scp_top,detailed route,,,,57606,,9390,"first pass stopped at 50% with 89341 violations after 36 min, since its filler stage would have failed as the tile's did"
+tile-route-05,2026-12-21,scp_tile,detailed route,0.0,0.0,-28.0,0,12374,4687,"first pass of the router only (TILE_DRT_END_ITER 0), fillers, GDS and views; flow report with extraction; 60.72% utilization, aspect 1.000 (tile-route-05.png, signoff run scp_tile)"

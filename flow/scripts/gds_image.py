@@ -1,6 +1,8 @@
 # Picture of a routed layout for the run records (klayout -zz): the GDS with
-# the platform's layer colours, with every level of the hierarchy shown
-import klayout.db as db
+# the platform's layer colours, metal layers M2 and up only, every level of
+# the hierarchy shown
+import re
+
 import klayout.lay as lay
 
 view = lay.LayoutView()
@@ -9,6 +11,13 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(gds, True)
 view.load_layer_props(lyp)
+shown = re.compile(r"\bM[2-9] drawing$")
+it = view.begin_layers()
+while not it.at_end():
+    node = it.current()
+    node.visible = bool(shown.search(node.name or ""))
+    node.dither_pattern = 1
+    it.next()
 view.max_hier()
 view.zoom_fit()
 box = view.box()
