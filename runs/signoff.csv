@@ -1,0 +1,15 @@
+name,figure,value
+scp_tile,bench_capsule_interval_cycles,4
+scp_tile,bench_descriptor_interval_cycles,1
+scp_tile,bench_hit_latency_cycles,6
+scp_tile,cell_area_um2,4653.37
+scp_tile,core_area_um2,7719.02
+scp_tile,die_area_um2,8128.83
+scp_tile,excepted_endpoints,0
+scp_tile,exceptions,2
+scp_tile,hold_slack_ns,0.005047
+scp_tile,period_ns,1.0666
+scp_tile,setup_slack_ns,-0.05167
+scp_tile,synth_cells,25822
+scp_tile,timed_endpoints,22812
+scp_tile,wire_length_um,222933

@@ -16,7 +16,9 @@ freeze), with the tile outline at 90.16 by 90.16 um and the top die at 450 by
 300 um. In the first full pass the tile went from synthesis to GDS, with its
 detailed routing stopped after the router's first pass (12,374 violations
 left), its abstract and timing views written one corner a session, and a
-full `signoff run` on it, whose misses are listed in `signoff/pending`. The
+full `signoff run` on it: SIGNOFF FAIL, with gatesim, structure, routing,
+power, ir, drc, lvs and slack failing and 19 checks passing, every miss
+listed in `signoff/pending`. The
 top has its H-tree, scan restitch and repair against early tile views, and a
 global route with overflow; its detailed routing, GDS and sign-off run have
 not been made. Neither level's routing has converged (run record
@@ -28,7 +30,7 @@ tile-route-03).
 |---|---|---|---|
 | core clock at SS with 5% OCV, tile | 1066.6 ps, no negative slack | sign-off: -51.7 ps on 40 of 11,198 endpoints, input port paths, on the unfinished routing | signoff run of tile-route-05 |
 | core clock at SS with 5% OCV, top | 1066.6 ps, no negative slack | WNS -300.2 ps after the H-tree and repair (a scan input timed with the test pins free), -135.7 ps on port paths; estimated wires | top-cts-03 |
-| hold at FF, tile | no violation | -28.0 ps in the flow's report with extraction, on the unfinished routing | tile-route-05 |
+| hold at FF, tile | no violation | sign-off: +5.0 ps, on the unfinished routing (the flow's own report read -28.0 ps) | signoff run of tile-route-05 |
 | hold at FF, top | no violation, 10 ps margin in the flow | met after repair with 11,057 hold buffers, estimated wires | top-cts-03 |
 | top clock tree | H-tree from the south-edge port to the eight tile clock pins | tile pins 268.5 ps at SS, spread 1.7 ps; registers within 5% of 556 to 584 ps against the tiles' 564.5 ps | top-cts-03 |
 | tile cells | about 26,000 | 25,822 after synthesis, 30,870 routed with 1,140 taps (`CACHE_ENTRIES` = 9) | tile-route-05 |
