@@ -682,9 +682,9 @@ module scp_tile_tb;
     if (outputs_unknown()) begin
       fail("unknown value on a control output");
     end
-    if (scan_out !== 4'b0000) begin
-      fail($sformatf("scan_out %b, expected 0", scan_out));
-    end
+    // scan_out is not checked for a value: the RTL drives it low, while in a
+    // netlist with scan chains it carries each chain's last flop even with
+    // scan_en low.
 
     // In reset: no handshake, no pulse
     if (in_window) begin
