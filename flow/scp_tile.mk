@@ -15,6 +15,11 @@ TILE_OUTLINE_UM := $(shell echo "$(TILE_CORE_UM) + 2 * $(TILE_CORE_MARGIN_UM)" |
 # the east edge, both within this distance of the north-west and north-east corners
 TILE_SIDE_PIN_SPAN_UM := 20
 
+# abstract: the strip along each pin edge, on that edge's pin layer, in
+# which the tile's abstract blocks only the tile's own shapes (its core
+# margin, where there are no cells)
+TILE_PIN_STRIP_UM := $(TILE_CORE_MARGIN_UM)
+
 # power grid: M1 and M2 rails, M5 and M6 strap pairs, pins on M6
 TILE_M5_STRAP_OFFSET_UM := 0.3
 TILE_M5_STRAP_PITCH_UM := 5.4
@@ -135,7 +140,8 @@ $(TILE_DIR)/scp_tile_%.lib: $(TILE_DIR)/final.odb flow/scripts/abstract.tcl $(ca
 		$(OPENROAD) -no_splash -exit flow/scripts/abstract.tcl)
 
 $(TILE_DIR)/scp_tile.lef: $(TILE_DIR)/scp_tile_SS.lib flow/scripts/abstract_lef.py
-	$(call stage,6_lef,$(PYTHON) flow/scripts/abstract_lef.py $(TILE_DIR)/scp_tile.raw.lef $@)
+	$(call stage,6_lef,$(PYTHON) flow/scripts/abstract_lef.py $(TILE_DIR)/scp_tile.raw.lef \
+		$(TILE_DIR)/scp_tile.exact.lef $(TILE_PIN_STRIP_UM) $@)
 
 # Early views from the tile repaired at global route, so that the top can be placed and
 # its tree built while the tile is detailed-routed. The top's final runs take
@@ -150,4 +156,5 @@ $(TILE_EARLY_DIR)/scp_tile_%.lib: $(TILE_DIR)/7_1_repaired.odb flow/scripts/abst
 		CORNER=$* INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/abstract.tcl)
 
 $(TILE_EARLY_DIR)/scp_tile.lef: $(TILE_EARLY_DIR)/scp_tile_SS.lib flow/scripts/abstract_lef.py
-	$(call stage,6_early_lef,$(PYTHON) flow/scripts/abstract_lef.py $(TILE_EARLY_DIR)/scp_tile.raw.lef $@)
+	$(call stage,6_early_lef,$(PYTHON) flow/scripts/abstract_lef.py $(TILE_EARLY_DIR)/scp_tile.raw.lef \
+		$(TILE_EARLY_DIR)/scp_tile.exact.lef $(TILE_PIN_STRIP_UM) $@)

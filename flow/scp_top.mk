@@ -14,6 +14,9 @@ TILE_COLUMN_PITCH_UM := 97.968
 SPINE_HEIGHT_UM := 114
 SRAM_COLUMN_UM := 20
 SRAM_GROUP_GAP_UM := 24
+# Tile pins lie within 20 um of the spine; beyond this zone the channels
+# and die margins in the tile rows are blocked for cells.
+TOP_PIN_ZONE_UM := 24
 
 # power grid
 TOP_M7_STRAP_PITCH_UM := 10.8
@@ -24,6 +27,10 @@ TOP_PLACE_DENSITY := 0.60
 # at the die's edges, and with one site a side the legalizer could not place
 # 175 cells after hold repair (DPL-0036).
 TOP_PLACE_PAD_SITES := 0
+# Legalization's reach: with the outer channels blocked, cells that global
+# placement left over a tile lie up to 70 um or more from a free row, and
+# 217 could not be placed within 60 um (DPL-0036).
+TOP_PLACE_REACH_UM := 150
 
 # scan: core chains of at most 1,500 flops and one pclk chain
 TOP_SCAN_MAX_LENGTH := 1500
@@ -37,8 +44,8 @@ top_env = $(common_env) DESIGN=scp_top LEVEL_DIR=$(TOP_DIR) \
 	MACRO_LEFS="$(SRAM_LEF) $(TILE_VIEWS)/scp_tile.lef" MACRO_LIBS="$(SRAM_LIB) $(TILE_VIEWS)/scp_tile_SS.lib" \
 	DIE_WIDTH_UM=$(TOP_DIE_WIDTH_UM) DIE_HEIGHT_UM=$(TOP_DIE_HEIGHT_UM) CORE_MARGIN_UM=$(TOP_CORE_MARGIN_UM) \
 	TILE_COLUMN_PITCH_UM=$(TILE_COLUMN_PITCH_UM) SPINE_HEIGHT_UM=$(SPINE_HEIGHT_UM) \
-	SRAM_COLUMN_UM=$(SRAM_COLUMN_UM) SRAM_GROUP_GAP_UM=$(SRAM_GROUP_GAP_UM) MACRO_ROW_HALO_UM=2 \
-	M7_STRAP_PITCH_UM=$(TOP_M7_STRAP_PITCH_UM) MAX_ROUTING_LAYER=M7 PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_PAD_SITES=$(TOP_PLACE_PAD_SITES) \
+	SRAM_COLUMN_UM=$(SRAM_COLUMN_UM) SRAM_GROUP_GAP_UM=$(SRAM_GROUP_GAP_UM) MACRO_ROW_HALO_UM=2 PIN_ZONE_UM=$(TOP_PIN_ZONE_UM) \
+	M7_STRAP_PITCH_UM=$(TOP_M7_STRAP_PITCH_UM) MAX_ROUTING_LAYER=M7 PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_PAD_SITES=$(TOP_PLACE_PAD_SITES) PLACE_REACH_UM=$(TOP_PLACE_REACH_UM) \
 	SCAN_CHAINS="clk:1 pclk:1" SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) \
 	SYNC_FIRST_STAGE='(\.meta(\[\d+\])?|\.stage1_n)_reg$$'
 

@@ -33,3 +33,9 @@ top-grt-03,2026-12-21,scp_top,global route,,,,57606,,9390,"10 rounds, overflow a
 tile-route-04,2026-12-21,scp_tile,detailed route,,,,0,2682,4653,"passes 0 and 1 in 1 h 29 min, 12374 then 2682 violations; the filler stage matched no master (DPL-0039) and the database was lost"
 top-route-01,2026-12-21,scp_top,detailed route,,,,57606,,9390,"first pass stopped at 50% with 89341 violations after 36 min, since its filler stage would have failed as the tile's did"
 tile-route-05,2026-12-21,scp_tile,detailed route,0.0,0.0,-28.0,0,12374,4687,"first pass of the router only (TILE_DRT_END_ITER 0), fillers, GDS and views; flow report with extraction; 60.72% utilization, aspect 1.000 (tile-route-05.png, signoff run scp_tile)"
+top-place-09,2026-12-21,scp_top,place,,,,,,,"hard blockages in the outer channels and the die margins beyond 24 um of the spine; 217 cells not legalized within 60 um (DPL-0036), APB and port logic that global placement left at the blocked margins; stopped (top-grt-04.rst)"
+top-place-10,2026-12-21,scp_top,place,,,,,,,"blockages only in the channels between columns 0 and 1 and 2 and 3; 70 cells not legalized within 60 um (DPL-0036)"
+top-place-11,2026-12-21,scp_top,place,,,,,,,"legalization reach 150 um: all cells placed, but 1968 end caps in the blocked channel rows failed the placement check (DPL-0033)"
+top-place-12,2026-12-21,scp_top,place,-50.6,-84.7,0.0,,,7795,"rows cut and hard blockages in the channels between columns 0 and 1 and 2 and 3, die edge to 24 um from the spine; reach 150 um; routed tile views (tile-route-05); 46456 cells, 59.1% (top-place-12.png, top-grt-04.rst)"
+top-grt-04,2026-12-21,scp_top,global route,-672.5,-33239.5,-140.2,44398,,9843,"from top-place-12; tree and repair: 16803 hold buffers, 66878 cells; 10 rounds; overflow at the channels' pin zones and inside the tiles near the pins (top-grt-04.rst)"
+top-grt-05,2026-12-21,scp_top,global route,-672.5,-33239.5,-140.2,44245,,9843,"top-grt-04's tree database with the abstract's pin strips opened on M4 and M5; 10 rounds; overflow unchanged (top-grt-04.rst)"

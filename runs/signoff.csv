@@ -9,6 +9,7 @@ scp_tile,excepted_endpoints,0
 scp_tile,exceptions,2
 scp_tile,hold_slack_ns,0.005047
 scp_tile,period_ns,1.0666
+scp_tile,power_mw,7.12386
 scp_tile,setup_slack_ns,-0.05167
 scp_tile,synth_cells,25822
 scp_tile,timed_endpoints,22812

@@ -75,4 +75,6 @@ puts "view: $tied outputs tied off"
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $level/scp_tile.raw.lef
+    # every shape as it is, for the open strips along the pin edges (abstract_lef.py)
+    write_abstract_lef -bloat_factor 0 $level/scp_tile.exact.lef
 }

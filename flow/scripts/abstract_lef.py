@@ -1,10 +1,113 @@
-# Block the whole tile on M1 to M6 in its abstract, so the top routes over it on M7 alone
+# The tile's abstract for the top: the whole tile blocked on M1 to M6, so
+# that the top routes over it on M7 alone, except in a strip along each pin
+# edge on that edge's pin layer (M4 on the west and east edges, M5 on the
+# north edge). There the tile's own shapes are blocked one by one, from an
+# abstract written without bloat, and the rest is open, so that the top's
+# routes reach every pin from outside the tile without crossing a blocked
+# global-routing cell.
+#
+# usage: abstract_lef.py RAW_LEF EXACT_LEF STRIP_UM OUT_LEF
 import re
 import sys
 
-raw, out = sys.argv[1], sys.argv[2]
-text = open(raw).read()
-width, height = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", text).groups()
-start, end = text.index("  OBS"), text.index("  END", text.index("  OBS"))
-layers = "".join(f"    LAYER M{n} ;\n     RECT 0 0 {width} {height} ;\n" for n in range(1, 7))
-open(out, "w").write(text[:start] + "  OBS\n" + layers + text[end:])
+raw_path, exact_path, strip, out_path = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4]
+raw = open(raw_path).read()
+width, height = (float(v) for v in re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", raw).groups())
+
+
+def rects_by_layer(text):
+    """Rectangles of every LAYER section in text, by layer."""
+    found, layer = {}, None
+    for line in text.splitlines():
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and layer:
+            found.setdefault(layer, []).append(tuple(float(v) for v in words[1:5]))
+        elif words[:1] in (["END"], ["PIN"], ["OBS"]):
+            layer = None if words[:1] != ["OBS"] else layer
+    return found
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def clip(a, b):
+    return (max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3]))
+
+
+def subtract(a, b):
+    """a minus b, as up to four rectangles."""
+    if not overlap(a, b):
+        return [a]
+    pieces = []
+    if a[1] < b[1]:
+        pieces.append((a[0], a[1], a[2], b[1]))
+    if b[3] < a[3]:
+        pieces.append((a[0], b[3], a[2], a[3]))
+    y0, y1 = max(a[1], b[1]), min(a[3], b[3])
+    if a[0] < b[0]:
+        pieces.append((a[0], y0, b[0], y1))
+    if b[2] < a[2]:
+        pieces.append((b[2], y0, a[2], y1))
+    return pieces
+
+
+# pin shapes by layer, from the raw abstract's PIN sections
+pins = {}
+for block in re.findall(r"\n  PIN .*?\n  END \S+", raw, re.S):
+    if "USE POWER" in block or "USE GROUND" in block:
+        continue
+    for layer, rects in rects_by_layer(block).items():
+        pins.setdefault(layer, []).extend(rects)
+
+exact = open(exact_path).read()
+exact_obs = rects_by_layer(exact[exact.index("\n  OBS"):exact.rindex("\n  END")])
+
+strips = {
+    "M4": [(0.0, 0.0, strip, height), (width - strip, 0.0, width, height)],
+    "M5": [(0.0, height - strip, width, height)],
+}
+if not pins.get("M4") or not pins.get("M5"):
+    raise SystemExit("abstract_lef: the raw abstract has no M4 or M5 pins")
+for layer, areas in strips.items():
+    for pin in pins[layer]:
+        if not any(pin[0] >= a[0] - 1e-6 and pin[2] <= a[2] + 1e-6 and pin[1] >= a[1] - 1e-6 and pin[3] <= a[3] + 1e-6
+                   for a in areas):
+            raise SystemExit(f"abstract_lef: {layer} pin {pin} lies outside the open strips")
+
+lines = ["  OBS"]
+counts = {}
+for n in range(1, 7):
+    layer = f"M{n}"
+    lines.append(f"    LAYER {layer} ;")
+    if layer not in strips:
+        lines.append(f"     RECT 0 0 {width:g} {height:g} ;")
+        continue
+    # the blocked core of the tile, outside the strips
+    if layer == "M4":
+        lines.append(f"     RECT {strip:g} 0 {width - strip:g} {height:g} ;")
+    else:
+        lines.append(f"     RECT 0 0 {width:g} {height - strip:g} ;")
+    # the tile's own shapes inside the strips, less the pins that they touch
+    kept = 0
+    for area in strips[layer]:
+        for rect in exact_obs.get(layer, []):
+            if not overlap(rect, area):
+                continue
+            pieces = [clip(rect, area)]
+            for pin in pins[layer]:
+                pieces = [p for piece in pieces for p in subtract(piece, pin)]
+            for p in pieces:
+                if p[2] - p[0] > 1e-6 and p[3] - p[1] > 1e-6:
+                    lines.append(f"     RECT {p[0]:.4f} {p[1]:.4f} {p[2]:.4f} {p[3]:.4f} ;")
+                    kept += 1
+    counts[layer] = kept
+lines.append("  END")
+
+start = raw.index("\n  OBS")
+end = raw.index("\n  END", raw.rindex("\n  OBS")) + len("\n  END")
+open(out_path, "w").write(raw[:start] + "\n" + "\n".join(lines) + raw[end:])
+print(f"abstract_lef: strips of {strip:g} um open on M4 (west, east) and M5 (north); "
+      + ", ".join(f"{layer} {count} own shapes kept" for layer, count in counts.items()))

@@ -73,4 +73,47 @@ odb.dbBlockage_create(block, int((die_width / 2 - root) * dbu), int(spine_low * 
                       int((die_width / 2 + root) * dbu), int(((spine_low + spine_high) / 2 + root) * dbu)).setSoft()
 print(f"macros: soft blockages on the clock channel ({channel_left:.1f} to {channel_right:.1f} um) and the root")
 
+# Over a tile the top routes only on M7, which runs north to south, so no
+# wire can cross a tile row from east to west. Every tile pin lies within
+# 20 um of the spine; beyond a pin zone of PIN_ZONE_UM from the spine, the
+# channels between columns 0 and 1 and between columns 2 and 3 get hard
+# blockages, so that no buffer lands where its nets would have to cross a
+# tile. The channel between columns 1 and 2 stays open: the clock trunk
+# (under its soft blockage) runs up its lower half and APB down its upper
+# half. The die's margins above and below the tile rows stay open too, for
+# the buffers of the north and south ports, whose wires run along them and
+# down over the tiles on M7.
+# The rows there are cut as well, so that the tap stage puts no tap or
+# end cap inside a blockage; the blocked bands run to the die's edges, since
+# the short rows left in the margins above those channels met no strap.
+zone = float(os.environ["PIN_ZONE_UM"])
+bands = ((0.0, spine_low - zone), (spine_high + zone, die_height))
+blocked = []
+for y_low, y_high in bands:
+    for c in (0, 2):
+        x_low, x_high = west + c * pitch + tile_width, west + (c + 1) * pitch
+        odb.dbBlockage_create(block, int(x_low * dbu), int(y_low * dbu), int(x_high * dbu), int(y_high * dbu))
+        blocked.append(tuple(int(v * dbu) for v in (x_low, y_low, x_high, y_high)))
+    print(f"macros: hard blockages in the channels between columns 0 and 1 and 2 and 3, {y_low:.1f} to {y_high:.1f} um")
+
+cut = 0
+for row in list(block.getRows()):
+    box = row.getBBox()
+    holes = sorted((x0, x1) for x0, y0, x1, y1 in blocked if box.yMin() < y1 and box.yMax() > y0)
+    if not holes:
+        continue
+    site, origin_x, origin_y = row.getSite(), box.xMin(), box.yMin()
+    step, orient, name = row.getSpacing(), row.getOrient(), row.getName()
+    pieces, start = [], origin_x
+    for x0, x1 in holes:
+        pieces.append((start, origin_x + (x0 - origin_x) // step * step))
+        start = origin_x + -(-(x1 - origin_x) // step) * step
+    pieces.append((start, box.xMax()))
+    odb.dbRow_destroy(row)
+    for index, (x0, x1) in enumerate(pieces):
+        if x1 - x0 >= step:
+            odb.dbRow_create(block, f"{name}_{index}", site, x0, origin_y, orient, "HORIZONTAL", (x1 - x0) // step, step)
+    cut += 1
+print(f"macros: {cut} rows cut at the channel blockages")
+
 design.writeDb(os.environ["OUTPUT_DB"])

@@ -7,7 +7,10 @@ estimate_parasitics -placement
 
 # Buffers that repair drops on long top-level wires can land over a tile,
 # up to 45 um from the nearest row, beyond the legalizer's default reach.
-set reach {60 60}
+# Where the top's channels are blocked, a cell that global placement left
+# over a tile can be further still from a free row (PLACE_REACH_UM).
+set reach [expr {[info exists ::env(PLACE_REACH_UM)] ? $::env(PLACE_REACH_UM) : 60}]
+set reach [list $reach $reach]
 
 # electrical repair
 buffer_ports -inputs -outputs
