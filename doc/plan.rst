@@ -289,22 +289,36 @@ The tile is placed at a target density of 0.60, with one free site beside
 every cell in legalization, so that neighbouring cells' pins can be reached
 on M2. Global routing holds back 45% of M2, 30% of M3 and 20% of M4 and M5.
 Timing repair at global route is followed by a second global route from
-scratch, since the incremental route of the repaired nets did not end.
+scratch, since the incremental route of the repaired nets did not end. The
+detailed router then reaches zero violations in seven passes, in about
+three and a half hours on seven threads (run record tile-route-06).
 
 The top's cells are not padded: its logic sits in the spine, the channels
 and the I/O strips, and padded cells could not all be legalized after hold
-repair (run record top-cts-03). Its clock tree is built by the project's
+repair (run record top-cts-03). Over a tile the top routes only on M7, which
+runs north to south, so no top wire may cross a tile row from east to west.
+Every tile pin lies within 20 um of the spine; the channels between columns
+0 and 1 and between columns 2 and 3 have no rows and a hard blockage from the
+die edge to 24 um of the spine, so that no buffer lands where its nets would
+have to cross a tile. The channel between columns 1 and 2 keeps its rows for
+the clock trunk and APB. Legalization at the top reaches 150 um (run record
+top-grt-04).
+
+The tile's abstract blocks the whole tile on M1 to M6 except a strip of the
+core margin along each pin edge, on that edge's pin layer (M4 west and east,
+M5 north), where only the tile's own shapes are blocked.
+
+The top's clock tree is built by the project's
 H-tree stage: a trunk from the south-edge port up the channel between
 columns 1 and 2, the H-tree along the spine to the quarter points and the
 eight tile clock pins, and register trees under taps at the quarter points,
 whose groups are delayed to the tiles' register arrival.
 
-Neither level's routing has converged yet. The first full pass stops the
-detailed router after its second pass at the tile and its first at the
-top, and lets the top's global route keep the overflow it has after 10
-rounds (run record tile-route-03), so that both levels reach a GDS and a
-sign-off run that
-shows every class of fault.
+The top's routing has not converged. Its global route keeps the overflow
+that it has after 10 rounds, about 44,000, most of it where the channels
+meet the spine at the tile pins (run record top-grt-04), and the first full
+pass stops its detailed router after the first pass, so that the top
+reaches a GDS and a sign-off run that shows every class of fault.
 
 Verification
 ------------

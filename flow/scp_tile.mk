@@ -54,11 +54,11 @@ TILE_HOLD_MARGIN_PS := 10
 # clear its overflow, and the route after repair did not clear it in 60.
 TILE_ROUTE_ADJUSTMENTS := M2 0.45 M3 0.3 M4 0.2 M5 0.2
 
-# First pass: the detailed router's first two passes took 37 and 59 minutes
-# and left 12,374 and 2,682 violations (tile-route-03), so this pass stops
-# after the first (an end iteration of 0), and the tile goes on to its GDS
-# and sign-off with the violations that it leaves.
-TILE_DRT_END_ITER := 0
+# The detailed router runs to convergence: from tile-grt-04 it reached 0
+# violations after seven passes (12,374, 2,682, 2,026, 89, 11, 11, 0) in
+# 3 h 19 min on seven threads (run tile-route-06). The tile of the first
+# full pass (tile-route-05) was stopped after the first pass.
+TILE_DRT_END_ITER := 64
 
 tile_routed_env = $(tile_env) DRT_END_ITER=$(TILE_DRT_END_ITER) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="" HOLD_MARGIN_PS=$(TILE_HOLD_MARGIN_PS) \
 	ROUTE_ADJUSTMENTS="$(TILE_ROUTE_ADJUSTMENTS)"

@@ -39,3 +39,5 @@ top-place-11,2026-12-21,scp_top,place,,,,,,,"legalization reach 150 um: all cell
 top-place-12,2026-12-21,scp_top,place,-50.6,-84.7,0.0,,,7795,"rows cut and hard blockages in the channels between columns 0 and 1 and 2 and 3, die edge to 24 um from the spine; reach 150 um; routed tile views (tile-route-05); 46456 cells, 59.1% (top-place-12.png, top-grt-04.rst)"
 top-grt-04,2026-12-21,scp_top,global route,-672.5,-33239.5,-140.2,44398,,9843,"from top-place-12; tree and repair: 16803 hold buffers, 66878 cells; 10 rounds; overflow at the channels' pin zones and inside the tiles near the pins (top-grt-04.rst)"
 top-grt-05,2026-12-21,scp_top,global route,-672.5,-33239.5,-140.2,44245,,9843,"top-grt-04's tree database with the abstract's pin strips opened on M4 and M5; 10 rounds; overflow unchanged (top-grt-04.rst)"
+tile-route-06,2026-12-21,scp_tile,detailed route,-49.2,,,0,0,4653,"from tile-grt-04, router to convergence: 0 violations after 7 passes in 3 h 19 min on 7 threads; sign-off: routing and lvs clean, setup -49.2 ps on 36 input-port endpoints, one slew miss (tile-route-06.rst, tile-route-06.png)"
+top-route-02,2026-12-21,scp_top,detailed route,,,,44245,138544,9843,"from top-grt-05, router's first pass only (51 min, 8 threads, 22.9 GB peak); shorts on every layer from the global route's overflow, most on M6, M4, M5 and M3"

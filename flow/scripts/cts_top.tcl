@@ -507,5 +507,17 @@ dict for {name latency} [group_latencies $groups] {
 }
 close $report
 
+# The tree's buffers and their output nets were made under one name, which a
+# Verilog netlist cannot hold in one module (Yosys stops on the final
+# netlist): each such net takes a suffix.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "cts_top: $renamed nets renamed apart from the buffers of their names"
+
 global_connect
 write_db $level/6_1_tree.odb
