@@ -41,3 +41,5 @@ top-grt-04,2026-12-21,scp_top,global route,-672.5,-33239.5,-140.2,44398,,9843,"f
 top-grt-05,2026-12-21,scp_top,global route,-672.5,-33239.5,-140.2,44245,,9843,"top-grt-04's tree database with the abstract's pin strips opened on M4 and M5; 10 rounds; overflow unchanged (top-grt-04.rst)"
 tile-route-06,2026-12-21,scp_tile,detailed route,-49.2,,,0,0,4653,"from tile-grt-04, router to convergence: 0 violations after 7 passes in 3 h 19 min on 7 threads; sign-off: routing and lvs clean, setup -49.2 ps on 36 input-port endpoints, one slew miss (tile-route-06.rst, tile-route-06.png)"
 top-route-02,2026-12-21,scp_top,detailed route,,,,44245,138544,9843,"from top-grt-05, router's first pass only (51 min, 8 threads, 22.9 GB peak); shorts on every layer from the global route's overflow, most on M6, M4, M5 and M3"
+top-signoff-01,2026-12-21,scp_top,sign-off,,,,,138544,9843,"signoff run on top-route-02: first start stopped on a net and buffer of one name; second stopped by the out-of-memory killer (40.7 GB) in the layout checks; structure, grid, crossings failed before it (top-route-02.rst)"
+flat-01,2026-12-21,cluster,flat timing,-636.4,,-112.7,,,,"make flat-timing on top-route-02 and tile-route-05, func SS; FF setup -434.7, hold -75.4 (top-route-02.rst)"

@@ -3,6 +3,26 @@ source flow/scripts/open.tcl
 read_libraries
 read_db $::env(INPUT_DB)
 
+# Supply pins of cells that the tree builder marks dont_touch, which
+# global_connect skips (ODB-0383), are joined to the rails here: the top's
+# first sign-off run found 5,330 of them on no net.
+set block [ord::get_db_block]
+set rails [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set tied 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {[dict exists $rails $type] && [$iterm getNet] eq "NULL"} {
+            set touch [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm connect [dict get $rails $type]
+            $inst setDoNotTouch $touch
+            incr tied
+        }
+    }
+}
+puts "final: $tied supply pins joined to their rails"
+
 write_db $level/final.odb
 write_def $level/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $level/final.v

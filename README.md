@@ -9,46 +9,57 @@ ASAP7 at 937.5 MHz as eight placements of a hardened command tile
 (`scp_tile`) and a top (`scp_top`) with four `fakeram_256x128` SRAMs and an
 APB3 register port.
 
-![The routed tile, metal layers M2 to M6, after the router's first pass, run tile-route-05](runs/tile-route-05.png)
+![The routed tile, metal layers M2 to M6, routed to zero router violations, run tile-route-06](runs/tile-route-06.png)
 
 The design is **not signed off**. The RTL is frozen (see the plan, RTL
 freeze), with the tile outline at 90.16 by 90.16 um and the top die at 450 by
-300 um. In the first full pass the tile went from synthesis to GDS, with its
-detailed routing stopped after the router's first pass (12,374 violations
-left), its abstract and timing views written one corner a session, and a
-full `signoff run` on it: SIGNOFF FAIL, with gatesim, structure, routing,
-power, ir, drc, lvs and slack failing and 19 checks passing, every miss
-listed in `signoff/pending`. The
-top has its H-tree, scan restitch and repair against early tile views, and a
-global route with overflow; its detailed routing, GDS and sign-off run have
-not been made. Neither level's routing has converged (run record
-tile-route-03).
+300 um.
+
+The tile routes to zero router violations in seven passes (run tile-route-06).
+`signoff run` on that tile passes routing, lvs and drc (on the 36 of 100
+windows that the deck runs on), power (7.12 mW) and IR (0.24%), and misses
+setup by 49.2 ps on 36 input-port paths and the slew limit on one pin; both
+are listed in `signoff/pending` and are the next ECO. The tile's recorded
+sign-off run (runs/signoff.csv) is that of tile-route-05, the first pass with
+the router stopped after one pass, whose GDS and views the top was built on.
+
+The top went to GDS in the first full pass with its detailed routing stopped
+after the router's first pass: its global route kept about 44,000 overflow at
+the channels' pin zones (run record top-grt-04) and the router left 138,544
+violations (run top-route-02). Its first full `signoff run` did not end: the
+machine's out-of-memory killer stopped the sign-off process at 40.7 GB
+during the layout checks, with flat timing and the scan simulation running
+beside it. Before that, lock, size, placement, design, equiv and bench had
+passed, and structure, grid and crossings had failed; each of those misses
+is in `signoff/pending`. The run is to be made again with nothing beside it.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS with 5% OCV, tile | 1066.6 ps, no negative slack | sign-off: -51.7 ps on 40 of 11,198 endpoints, input port paths, on the unfinished routing | signoff run of tile-route-05 |
-| core clock at SS with 5% OCV, top | 1066.6 ps, no negative slack | WNS -300.2 ps after the H-tree and repair (a scan input timed with the test pins free), -135.7 ps on port paths; estimated wires | top-cts-03 |
-| hold at FF, tile | no violation | sign-off: +5.0 ps, on the unfinished routing (the flow's own report read -28.0 ps) | signoff run of tile-route-05 |
-| hold at FF, top | no violation, 10 ps margin in the flow | met after repair with 11,057 hold buffers, estimated wires | top-cts-03 |
+| core clock at SS with 5% OCV, tile | 1066.6 ps, no negative slack | sign-off: -49.2 ps on 36 of 11,198 endpoints, input port paths miss_rsp_data to the miss unit's response register | signoff run of tile-route-06 |
+| core clock at SS with 5% OCV, top | 1066.6 ps, no negative slack | flat timing, func mode: -636.4 ps at SS and -434.7 ps at FF (dsc_ready[4] to a descriptor slice's clock-gate enable); tile boundary paths down to -215.7 ps | `make flat-timing` on top-route-02 and tile-route-05 |
+| hold at FF, tile | no violation | sign-off: +4.3 ps (the flow's own report read -28.0 ps) | signoff run of tile-route-06 |
+| hold at FF, top | no violation, 10 ps margin in the flow | flat timing, func mode: -112.7 ps at SS and -75.4 ps at FF | `make flat-timing` on top-route-02 and tile-route-05 |
 | top clock tree | H-tree from the south-edge port to the eight tile clock pins | tile pins 268.5 ps at SS, spread 1.7 ps; registers within 5% of 556 to 584 ps against the tiles' 564.5 ps | top-cts-03 |
 | tile cells | about 26,000 | 25,822 after synthesis, 30,870 routed with 1,140 taps (`CACHE_ENTRIES` = 9) | tile-route-05 |
-| top cells, its own | about 16,000 | 40,760 after synthesis, 46,104 after placement, 60,955 after the tree and repair, over the estimate (plan, Sizes) | top-cts-03 |
+| top cells, its own | about 16,000 | 40,760 after synthesis, 46,456 after placement, 66,878 after the tree and repair (16,803 hold buffers), over the estimate (plan, Sizes) | top-grt-04 |
 | hit latency | at most 7 cycles | 6 | tile bench, every run with hits |
 | capsule interval, tile | at most 4.0 cycles | 4.000 | tile bench, workload |
 | capsule interval, worst tile at the top | at most 4.0 cycles | 4.000 | top bench, workload |
 | descriptor interval on a hit | at most 1.0 cycle | 1.000 | tile bench, workload |
-| tile utilization | near-square at 62% on the routed tile | 60.72%, aspect 1.000 (`make check-tile-utilization`) | tile-route-05 |
-| SLVT share | at most 25% of cells | 0.5% tile routed, 0.7% top after repair | tile-route-05, top-cts-03 |
-| channels between tiles | plain, at most 10 um | 7.808 um, no macro in any channel | top-place-07 |
+| tile utilization | near-square at 62% on the routed tile | 60.72%, aspect 1.000 (`make check-tile-utilization`) | tile-route-05, tile-route-06 |
+| SLVT share | at most 25% of cells | 0.54% tile, 1.05% top, 0.66% over all (`make check-slvt`) | tile-route-05, top-route-02 |
+| channels between tiles | plain, at most 10 um | 7.808 um, no macro in any channel (`make check-top-channels`) | top-route-02 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage-tile coverage-top`, and the tile's sign-off run |
-| scan shift | every chain flushed | tile: 4 chains, 5,481 flops, pass on the routed netlist; top: not run on a routed top | tile-route-05 |
-| static IR drop | 3% per rail at 1.25 x peak | not run yet | |
-| routing layers | tile M1 to M5, top to M7 | tile routed on M2 to M5 (M6 power only); top not routed | tile-route-05 |
+| scan shift | every chain flushed | tile: 4 chains, 5,481 flops; top: 42 chains through the top and the tiles, 56,921 flops, 1,544 shifts; pass (`make scan-shift-top`) | tile-route-05, top-route-02 |
+| static IR drop | 3% per rail at 1.25 x peak | tile 0.214% (VDD) and 0.238% (VSS) at 1x from its M6 pins, against its 0.8% share; the top's drop and the per-instance table not measured, since the top's sign-off run did not reach ir | signoff run of tile-route-05 |
+| routing layers | tile M1 to M5, top to M7 | tile routed on M2 to M5 (M6 power only), top on M2 to M7 (M8 and M9 power only) | tile-route-06, top-route-02 |
 
-Figures before detailed routing rest on estimated wires. The only sign-off
-figure is the tile's setup slack, from a run on an unfinished route.
+Figures before detailed routing rest on estimated wires. The top's
+figures come from a layout with 138,544 router violations; its flow was
+built on the tile's abstract and timing views of tile-route-05, while flat
+timing reads that tile's own netlist and parasitics.
 
 ## What is closed and what is open
 
@@ -56,35 +67,41 @@ Closed: the specification (doc/interface.rst), the plan with its floorplan,
 clocking, budgets and RTL freeze (doc/plan.rst), the design review table
 (doc/design_review.rst), the Murphi models (doc/models.rst), the frozen RTL of
 both levels, both self-checking testbenches with full line and branch
-coverage, the tile's flow to GDS and its views, and the project's own
-checks with their failing cases: scan shift of every chain, four-state reset
-behaviour, tile utilization and aspect, channels, and SLVT share.
+coverage, gate-level simulation of the tile's final netlist, the tile's
+constant outputs and unread inputs (each matched to a field that the
+specification fixes or ignores), the tile's flow to GDS with its routing at
+zero violations and its views, and the project's own checks with their
+failing cases: scan shift of every chain, four-state reset behaviour, tile
+utilization and aspect, channels and SLVT share. Flat timing across the
+hierarchy has run on both levels' routed netlists (with the misses below);
+the per-instance IR table has not, since it needs the top's sign-off run.
 
 Open, in the order they are next:
 
-- The tile's detailed routing to zero violations: the router's first passes
-  leave M2 end-of-line faults at pin access and take about an hour each
-  (run record tile-route-03). Then the ECO for the last setup and hold
-  misses, and a sign-off run that passes.
-- The tile's abstract: its obstruction covers the pins too, and most of the
-  top's global-route overflow lies over the tiles (run record
-  tile-route-03).
-- The top's routing, GDS and full `signoff run`, on the routed tile's views
-  (the top's flow so far used early views from the tile repaired at global
-  route).
-- Flat timing across the hierarchy and the per-instance IR table, whose
-  scripts exist and wait for the top's sign-off run.
-- The tile bench expects `scan_out` low, which the final netlist with its
-  chains does not give; gate-level simulation of the final netlist fails on
-  it (signoff/pending).
-- The tile's constant outputs and unread inputs, to be checked against the
-  specification before they are allowed (signoff/pending).
-- The top is 2.5 times its cell estimate; the register slices hold most of
-  its flops, and hold repair adds 11,057 buffers.
+- The tile's ECO on its converged route (tile-route-06): 36 input-port
+  paths from miss_rsp_data to the miss unit's response register miss setup
+  by up to 49.2 ps, and one pin misses the slew limit (signoff/pending).
+  Then a tile sign-off run that passes, and its views for the top.
+- The top's global route: about 44,000 overflow stays where the channels
+  between columns 0 and 1 and between 2 and 3 meet the spine, at the tile
+  pins, with the outer channels blocked and the abstract's pin strips open
+  (run record top-grt-04). Not tried yet: smaller adjustments on the
+  vertical layers at the top, and tile pins spread over more of the edges.
+- The top's timing and its sign-off run: flat timing in the functional
+  mode reads -636.4 ps of setup and -112.7 ps of hold at SS on the dirty
+  top (build/flat_timing/summary.txt), and the top's sign-off run must be
+  made again alone, after which `make ir-instances` gives the IR table.
+- The top's structure, grid and crossings misses (signoff/pending): two
+  spare scan ports, an unread `apb_penable`, 5,330 supply pins of clock-tree
+  cells that global_connect skipped (the final stage now joins them), and
+  1,254 crossings without a `[[crossing]]` entry.
+- The top is 4.2 times its cell estimate after repair (66,878 cells); the
+  register slices hold most of its flops, and hold repair adds 16,803
+  buffers.
 - CI takes about an hour at four jobs; the top's bench, mutants and coverage
   take most of it.
 
-`signoff/pending` lists every miss of the tile's sign-off run with its
+`signoff/pending` lists every miss of both levels' sign-off runs with its
 figure and reason. The own channel check reads "plain" as a channel with no
 macro in it; the placer puts top logic and taps in the channels, which the
 check counts and prints.
