@@ -84,3 +84,18 @@ Own checks on this database
   top's timing yet, except that the tiles' miss-response inputs also miss
   in the flat view (-66.4 ps at tile 0, against -51.7 ps in the tile's own
   run).
+
+  The summary of all four sessions (build/flat_timing/summary.txt), top
+  rows and the worst tile:
+
+.. code-block:: text
+
+    scope             direction   func_SS_setup_ps  func_SS_hold_ps  func_FF_setup_ps  func_FF_hold_ps  shift_SS_setup_ps  shift_SS_hold_ps  shift_FF_setup_ps  shift_FF_hold_ps
+    scp_top           all         -636.4            -112.7           -434.7            -75.4            -3965.5            12.9              -3612.1            -7.9
+    g_tile[4].u_tile  in          -215.7            166.5            -50.6             68.4             -3691.9            166.5             -3472.5            68.4
+
+  In the shift mode every tile boundary reads about -3.2 to -3.7 ns of
+  setup, where the tile's own sign-off run reads +3.1 ns in that mode. This
+  was not looked into in this run; the shift mode's clock and port
+  constraints in the flat session are the first thing to read.
+

@@ -91,6 +91,9 @@ Open, in the order they are next:
   mode reads -636.4 ps of setup and -112.7 ps of hold at SS on the dirty
   top (build/flat_timing/summary.txt), and the top's sign-off run must be
   made again alone, after which `make ir-instances` gives the IR table.
+  In the shift mode flat timing reads about -3.5 ns of setup at every tile
+  boundary, against +3.1 ns in the tile's own sign-off run in that mode;
+  not looked into yet (run record top-route-02).
 - The top's structure, grid and crossings misses (signoff/pending): two
   spare scan ports, an unread `apb_penable`, 5,330 supply pins of clock-tree
   cells that global_connect skipped (the final stage now joins them), and
