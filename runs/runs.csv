@@ -43,3 +43,4 @@ tile-route-06,2026-12-21,scp_tile,detailed route,-49.2,,,0,0,4653,"from tile-grt
 top-route-02,2026-12-21,scp_top,detailed route,,,,44245,138544,9843,"from top-grt-05, router's first pass only (51 min, 8 threads, 22.9 GB peak); shorts on every layer from the global route's overflow, most on M6, M4, M5 and M3"
 top-signoff-01,2026-12-21,scp_top,sign-off,,,,,138544,9843,"signoff run on top-route-02: first start stopped on a net and buffer of one name; second stopped by the out-of-memory killer (40.7 GB) in the layout checks; structure, grid, crossings failed before it (top-route-02.rst)"
 flat-01,2026-12-21,cluster,flat timing,-636.4,,-112.7,,,,"make flat-timing on top-route-02 and tile-route-05, func SS; FF setup -434.7, hold -75.4 (top-route-02.rst)"
+top-signoff-02,2026-12-21,scp_top,sign-off,,,,,138544,9843,"second start on top-route-02 with the supply pins joined as the final stage now does, alone, -j 4, own --out: grid passes; structure and crossings open as listed"

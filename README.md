@@ -94,10 +94,11 @@ Open, in the order they are next:
   In the shift mode flat timing reads about -3.5 ns of setup at every tile
   boundary, against +3.1 ns in the tile's own sign-off run in that mode;
   not looked into yet (run record top-route-02).
-- The top's structure, grid and crossings misses (signoff/pending): two
-  spare scan ports, an unread `apb_penable`, 5,330 supply pins of clock-tree
-  cells that global_connect skipped (the final stage now joins them), and
-  1,254 crossings without a `[[crossing]]` entry.
+- The top's structure and crossings misses (signoff/pending): two spare
+  scan ports, an unread `apb_penable`, and 1,254 crossings without a
+  `[[crossing]]` entry. The grid's miss, 5,330 supply pins of clock-tree
+  cells that global_connect skipped, is mended in the final stage; with
+  them joined, a second sign-off start (top-signoff-02) passes grid.
 - The top is 4.2 times its cell estimate after repair (66,878 cells); the
   register slices hold most of its flops, and hold repair adds 16,803
   buffers.
