@@ -60,10 +60,15 @@ TILE_ROUTE_ADJUSTMENTS := M2 0.45 M3 0.3 M4 0.2 M5 0.2
 # full pass (tile-route-05) was stopped after the first pass.
 TILE_DRT_END_ITER := 64
 
-tile_routed_env = $(tile_env) DRT_END_ITER=$(TILE_DRT_END_ITER) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="" HOLD_MARGIN_PS=$(TILE_HOLD_MARGIN_PS) \
+# ECO on the routed tile: cells on paths within this margin of the setup
+# limit take their SLVT flavour (eco.tcl). Sign-off of tile-route-06 read
+# -49.2 ps on the miss_rsp_data input paths, each through five hold buffers.
+TILE_ECO_SETUP_MARGIN_PS := 25
+
+tile_routed_env = $(tile_env) DRT_END_ITER=$(TILE_DRT_END_ITER) ECO_SETUP_MARGIN_PS=$(TILE_ECO_SETUP_MARGIN_PS) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="" HOLD_MARGIN_PS=$(TILE_HOLD_MARGIN_PS) \
 	ROUTE_ADJUSTMENTS="$(TILE_ROUTE_ADJUSTMENTS)"
 
-.PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-global tile-place tile-cts tile-grt tile-route tile-final tile-gds tile-abstract
+.PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-global tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-abstract
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_4_scan.odb
 tile-pins: $(TILE_DIR)/3_pins.odb
@@ -73,6 +78,7 @@ tile-place: $(TILE_DIR)/5_3_place.odb
 tile-cts: $(TILE_DIR)/6_3_cts.odb
 tile-grt: $(TILE_DIR)/7_1_grt.odb
 tile-route: $(TILE_DIR)/7_2_route.odb
+tile-eco: $(TILE_DIR)/7_3_eco.odb
 tile-final: $(TILE_DIR)/final.odb
 tile-gds: $(TILE_DIR)/final.gds
 tile-abstract: $(TILE_DIR)/scp_tile.lef $(TILE_DIR)/scp_tile_SS.lib $(TILE_DIR)/scp_tile_FF.lib $(TILE_DIR)/scp_tile_TT.lib
@@ -129,7 +135,11 @@ $(TILE_DIR)/7_2_routed.odb: $(TILE_DIR)/7_1_grt.odb flow/scripts/route_detail.tc
 $(TILE_DIR)/7_2_route.odb: $(TILE_DIR)/7_2_routed.odb flow/scripts/route_fill.tcl
 	$(call stage,7_2_fill,$(tile_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_fill.tcl)
 
-$(TILE_DIR)/final.odb: $(TILE_DIR)/7_2_route.odb flow/scripts/final.tcl
+$(TILE_DIR)/7_3_eco.odb: $(TILE_DIR)/7_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_apply.tcl
+	$(call stage,7_3_eco,$(tile_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/eco.tcl && \
+		$(tile_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/eco_apply.tcl)
+
+$(TILE_DIR)/final.odb: $(TILE_DIR)/7_3_eco.odb flow/scripts/final.tcl
 	$(call stage,8_final,$(tile_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/final.tcl)
 
 $(TILE_DIR)/final.gds: $(TILE_DIR)/final.odb flow/scripts/gds.py

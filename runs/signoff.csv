@@ -7,10 +7,10 @@ scp_tile,core_area_um2,7719.02
 scp_tile,die_area_um2,8128.83
 scp_tile,excepted_endpoints,0
 scp_tile,exceptions,2
-scp_tile,hold_slack_ns,0.005047
+scp_tile,hold_slack_ns,0.004346
 scp_tile,period_ns,1.0666
-scp_tile,power_mw,7.12386
-scp_tile,setup_slack_ns,-0.05167
+scp_tile,power_mw,7.14418
+scp_tile,setup_slack_ns,0.003105
 scp_tile,synth_cells,25822
 scp_tile,timed_endpoints,22812
-scp_tile,wire_length_um,222933
+scp_tile,wire_length_um,221964

@@ -10,16 +10,20 @@ read_db $::env(INPUT_DB)
 # wires take their place, and with the built tree's latencies.
 set ::timing_view 1
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
 # An early view, from the tile before detailed routing, rests on the
-# placement's wire estimates; the hand-off views rest on extraction.
+# placement's wire estimates; the hand-off views rest on extraction, which
+# comes before the constraints, since the port budgets count from the
+# register at the clock's mean arrival.
 if {[info exists ::env(EARLY_VIEW)]} {
+    read_sdc $::env(SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 } else {
+    set_cut_resistance
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    read_sdc $::env(SDC)
 }
 set view $level/scp_tile_$corner.lib
 write_timing_model -library_name scp_tile_$corner $view

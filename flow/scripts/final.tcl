@@ -27,10 +27,23 @@ write_db $level/final.odb
 write_def $level/final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $level/final.v
 
-# timing with extracted parasitics, both corners
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+# Timing with extracted parasitics at both corners. Extraction annotates
+# one corner only, so its SPEF is read into each; the constraints follow,
+# since the port budgets count from the register at the clock's mean
+# arrival, which needs the wires' delays.
+set_cut_resistance
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $level/8_final.spef
+write_spef $spef
+if {[info exists ::env(FAST_LIBS)]} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+} else {
+    read_spef $spef
+}
+file delete $spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
 source flow/scripts/report.tcl
 report_stage 8_final

@@ -5,6 +5,10 @@ import pya
 tech = pya.Technology()
 tech.load(tech_file)
 options = tech.load_layout_options
+# Only the LEFs that the technology file lists: by default the reader also
+# takes every LEF beside the DEF, and the tile's own abstracts there stopped
+# the tile's GDS with a duplicate macro.
+options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
 layout.read(in_def, options)

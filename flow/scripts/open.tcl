@@ -48,3 +48,12 @@ proc open_stage {} {
         set_placement_padding -global -left $::env(PLACE_PAD_SITES) -right $::env(PLACE_PAD_SITES)
     }
 }
+
+# The technology LEF gives the cuts no resistance; these are the ohms per
+# cut that the sign-off extraction takes, so that the flow's extraction
+# reads the same delays.
+proc set_cut_resistance {} {
+    dict for {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}

@@ -34,6 +34,10 @@ proc report_stage {name} {
     set occupied 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        # fillers and decaps, which go in after routing, are free room
+        if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+            continue
+        }
         set occupied [expr {$occupied + [$master getWidth] * [$master getHeight] / 1e6}]
         if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
             continue

@@ -1,0 +1,153 @@
+# ECO on the routed and filled level: setup and slew repaired only by
+# swapping cells to their SLVT flavour, with parasitics extracted from the
+# wires. This session chooses the swaps and writes them to
+# reports/7_3_eco.swaps.txt; eco_apply.tcl makes them. A swap keeps the cell's layout (the L and SL libraries share their
+# abstracts), so no cell moves and no wire changes. The stage fails if a
+# miss is left that a swap does not mend, or if a swap breaks hold.
+#
+# A first version resized cells and added hold buffers, legalized them and
+# routed the changed nets incrementally. On the tile, incremental global
+# routing did not end in 15 minutes, and with congestion allowed the
+# detailed router had 518,395 violations half way through its first pass: both were stopped.
+source flow/scripts/open.tcl
+read_libraries
+read_db $::env(INPUT_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+set block [ord::get_db_block]
+set reports $level/reports
+
+set_cut_resistance
+
+# Extraction annotates one corner only: write it once and read it into both.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $level/7_3_eco.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+file delete $spef
+
+# The constraints are read once the wires' parasitics are in, since the
+# port budgets count from the register at the clock's mean arrival: read
+# before them, that register's clock came 16 ps earlier than sign-off's, and
+# every input-port path 16 ps better. Test pins are left free, as in the
+# stages after the tree, so that shift paths count for hold.
+set ::clock_tree_built 1
+set ::test_pins_free 1
+read_sdc $::env(SDC)
+
+proc figures {tag} {
+    set text [format "setup_wns_ps %.1f\nsetup_tns_ps %.1f\nhold_wns_ps %.1f\nslew_violations %d\ncap_violations %d" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    set out [open $::level/reports/7_3_eco.$tag.txt w]
+    puts $out $text
+    close $out
+    puts "eco $tag: [string map {\n {, }} $text]"
+}
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/7_3_eco.before.setup.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/7_3_eco.before.electrical.txt
+figures before
+set hold_before [sta::worst_slack_cmd min]
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Slew: the driver of each net with a pin over its limit takes its SLVT
+# flavour, which drives harder. (SDF flops are outside the flow's own cell
+# choice, which is why this is done here and not by repair_design.)
+proc slew_violators {} {
+    set file $::level/reports/7_3_eco.slew.txt
+    report_check_types -max_slew -violators -digits 4 > $file
+    set pins {}
+    set in [open $file]
+    foreach line [split [read $in] \n] {
+        if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $in
+    return [lsort -unique $pins]
+}
+foreach pin [slew_violators] {
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} flavour] || [get_lib_cells -quiet */$flavour] eq ""} {
+        error "eco: no SLVT flavour for [get_full_name $cell] ($master), the driver of $pin"
+    }
+    puts "eco: $pin over its slew limit, driver [get_full_name $cell] to $flavour"
+    replace_cell $cell [lindex [get_lib_cells */$flavour] 0]
+}
+
+# Setup: every LVT cell on the data part of a path within the margin takes
+# its SLVT flavour, in rounds until no path is left within the margin.
+# (repair_timing's own swap move crashed in the global router's database
+# callback, SIGSEGV in addDirtyNet, on a database read from disk.)
+set margin $::env(ECO_SETUP_MARGIN_PS)
+for {set round 1} {$round <= 4} {incr round} {
+    set cells [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+            -slack_max $margin] {
+        foreach pin [[$path_end path] pins] {
+            if {[sta::is_clock $pin] || ![$pin is_driver] || [$pin is_top_level_port]} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} flavour] && [get_lib_cells -quiet */$flavour] ne ""} {
+                dict set cells [get_full_name $cell] $flavour
+            }
+        }
+    }
+    if {[dict size $cells] == 0} {
+        break
+    }
+    dict for {name flavour} $cells {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$flavour] 0]
+    }
+    puts "eco: round $round, [dict size $cells] cells to SLVT, setup slack now [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+}
+
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/7_3_eco.after.setup.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/7_3_eco.after.hold.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/7_3_eco.after.electrical.txt
+figures after
+
+set out [open $reports/7_3_eco.swaps.txt w]
+set count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters_before $name]} {
+        error "eco: $name was added, and this stage only swaps"
+    }
+    if {[dict get $masters_before $name] ne $master} {
+        puts $out "$name [dict get $masters_before $name] $master"
+        incr count
+    }
+}
+close $out
+puts "eco: $count cells swapped to SLVT (7_3_eco.swaps.txt)"
+
+set failures {}
+if {[sta::worst_slack_cmd max] < 0} {
+    lappend failures "setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+}
+if {[sta::worst_slack_cmd min] < 0} {
+    lappend failures "hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+}
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    lappend failures "slew or capacitance over its limit"
+}
+if {[llength $failures]} {
+    error "eco: left after the swaps: [join $failures {; }]"
+}
+
+# The swaps are applied to the input database in a session of their own
+# (eco_apply.tcl): extraction here rewrote every net's wire encoding, and
+# the GDS streamed from that database lost six short M2 segments.
