@@ -36,18 +36,30 @@ set outside [at_mean_arrival clk]
 set apb_side [at_mean_arrival pclk]
 set tester [expr {0.4 * $period}]
 
-# scan chains: the pclk chain has a pin pair of its own, so every scan port
-# is timed against both clocks
-set scan_ports [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -max $tester $scan_ports
-set_input_delay {*}$outside -min 0 $scan_ports
-set_input_delay {*}$apb_side -max $tester -add_delay $scan_ports
-set_input_delay {*}$apb_side -min 0 -add_delay $scan_ports
-set scan_ports [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -max $tester $scan_ports
-set_output_delay {*}$outside -min 0 $scan_ports
-set_output_delay {*}$apb_side -max $tester -add_delay $scan_ports
-set_output_delay {*}$apb_side -min 0 -add_delay $scan_ports
+# scan chains: each pin pair is timed against its chain's clock. Chain 41
+# is the pclk chain, and every other pair carries a clk chain or is spare
+# (Interface, Scan). Timed against both clocks, each pair also met the
+# clock-to-clock bound below from the tester's 40%, and failed it by 3.5 ns.
+set pclk_scan_in [get_ports {scan_in[41]}]
+set pclk_scan_out [get_ports {scan_out[41]}]
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 44} {incr chain} {
+    if {$chain != 41} {
+        lappend clk_scan_in "scan_in\[$chain\]"
+        lappend clk_scan_out "scan_out\[$chain\]"
+    }
+}
+set clk_scan_in [get_ports $clk_scan_in]
+set clk_scan_out [get_ports $clk_scan_out]
+set_input_delay {*}$outside -max $tester $clk_scan_in
+set_input_delay {*}$outside -min 0 $clk_scan_in
+set_output_delay {*}$outside -max $tester $clk_scan_out
+set_output_delay {*}$outside -min 0 $clk_scan_out
+set_input_delay {*}$apb_side -max $tester $pclk_scan_in
+set_input_delay {*}$apb_side -min 0 $pclk_scan_in
+set_output_delay {*}$apb_side -max $tester $pclk_scan_out
+set_output_delay {*}$apb_side -min 0 $pclk_scan_out
 
 # core-side ports and reset, held by the tester
 set core_inputs [get_ports {rst_n cap_valid[*] cap_last[*] cap_qid[*] cap_data[*] cqe_ready[*] dsc_ready[*]
@@ -67,9 +79,12 @@ set_output_delay {*}$apb_side -max $tester $apb_outputs
 set_output_delay {*}$apb_side -min 0 $apb_outputs
 
 # clk and pclk come from separate tester channels and no chain mixes them.
-# The functional crossings keep the bound of the functional mode, without
-# hold checks.
-set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 1066.6 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The functional crossings between registers keep the bound of the
+# functional mode, without hold checks. A held input into the other clock's
+# domain (rst_n into the APB side's synchronizer of the core reset) is timed
+# from the tester's 40% within the shift period, since both clocks have the
+# same period and phase; under the register bound it failed by 4 ns.
+set_max_delay 1066.6 -ignore_clock_latency -from [all_registers -clock pclk] -to [all_registers -clock clk]
+set_max_delay 1066.6 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

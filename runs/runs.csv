@@ -44,3 +44,10 @@ top-route-02,2026-12-21,scp_top,detailed route,,,,44245,138544,9843,"from top-gr
 top-signoff-01,2026-12-21,scp_top,sign-off,,,,,138544,9843,"signoff run on top-route-02: first start stopped on a net and buffer of one name; second stopped by the out-of-memory killer (40.7 GB) in the layout checks; structure, grid, crossings failed before it (top-route-02.rst)"
 flat-01,2026-12-21,cluster,flat timing,-636.4,,-112.7,,,,"make flat-timing on top-route-02 and tile-route-05, func SS; FF setup -434.7, hold -75.4 (top-route-02.rst)"
 top-signoff-02,2026-12-21,scp_top,sign-off,,,,,138544,9843,"second start on top-route-02 with the supply pins joined as the final stage now does, alone, -j 4, own --out: grid passes; structure and crossings open as listed"
+top-signoff-03,2026-12-21,scp_top,sign-off,,,,,138544,9843,"signoff run on top-route-02, -j 4, with a tile ECO session of 14 GB beside it: the out-of-memory killer stopped the sign-off process at 36.8 GB after equiv; restarted alone as top-signoff-04"
+tile-eco-00,2026-12-21,scp_tile,eco,,,,,,,"tile-route-06 repaired by resizing, buffering and hold repair, then incremental routing: incremental global route did not end in 15 minutes; with congestion allowed, 91 nets to route and 518,395 router violations half way through the first pass; stopped (tile-eco-01.rst)"
+top-signoff-04,2026-12-21,scp_top,sign-off,,,,,138544,9843,"signoff run on top-route-02, -j 4, alone but for small tile sessions (under 4 GB): structure, crossings, grid, placement, design, size and equiv pass with the new entries; the out-of-memory killer stopped the sign-off process at 48.0 GB after about 20 minutes (top-signoff-04.rst)"
+top-grt-06,2026-12-21,scp_top,global route,,,,28005,,9843,"top-grt-05's tree database, adjustments M3 0.15, M5 0.05, M7 0.05 (others as before), 10 rounds: overflow 28,005 against 44,245, left in the outer channels' pin zones and on the horizontal layers across the SRAM groups (top-grt-06.rst)"
+top-grt-07,2026-12-21,scp_top,global route,,,,29060,,9843,"as top-grt-06, with the spine's M3 and M5 held back to 0.4 and 0.2 by region: 29,060 (top-grt-06.rst)"
+tile-eco-01,2026-12-21,scp_tile,eco,3.3,0.0,4.3,0,0,4653,"tile-route-06 with 672 cells swapped to SLVT on paths within 25 ps of the setup limit and on the one slew net; no wire changed; flow figures with extraction read into both corners (tile-eco-01.rst)"
+tile-signoff-04,2026-12-21,scp_tile,sign-off,3.1,0.0,4.3,0,0,4653,"signoff run --record on tile-eco-01: SIGNOFF PASS, 27 checks; power 7.144 mW, IR 0.213% VDD and 0.241% VSS, SLVT 2.8% (tile-eco-01.rst)"
