@@ -293,20 +293,40 @@ scratch, since the incremental route of the repaired nets did not end. The
 detailed router then reaches zero violations in seven passes, in about
 three and a half hours on seven threads (run record tile-route-06).
 
+The last misses of the routed tile are mended by an ECO that moves no wire:
+cells on paths within 25 ps of the setup limit, and the drivers of nets
+over the slew limit, take their SLVT flavour, whose layout is the same
+(run record tile-eco-01). Resizing and buffering on the routed tile were
+tried first; their incremental routing did not converge. The flow's timing
+after routing reads the extracted parasitics into both corners and the
+constraints after them, as sign-off does, so that its figures and sign-off's
+agree to a few tenths of a picosecond.
+
 The top's cells are not padded: its logic sits in the spine, the channels
 and the I/O strips, and padded cells could not all be legalized after hold
 repair (run record top-cts-03). Over a tile the top routes only on M7, which
 runs north to south, so no top wire may cross a tile row from east to west.
-Every tile pin lies within 20 um of the spine; the channels between columns
-0 and 1 and between columns 2 and 3 have no rows and a hard blockage from the
-die edge to 24 um of the spine, so that no buffer lands where its nets would
-have to cross a tile. The channel between columns 1 and 2 keeps its rows for
-the clock trunk and APB. Legalization at the top reaches 150 um (run record
-top-grt-04).
+Every tile pin lies within 20 um of the spine; the channels have no rows and
+a hard blockage beyond 24 um of the spine, so that no buffer lands where its
+nets would have to cross a tile. The lower half of the channel between
+columns 1 and 2 keeps its rows for the clock trunk, and APB's pins sit on
+the 9 um of the north edge above that channel's upper half, down which
+their wires run. Legalization at the top reaches 150 um (run record
+top-grt-04). The column pitch is 100.08 um, for channels of 9.92 um, and
+each column stands on the M3 and M5 tracks: at 97.968 um the channels' pin
+zones, where about 300 nets meet the tile pins, overflowed on the vertical
+layers (run record top-grt-06). Global
+routing at the top holds back 50% of M2 for the spine's pin access, 20% of
+M4, 15% of M3, 10% of M6 and 5% of M5 and M7. Hold repair at the top may use
+the kit's delay cells HB1xp67 to HB4xp67; with buffers alone it strung
+16,803 of them, mostly in chains of four at input ports and tile pins.
 
 The tile's abstract blocks the whole tile on M1 to M6 except a strip of the
 core margin along each pin edge, on that edge's pin layer (M4 west and east,
-M5 north), where only the tile's own shapes are blocked.
+M5 north), where only the tile's own shapes are blocked; global routing
+reads that. The detailed router blocks the tile whole on M4 and M5, since
+with the strips open it found no access point for some of the tile's M4
+pins (run record top-route-03).
 
 The top's clock tree is built by the project's
 H-tree stage: a trunk from the south-edge port up the channel between
@@ -314,11 +334,9 @@ columns 1 and 2, the H-tree along the spine to the quarter points and the
 eight tile clock pins, and register trees under taps at the quarter points,
 whose groups are delayed to the tiles' register arrival.
 
-The top's routing has not converged. Its global route keeps the overflow
-that it has after 10 rounds, about 44,000, most of it where the channels
-meet the spine at the tile pins (run record top-grt-04), and the first full
-pass stops its detailed router after the first pass, so that the top
-reaches a GDS and a sign-off run that shows every class of fault.
+The top's routing has not converged. Its detailed router stops after the
+first pass in this pass of the project, so that the top reaches a GDS and
+a sign-off run that shows every class of fault.
 
 Verification
 ------------

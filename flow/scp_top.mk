@@ -8,9 +8,16 @@ TOP_FILES = $(call design_files,$(TOP_JSON))
 TOP_DIE_WIDTH_UM := 450
 TOP_DIE_HEIGHT_UM := 300
 TOP_CORE_MARGIN_UM := 1.08
-# The 98 um column pitch is taken down to whole M5 tracks (2,041 of 48 nm),
-# so every tile's pins stay on track where place_macro puts it.
-TILE_COLUMN_PITCH_UM := 97.968
+# The column pitch is a whole number of M3 and M5 tracks (2,780 of 36 nm,
+# 2,085 of 48 nm), as is the first column's place (macros_top.py), so every
+# tile stands on both layers' tracks as it did at its own level; it leaves
+# channels of 9.92 um between the 90.16 um tiles. At 97.968 um (7.808 um
+# channels) the channels' pin zones, where about 300 nets meet the tile
+# pins, overflowed on the vertical layers at any adjustment tried
+# (top-grt-06). At 100.128 um, off the M3 tracks in x, the detailed router
+# found no access point for the corner pin cap_data[0] of the tiles in
+# column 0 (DRT-0073, top-build-03).
+TILE_COLUMN_PITCH_UM := 100.08
 SPINE_HEIGHT_UM := 114
 SRAM_COLUMN_UM := 20
 SRAM_GROUP_GAP_UM := 24
@@ -55,19 +62,25 @@ top_env = $(common_env) DESIGN=scp_top LEVEL_DIR=$(TOP_DIR) \
 TOP_CLOCK_TREE := flow/scripts/cts_top.tcl
 TOP_HOLD_MARGIN_PS := 10
 # M2 is kept for pin access: the tile's detailed route spent most of its
-# time on M2 end-of-line and spacing repairs with M2 half full.
-TOP_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+# time on M2 end-of-line and spacing repairs with M2 half full. The
+# vertical layers carry the channels, which hold no cells: with 0.4 on M3
+# and 0.2 on M5 and M7 the overflow was 44,245 (top-grt-05), with 0.15 and
+# 0.05 it was 28,005 (top-grt-06), the rest in the channels' pin zones and
+# on the horizontal layers across the SRAM groups, where M6 alone passes
+# over the SRAMs.
+TOP_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.15 M4 0.2 M5 0.05 M6 0.1 M7 0.05
 # First pass: global routing at these adjustments had not cleared its
 # overflow after 15 rounds in 50 minutes, nor after 9 at lower ones, so the
 # top is routed with the overflow it has after 10 rounds, without repair at
 # global route, and with the detailed router stopped after its first pass
 # (an end iteration of 0): its first pass alone takes over an hour. The tree's non-default rules are taken off before global
 # routing.
-TOP_GRT_SETTINGS := GRT_ROUNDS=10 GRT_ALLOW_CONGESTION=1 GRT_REPAIR=0 DROP_CLOCK_NDR=1 DRT_END_ITER=0
+TOP_GRT_SETTINGS := GRT_ROUNDS=10 GRT_ALLOW_CONGESTION=1 GRT_REPAIR=0 DROP_CLOCK_NDR=1 DRT_END_ITER=0 \
+	DRT_BLOCKED_MASTER=scp_tile DRT_BLOCKED_LAYERS="M4 M5"
 MACRO_LEFS_scp_top = $(SRAM_LEF) $(TILE_VIEWS)/scp_tile.lef
 
 top_routed_env = $(top_env) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="$(SRAM_LIB) $(TILE_VIEWS)/scp_tile_FF.lib" \
-	HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) HOLD_MAX_BUFFER_PERCENT=40 ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" $(TOP_GRT_SETTINGS) \
+	HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) HOLD_MAX_BUFFER_PERCENT=40 HOLD_DELAY_CELLS=1 ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" $(TOP_GRT_SETTINGS) \
 	TILE_LATENCY_REPORT=$(TILE_DIR)/reports/6_cts.latency.txt
 
 .PHONY: top-synth top-floorplan top-pins top-pdn top-place top-cts top-grt top-route top-final top-gds

@@ -19,7 +19,15 @@ repair_timing -setup -repair_tns 100
 # of the instance count: its input ports have a minimum delay of 0, and
 # every SRAM input needs several.
 set buffer_cap [expr {[info exists ::env(HOLD_MAX_BUFFER_PERCENT)] ? $::env(HOLD_MAX_BUFFER_PERCENT) : 20}]
+# A level may free the kit's delay cells (HB1xp67 to HB4xp67, which the
+# xp pattern of the cell choice bars) for hold repair alone: with BUFx2 only,
+# the top's hold repair strung 16,803 buffers, 11,233 of them in chains of
+# about four ahead of 4,159 flops.
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS)} {
+    unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $buffer_cap
+set_dont_use $::env(DONT_USE)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,4 +1,5 @@
 # Tiles in two rows facing the spine, SRAMs in two facing groups at its centre
+import math
 import os
 import re
 import odb
@@ -29,7 +30,16 @@ tile_width = tiles[0].getMaster().getWidth() / dbu
 tile_height = tiles[0].getMaster().getHeight() / dbu
 pitch = float(os.environ["TILE_COLUMN_PITCH_UM"])
 spine = float(os.environ["SPINE_HEIGHT_UM"])
-west = (die_width - 3 * pitch - tile_width) / 2
+# The first column stands on a common multiple of the M3 and M5 track
+# pitches, like the tile's own origin, and the pitch is one too.
+tech_db = block.getTech()
+grid = 1
+for layer in ("M3", "M5"):
+    layer_pitch = tech_db.findLayer(layer).getPitch()
+    grid = grid * layer_pitch // math.gcd(grid, layer_pitch)
+if round(pitch * dbu) % grid:
+    raise SystemExit(f"macros: the column pitch {pitch} um is no multiple of {grid / dbu} um (M3 and M5 tracks)")
+west = -(-round((die_width - 3 * pitch - tile_width) / 2 * dbu) // grid) * grid / dbu
 bottom = (die_height - 2 * tile_height - spine) / 2
 if west < 0 or bottom < 0:
     raise SystemExit(f"macros: tiles and spine do not fit the {die_width} x {die_height} um die")
@@ -78,23 +88,25 @@ print(f"macros: soft blockages on the clock channel ({channel_left:.1f} to {chan
 # 20 um of the spine; beyond a pin zone of PIN_ZONE_UM from the spine, the
 # channels between columns 0 and 1 and between columns 2 and 3 get hard
 # blockages, so that no buffer lands where its nets would have to cross a
-# tile. The channel between columns 1 and 2 stays open: the clock trunk
-# (under its soft blockage) runs up its lower half and APB down its upper
-# half. The die's margins above and below the tile rows stay open too, for
-# the buffers of the north and south ports, whose wires run along them and
-# down over the tiles on M7.
+# tile. The channel between columns 1 and 2 is blocked so in its upper
+# half only, where APB runs down to the spine: cells that placement had put
+# there were driven from the channel between columns 0 and 1, over the top
+# row's tiles (top-grt-05). Its lower half stays open for the clock trunk,
+# under its soft blockage. The die's margins above and below the tile rows
+# stay open too, for the buffers of the north and south ports.
 # The rows there are cut as well, so that the tap stage puts no tap or
 # end cap inside a blockage; the blocked bands run to the die's edges, since
 # the short rows left in the margins above those channels met no strap.
 zone = float(os.environ["PIN_ZONE_UM"])
 bands = ((0.0, spine_low - zone), (spine_high + zone, die_height))
 blocked = []
-for y_low, y_high in bands:
-    for c in (0, 2):
+for band, (y_low, y_high) in enumerate(bands):
+    for c in ((0, 2) if band == 0 else (0, 1, 2)):
         x_low, x_high = west + c * pitch + tile_width, west + (c + 1) * pitch
         odb.dbBlockage_create(block, int(x_low * dbu), int(y_low * dbu), int(x_high * dbu), int(y_high * dbu))
         blocked.append(tuple(int(v * dbu) for v in (x_low, y_low, x_high, y_high)))
-    print(f"macros: hard blockages in the channels between columns 0 and 1 and 2 and 3, {y_low:.1f} to {y_high:.1f} um")
+    print(f"macros: hard blockages in the channels {', '.join(f'{c}-{c + 1}' for c in ((0, 2) if band == 0 else (0, 1, 2)))}, "
+          f"{y_low:.1f} to {y_high:.1f} um")
 
 cut = 0
 for row in list(block.getRows()):

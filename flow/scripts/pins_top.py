@@ -88,8 +88,11 @@ def side(edge, pattern, middle_pattern=None):
 side("west", r"cap_", r"cqe_")
 side("east", r"(dsc|stc)_")
 
-# APB on the north edge above the channel between columns 1 and 2
-place(matching(r"(apb_|pclk$|presetn$)"), "north", "M5", width / 2 - 20, width / 2 + 20, "APB")
+# APB on the north edge within the channel between columns 1 and 2 (about
+# 10 um wide, centred on the die), so that its wires run straight down the
+# channel. Spread over 40 um they ran along the die's 2.8 um north margin
+# over the tiles to reach it, and overflowed there (top-grt-05).
+place(matching(r"(apb_|pclk$|presetn$)"), "north", "M5", width / 2 - 4.5, width / 2 + 4.5, "APB")
 
 # clock at the centre of the south edge, reset and test either side of it
 place(matching(r"clk$"), "south", "M5", width / 2, width / 2, "clock")
