@@ -51,3 +51,7 @@ top-grt-06,2026-12-21,scp_top,global route,,,,28005,,9843,"top-grt-05's tree dat
 top-grt-07,2026-12-21,scp_top,global route,,,,29060,,9843,"as top-grt-06, with the spine's M3 and M5 held back to 0.4 and 0.2 by region: 29,060 (top-grt-06.rst)"
 tile-eco-01,2026-12-21,scp_tile,eco,3.3,0.0,4.3,0,0,4653,"tile-route-06 with 672 cells swapped to SLVT on paths within 25 ps of the setup limit and on the one slew net; no wire changed; flow figures with extraction read into both corners (tile-eco-01.rst)"
 tile-signoff-04,2026-12-21,scp_tile,sign-off,3.1,0.0,4.3,0,0,4653,"signoff run --record on tile-eco-01: SIGNOFF PASS, 27 checks; power 7.144 mW, IR 0.213% VDD and 0.241% VSS, SLVT 2.8% (tile-eco-01.rst)"
+top-place-13,2026-12-21,scp_top,place,-221.8,-1703.6,,,,7873,"tile-eco-01's views; pitch 100.128 um (9.968 um channels), middle channel's upper half blocked, APB pins within 9 um above it; 46,749 cells, 59.1% (top-route-03.rst)"
+top-cts-04,2026-12-21,scp_top,cts,-294.8,-9593.9,0.0,,,9372,"H-tree, tile pins 304.8 ps, spread 1.3 ps; hold repair with HB1xp67 to HB4xp67: 6,583 hold cells; 56,943 cells, 60.2% (top-route-03.rst)"
+top-grt-08,2026-12-21,scp_top,global route,-506.4,-29609.7,-69.6,9846,,9372,"adjustments M2 0.5 M3 0.15 M4 0.2 M5 0.05 M6 0.1 M7 0.05, 10 rounds, 25 min: overflow 9,846, horizontal over the SRAM groups and vertical at the outer channels' top-row mouths (top-route-03.rst)"
+top-build-03,2026-12-21,scp_top,detailed route,,,,9846,,9372,"stopped in pin access: no access point for g_tile[0] and g_tile[4] cap_data[0] (DRT-0073), with the abstract's strips open; tiles then moved to the 100.08 um pitch in the global-routed database, same stop (top-route-03.rst)"

@@ -122,6 +122,7 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make test` | the CI checks: lock, both benches, mutants, coverage, the four-state reset checks, the tile through global placement with its checks, early sign-off of both levels, the floorplan checks and their bad inputs |
 | `make tile-place`, `make top-place` | the flow of each level through detailed placement |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-gds` (and `top-` alike) | the clock tree, global and detailed routing, and the GDS |
+| `make tile-eco` | the tile's ECO on its routed database: SLVT swaps on paths within 25 ps of the setup limit and on nets over the slew limit, no wire changed |
 | `make tile-abstract` | the tile's LEF and timing views for the top, one corner a session |
 | `make tile-early-views` | the tile's views from its database repaired at global route, for the top's placement and tree (`TILE_VIEWS=build/scp_tile/early`) |
 | `make tile-final-image`, `top-final-image` | a picture of the routed GDS |
