@@ -25,6 +25,11 @@ endef
 
 include flow/common.mk flow/scp_tile.mk flow/scp_top.mk
 
+# The cell libraries of both corners, unpacked once, before steps that read
+# them run side by side (.ci/run).
+.PHONY: libs
+libs: $(FLOW_LIBS) $(FAST_FLOW_LIBS)
+
 # ---------------------------------------------------------------- checks
 
 # The tile through global placement, as CI runs it: the stitched database

@@ -133,10 +133,13 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make flat-timing`, `ir-instances` | flat timing across the hierarchy, and the IR table of every instance, from the sign-off runs |
 | `make model`, `make model-faults` | the Murphi models, and their runs with each fix switched off |
 
-`.ci/run` runs the steps of `make test` in four lanes side by side and
-prints each step's output, its time and a pass and fail count; it took
-39 minutes in three lanes on this machine (the top's mutants were the
-longest lane).
+`.ci/run` runs the steps of `make test` in five lanes side by side and
+prints each step's output, its time and a pass and fail count. In a clean
+clone with an empty HOME, an earlier arrangement of four lanes passed all
+17 steps in 28.7 minutes, with the top's detailed router running beside it;
+the top's mutants (1,275 s on five cores) were the longest lane, and the
+top's bench and coverage took about 860 s each. The five-lane arrangement,
+which gives the mutants eight cores, has not been timed.
 Build results go to `build/`.
 
 ## Layout of the repository
