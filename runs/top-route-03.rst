@@ -86,3 +86,37 @@ each tile stands on the M3 and M5 tracks as at its own level; the tiles
 of the globally routed database were moved by at most 0.096 um to those
 columns, rather than built again from the floorplan. A build from the committed files puts
 them there from the macro stage on; that build has not been run.
+
+top-route-03
+------------
+
+With the tile blocked whole on M4 and M5 for the detailed router, pin
+access passed, and the router's first pass (the flow's pass limit for the
+top is still 0) ended in 35 minutes on eight threads, peak 21.6 GB, the
+stage in 44 minutes:
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 39112.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    640      0    984      0    897      0    562      0
+    EOL                  0    650      0    341      0    260      0    127      0    147      0     97
+    Metal Spacing        3    448      0   1289      0    640      0    205      0    457      0    140
+    Recheck             19   3646      0   2753      0   1378      0    536      0    169      0     12
+    Short                0   1930    163   1818     46   1663     82   1430    131   3120    165    351
+    eolKeepOut           0   4506      0   1149      0   1948      0   1113      0   2397      0    696
+    Total wire length = 1379187 um.
+
+39,112 violations after the first pass, against 138,544 for top-route-02.
+The final stage's report, with extraction in both corners:
+
+.. code-block:: text
+
+    wns_ps -374.2   tns_ps -33795.7   hold_wns_ps -106.9
+    cells 56943   slvt_pct 1.5   cell_area_um2 9372   utilization_pct 60.2
+    -374.2 ps   8 cells  dsc_data[75]_reg/QN -> dsc_data[75]
+    -355.8 ps   8 cells  dsc_data[94]_reg/QN -> dsc_data[94]
+
+The worst setup paths are the descriptor output ports, from their output
+registers through buffers to the east edge; they and the hold misses are
+the next timing work, on a routed top.

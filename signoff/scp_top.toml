@@ -133,6 +133,6 @@ reason = "completion-entry bits that the tile drives constant (the tile's consta
 
 [[crossing]]
 scheme = "other"
-from = ["request_write_data[*]_reg"]
-to = ["scan_out[*]"]
-reason = "the last flop of the pclk scan chain (chain 41) drives scan_out[41] directly. In the functional mode the pin is timed against clk and nothing reads it; it carries data only in the shift mode, which times it against pclk"
+from = ["*"]
+to = ["scan_out[41]"]
+reason = "the last flop of the pclk scan chain (chain 41), whichever register the stitching puts there, drives scan_out[41] directly. In the functional mode the pin is timed against clk and nothing reads it; it carries data only in the shift mode, which times it against pclk"
