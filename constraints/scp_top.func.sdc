@@ -68,12 +68,23 @@ set_input_delay {*}$outside -min 0 [get_ports {stc_valid[*] stc_data[*]}]
 set_output_delay {*}$outside -max 530 [get_ports {stc_ready[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {stc_ready[*]}]
 
-# Scan ports carry no data in this mode. They get half the period, so the
-# chains' top-level wiring stays short.
-set_input_delay {*}$outside -max [expr {0.5 * $period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# Scan ports carry no data in this mode. They get half the period of their
+# chain's clock, so the chains' top-level wiring stays short: chain 41 is
+# the pclk chain (Interface, Scan), the rest are on clk or spare. Timed on
+# clk, pin pair 41 crossed to and from the pclk chain under the
+# clock-to-clock bound below, and its input missed it by 278 ps.
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 44} {incr chain} {
+    if {$chain != 41} {
+        lappend clk_scan_in "scan_in\[$chain\]"
+        lappend clk_scan_out "scan_out\[$chain\]"
+    }
+}
+set_input_delay {*}$outside -max [expr {0.5 * $period}] [get_ports $clk_scan_in]
+set_input_delay {*}$outside -min 0 [get_ports $clk_scan_in]
+set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports $clk_scan_out]
+set_output_delay {*}$outside -min 0 [get_ports $clk_scan_out]
 
 # The core reset is asynchronous and reaches only the first stage of its
 # synchronizer. Its wire is bounded to one core period and has no hold check.
@@ -82,6 +93,10 @@ set_false_path -hold -from [get_ports rst_n]
 
 # APB port
 set apb_side [at_mean_arrival pclk]
+set_input_delay {*}$apb_side -max [expr {0.5 * $apb_period}] [get_ports {scan_in[41]}]
+set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[41]}]
+set_output_delay {*}$apb_side -max [expr {0.5 * $apb_period}] [get_ports {scan_out[41]}]
+set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[41]}]
 set_input_delay {*}$apb_side -max 4000 [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set_input_delay {*}$apb_side -min 0 [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
 set_output_delay {*}$apb_side -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]

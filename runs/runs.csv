@@ -56,3 +56,5 @@ top-cts-04,2026-12-21,scp_top,cts,-294.8,-9593.9,0.0,,,9372,"H-tree, tile pins 3
 top-grt-08,2026-12-21,scp_top,global route,-506.4,-29609.7,-69.6,9846,,9372,"adjustments M2 0.5 M3 0.15 M4 0.2 M5 0.05 M6 0.1 M7 0.05, 10 rounds, 25 min: overflow 9,846, horizontal over the SRAM groups and vertical at the outer channels' top-row mouths (top-route-03.rst)"
 top-build-03,2026-12-21,scp_top,detailed route,,,,9846,,9372,"stopped in pin access: no access point for g_tile[0] and g_tile[4] cap_data[0] (DRT-0073), with the abstract's strips open; tiles then moved to the 100.08 um pitch in the global-routed database, same stop (top-route-03.rst)"
 top-route-03,2026-12-21,scp_top,detailed route,-374.2,-33795.7,-106.9,9846,39112,9372,"from top-grt-08 with the tiles at the 100.08 um pitch and blocked whole on M4 and M5 for the router; first pass only, 35 min on 8 threads, 21.6 GB peak; final report with extraction in both corners (top-route-03.rst)"
+top-signoff-05,2026-12-21,scp_top,sign-off,-373.0,,-106.9,,39112,9372,"signoff run --record on top-route-03, alone, under 16 GB; stopped after 66 min with routing and drc still in their windows: lvs 1,234 shorts, electrical 1,156 slew pins, slack as listed; crossings mended after (top-signoff-05.rst)"
+flat-02,2026-12-21,cluster,flat timing,-374.3,,-101.5,,,,"four sessions on top-route-03 and tile-signoff-04: func SS setup -374.3, hold -101.5; func FF -206.6 and -106.9; shift SS passes; shift FF hold -12.2 (top-signoff-05.rst)"

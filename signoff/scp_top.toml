@@ -130,9 +130,3 @@ reason = "rst_n is asynchronous; it reaches only the core's reset synchronizer a
 scheme = "static"
 from = ["g_tile[*].u_tile.cqe_data[*]"]
 reason = "completion-entry bits that the tile drives constant (the tile's constant outputs, listed with their reasons in its own configuration), so its timing view has no arc for them"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out[41]"]
-reason = "the last flop of the pclk scan chain (chain 41), whichever register the stitching puts there, drives scan_out[41] directly. In the functional mode the pin is timed against clk and nothing reads it; it carries data only in the shift mode, which times it against pclk"

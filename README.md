@@ -23,24 +23,28 @@ runs/signoff.csv). Its worst setup slack is +3.1 ps and its worst hold slack
 +4.3 ps, both at their corners' limits of the functional mode, power 7.14 mW
 on the workload, static drop 0.21% (VDD) and 0.24% (VSS).
 
-The top is not routed clean. The first full pass took it to a GDS with its
-global route at about 44,000 overflow and the router stopped after its
-first pass (138,544 violations, run top-route-02). The top's full `signoff
-run` has not ended on this machine: the out-of-memory killer stopped the
-sign-off process twice, the second time at 48 GB with nothing else of size
-running (run record top-signoff-04). Lower adjustments on the vertical
-layers cut the overflow to 28,005 (run record top-grt-06); the next top,
-with wider channels, delay cells for hold repair and the APB wires kept in
-their channel, is being built.
+The top is not routed clean. Built again on the signed-off tile, with
+9.92 um channels, lower adjustments on the vertical layers, delay cells for
+hold repair and the APB wires kept in their channel, its global route keeps
+9,846 overflow (44,245 before), and the router's first pass leaves 39,112
+violations (138,544 before; run record top-route-03). The flow stops the
+router after that pass. The top's full `signoff run` has not ended: on this
+top it stayed under 16 GB but had reached only 5 of the deck's windows
+after 66 minutes, and was stopped then (run record top-signoff-05); lvs
+(1,234 shorts), electrical and slack fail, each listed in
+`signoff/pending`, and lock, size, placement, structure, design, grid,
+equiv, rtl, parasitics and corners pass.
+
+![The top after the router's first pass, run top-route-03](runs/top-route-03.png)
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS with 5% OCV, tile | 1066.6 ps, no negative slack | sign-off: +3.1 ps (dsc_ready to a descriptor output register); before the ECO -49.2 ps on 36 miss_rsp_data input paths | tile-signoff-04 (tile-eco-01) |
-| core clock at SS with 5% OCV, top | 1066.6 ps, no negative slack | flat timing, func mode: -636.4 ps at SS and -434.7 ps at FF (dsc_ready[4] to a descriptor slice's clock-gate enable); tile boundary paths down to -215.7 ps | `make flat-timing` on top-route-02 and tile-route-05 |
+| core clock at SS with 5% OCV, top | 1066.6 ps, no negative slack | flat timing, func mode: -374.3 ps at SS and -206.6 ps at FF (dsc_data[75] output port); sign-off (slack check): -373.0 ps on 250 of 1,382 output endpoints at SS | flat-02, top-signoff-05 on top-route-03 |
 | hold at FF, tile | no violation | sign-off: +4.3 ps, a scan path inside the scoreboard | tile-signoff-04 |
-| hold at FF, top | no violation, 10 ps margin in the flow | flat timing, func mode: -112.7 ps at SS and -75.4 ps at FF | `make flat-timing` on top-route-02 and tile-route-05 |
+| hold at FF, top | no violation, 10 ps margin in the flow | flat timing, func mode: -106.9 ps at FF (a storage-completion slice's skid to main register); shift mode -12.2 ps at an SRAM enable | flat-02 on top-route-03 |
 | top clock tree | H-tree from the south-edge port to the eight tile clock pins | tile pins 304.8 ps at SS, spread 1.3 ps; 90% of the registers behind clock gates within 592.5 to 618.8 ps, against the tiles' registers at 600.7 ps | top-cts-04 |
 | tile cells | about 26,000 | 25,822 after synthesis, 29,730 routed and 1,140 taps (`CACHE_ENTRIES` = 9) | tile-eco-01 |
 | top cells, its own | about 16,000 | 40,760 after synthesis, 46,749 after placement, 56,943 after the tree and repair (6,583 hold cells), over the estimate (plan, Sizes) | top-cts-04 |
@@ -49,12 +53,12 @@ their channel, is being built.
 | capsule interval, worst tile at the top | at most 4.0 cycles | 4.000 | top bench, workload |
 | descriptor interval on a hit | at most 1.0 cycle | 1.000 | tile bench, workload |
 | tile utilization | near-square at 62% on the routed tile | 60.72%, aspect 1.000 (`make check-tile-utilization`) | tile-eco-01 |
-| SLVT share | at most 25% of cells | 0.54% tile, 1.05% top, 0.66% over all (`make check-slvt`) | tile-route-05, top-route-02 |
-| channels between tiles | plain, at most 10 um | 7.808 um, no macro in any channel (`make check-top-channels`) | top-route-02 |
+| SLVT share | at most 25% of cells | 2.81% tile, 1.54% top, 2.56% over all 294,783 cells (`make check-slvt`) | tile-eco-01, top-route-03 |
+| channels between tiles | plain, at most 10 um | 9.920 um, no macro in any channel (`make check-top-channels`) | top-route-03 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage-tile coverage-top`, and the tile's sign-off run |
 | scan shift | every chain flushed | tile: 4 chains, 5,481 flops; top: 42 chains through the top and the tiles, 56,921 flops, 1,544 shifts; pass (`make scan-shift-top`) | tile-route-05, top-route-02 |
 | static IR drop | 3% per rail at 1.25 x peak | tile 0.213% (VDD) and 0.241% (VSS) at 1x from its M6 pins, against its 0.8% share; the top's drop and the per-instance table not measured, since no top sign-off run has reached ir | tile-signoff-04 |
-| routing layers | tile M1 to M5, top to M7 | tile routed on M2 to M5 (M6 power only), top on M2 to M7 (M8 and M9 power only) | tile-route-06, top-route-02 |
+| routing layers | tile M1 to M5, top to M7 | tile routed on M2 to M5 (M6 power only), top on M2 to M7 (M8 and M9 power only) | tile-route-06, top-route-03 |
 
 Figures before detailed routing rest on estimated wires. The top's
 figures come from a layout with 138,544 router violations; its flow was
@@ -82,23 +86,31 @@ Open, in the order they are next:
   their channel, its global route keeps 9,846 overflow (top-grt-08),
   against 44,245 before: horizontal over the SRAM groups, where only M6
   passes over the SRAMs, and vertical where the outer channels meet the
-  spine on the top row (run record top-route-03). Its detailed routing has
-  not converged; the flow stops the router after its first pass.
-- The top's timing. After the tree the flow reads -294.8 ps with the test
-  pins free, and in the functional mode reset and port paths of about
-  -200 ps: rst_n to cap_ready, the descriptor output ports, and dsc_ready
-  to the descriptor slices' clock-gate enables.
-- The top's full sign-off run. It has not ended on this machine: the
-  out-of-memory killer stopped the sign-off process at 48 GB, on the dirty
-  top of the first pass (run record top-signoff-04). Each check that it
-  reached before that passed or is listed; the rest (among them routing,
-  drc, lvs, power, ir and the timing checks) have no verdict for the top,
-  and `make ir-instances` has no top run to read yet.
+  spine on the top row. The router's first pass leaves 39,112 violations
+  and 1,234 shorts at lvs (run record top-route-03); the flow stops the
+  router after that pass, and no top has been routed to convergence.
+- The top's timing (signoff/pending): the descriptor output ports miss
+  setup by up to 373 ps at SS, storage-completion slice paths miss hold by
+  up to 107 ps at FF, and 1,156 pins miss the slew limit on the first-pass
+  routing (run record top-signoff-05). Flat timing adds scan-port paths
+  into the tiles in the functional mode (-152.7 ps) and one SRAM enable's
+  hold in the shift mode (-12.2 ps, run flat-02).
+- The top's full sign-off run has not ended. On top-route-03 it stayed
+  under 16 GB, but its routing and drc checks work through the layout in
+  windows of minutes each, and it was stopped after 66 minutes with bench,
+  coverage, mutants, gatesim, power, ir, clocks, sdc, constrained,
+  exceptions, routing, drc, levels and goals without a verdict for the top
+  (run record top-signoff-05). The first pass's top had stopped at 48 GB
+  instead (run record top-signoff-04). `make ir-instances` has no top run
+  to read yet.
 - The tile's hold slack at the fast corner is +4.3 ps, inside the few
   picoseconds by which flat timing can read worse than the tile alone.
 - The top is 3.6 times its cell estimate after the tree and repair (56,943
   cells); the register slices hold most of its flops, and hold repair adds
   6,583 cells.
+- `make scan-shift-top` on top-route-03 traced 42 chains of 56,921 flops, and
+  its simulation was stopped before a verdict; it last passed on
+  top-route-02.
 
 `signoff/pending` lists every miss of both levels' sign-off runs with its
 figure and reason. The own channel check reads "plain" as a channel with no
