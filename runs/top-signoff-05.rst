@@ -30,11 +30,10 @@ Verdicts reached in the first 66 minutes:
 
 Routing and drc check the layout in windows, each an OpenROAD or KLayout
 session of minutes: after 66 minutes the deck had finished 5 of its
-windows and the routing check 2. The run was stopped there, before a
-landing of the project's work, so bench, coverage, mutants, gatesim,
-power, ir, clocks, sdc, constrained, exceptions, routing, drc, levels,
-goals and record have no verdict for this top. That is the top's full
-sign-off run, still not ended.
+windows and the routing check 2. The run was stopped there, so bench,
+coverage, mutants, gatesim, power, ir, clocks, sdc, constrained,
+exceptions, routing, drc, levels, goals and record have no verdict for
+this top: the top's full sign-off run has still not ended.
 
 Two faults in the top's functional constraints showed here and were
 mended after the run:
