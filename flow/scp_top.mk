@@ -53,7 +53,7 @@ top_env = $(common_env) DESIGN=scp_top LEVEL_DIR=$(TOP_DIR) \
 	TILE_COLUMN_PITCH_UM=$(TILE_COLUMN_PITCH_UM) SPINE_HEIGHT_UM=$(SPINE_HEIGHT_UM) \
 	SRAM_COLUMN_UM=$(SRAM_COLUMN_UM) SRAM_GROUP_GAP_UM=$(SRAM_GROUP_GAP_UM) MACRO_ROW_HALO_UM=2 PIN_ZONE_UM=$(TOP_PIN_ZONE_UM) \
 	M7_STRAP_PITCH_UM=$(TOP_M7_STRAP_PITCH_UM) MAX_ROUTING_LAYER=M7 PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_PAD_SITES=$(TOP_PLACE_PAD_SITES) PLACE_REACH_UM=$(TOP_PLACE_REACH_UM) \
-	SCAN_CHAINS="clk:1 pclk:1" SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) \
+	SCAN_CHAINS="clk:1 pclk:1" SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) EDGE_SLICES=1 \
 	SYNC_FIRST_STAGE='(\.meta(\[\d+\])?|\.stage1_n)_reg$$'
 
 # clock tree and routing
@@ -119,7 +119,7 @@ $(TOP_DIR)/3_pins.odb: $(TOP_DIR)/2_4_scan.odb flow/scripts/pins_top.py
 $(TOP_DIR)/4_pdn.odb: $(TOP_DIR)/3_pins.odb flow/scripts/pdn_top.tcl
 	$(call stage,4_pdn,$(top_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/pdn_top.tcl)
 
-$(TOP_DIR)/5_1_global.odb: $(TOP_DIR)/4_pdn.odb flow/scripts/place_global.tcl
+$(TOP_DIR)/5_1_global.odb: $(TOP_DIR)/4_pdn.odb flow/scripts/place_global.tcl flow/scripts/edge_slices.tcl
 	$(call stage,5_1_global,$(top_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/place_global.tcl)
 
 $(TOP_DIR)/5_2_stitch.odb: $(TOP_DIR)/5_1_global.odb flow/scripts/scan_stitch.py
