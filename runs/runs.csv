@@ -58,3 +58,6 @@ top-build-03,2026-12-21,scp_top,detailed route,,,,9846,,9372,"stopped in pin acc
 top-route-03,2026-12-21,scp_top,detailed route,-374.2,-33795.7,-106.9,9846,39112,9372,"from top-grt-08 with the tiles at the 100.08 um pitch and blocked whole on M4 and M5 for the router; first pass only, 35 min on 8 threads, 21.6 GB peak; final report with extraction in both corners (top-route-03.rst)"
 top-signoff-05,2026-12-21,scp_top,sign-off,-373.0,,-106.9,,39112,9372,"signoff run --record on top-route-03, alone, under 16 GB; stopped after 66 min with routing and drc still in their windows: lvs 1,234 shorts, electrical 1,156 slew pins, slack as listed; crossings mended after (top-signoff-05.rst)"
 flat-02,2026-12-21,cluster,flat timing,-374.3,,-101.5,,,,"four sessions on top-route-03 and tile-signoff-04: func SS setup -374.3, hold -101.5; func FF -206.6 and -106.9; shift SS passes; shift FF hold -12.2 (top-signoff-05.rst)"
+top-place-14,2026-12-21,scp_top,place,0.0,0.0,0.0,,,7630,"edge slices held in the die-edge strips during global placement (a fault in the row search put them all in the spine's rows, level with no pin); 4 threads; against top-place-13's -221.8 ps (top-route-04.rst)"
+top-place-15,2026-12-21,scp_top,place,0.0,0.0,0.0,,,7940,"edge slices level with their own pins, tile-side slices in the spine beside their tile's pin edge, 9,776 registers and gates held; 48,546 cells; 4 threads (top-route-04.rst)"
+top-signoff-06,2026-12-21,scp_top,sign-off,-373.0,,-106.9,,39112,9372,"signoff run -j 10 --record on top-route-03 to its end in 95 min: FAIL, 21 passed; failed macros, routing, ir (2.42% VDD), drc, clocks (port skew 173.8 ps); open lvs, slack, electrical; make ir-instances 3.022% for the top's own cells (top-signoff-06.rst)"

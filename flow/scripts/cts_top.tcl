@@ -178,6 +178,26 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable -no_insertion_delay \
     -dont_use_dummy_load
 
+# The tree builder clones clock gates whose registers lie far apart, and
+# leaves a clone's clock pin unconnected when the gate hangs straight on the
+# clock port (pclk: two clones of the APB setup gate in the trial top after
+# the stream slices were held at their pins). Such a clone takes the clock
+# net of the gate it was cloned from, so that its registers share that
+# gate's leaf.
+set mended 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} {
+        continue
+    }
+    if {![regexp {^clone_\d+_(.*)$} [$inst getName] -> original] || [set source [$block findInst $original]] eq "NULL"} {
+        error "cts_top: clock gate [$inst getName] has no clock and is no clone of a gate"
+    }
+    [$inst findITerm CLK] connect [[$source findITerm CLK] getNet]
+    incr mended
+}
+puts "cts_top: $mended cloned clock gates connected to their original's clock net"
+estimate_parasitics -placement
+
 # The builder leaves leaf wires of up to 200 um between scattered flops,
 # which slewed clock pins by up to 240 ps at the slow corner. The long
 # wires are split with the tree's own buffers, and only below the register

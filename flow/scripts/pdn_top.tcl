@@ -9,16 +9,21 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# The M9 straps are the top's supply pins. The bumps sit at (25 + 50i, 25 + 50j) um. Each bump column has a VDD and a
-# VSS strap on M9 under its 16 um pad, and each bump row a pair on M8, so
-# every bump lands on a strap of its own net.
+# The M9 straps are the top's supply pins. The bumps sit at (25 + 50i, 25 + 50j)
+# um, each a 16 um square. M8 and M9 carry power only, in VDD and VSS straps
+# of 1.6 um (the deck allows at most 2 um) every 8 um a net, so every bump
+# covers at least one strap of each net and the meshes spread the current
+# between bumps. With one pair of straps a bump column and row, sign-off
+# read a drop of 16.9 mV on top-route-03 (top-signoff-06), and the straps'
+# resistance alone (0.25 ohm a micron at 0.401 ohm a square) comes to about
+# 8 mV of it by estimate, with each bump's 5.4 mA split four ways over 50 um.
 set core [[ord::get_db_block] getCoreArea]
 set core_x [expr {[$core xMin] / 1000.0}]
 set core_y [expr {[$core yMin] / 1000.0}]
-set bump_pitch 50.0
 set mesh_width 1.6
-set mesh_spacing 6.4
-set mesh_first [expr {25.0 - ($mesh_width + $mesh_spacing) / 2 - $mesh_width / 2}]
+set mesh_spacing 2.4
+set mesh_pitch 8.0
+set mesh_first 1.5
 
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -26,9 +31,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch $::env(M7_STRAP_PITCH_UM) -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
     -offset [expr {$mesh_first - $core_y}]
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
     -offset [expr {$mesh_first - $core_x}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

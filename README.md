@@ -28,12 +28,12 @@ The top is not routed clean. Built again on the signed-off tile, with
 hold repair and the APB wires kept in their channel, its global route keeps
 9,846 overflow (44,245 before), and the router's first pass leaves 39,112
 violations (138,544 before; run record top-route-03). The flow stops the
-router after that pass. The top's full `signoff run` has not ended: on this
-top it stayed under 16 GB but had reached only 5 of the deck's windows
-after 66 minutes, and was stopped then (run record top-signoff-05); lvs
-(1,234 shorts), electrical and slack fail, each listed in
-`signoff/pending`, and lock, size, placement, structure, design, grid,
-equiv, rtl, parasitics and corners pass.
+router after that pass. The top's full `signoff run` on that layout ran to
+its end in 95 minutes (run record top-signoff-06): SIGNOFF FAIL, with 21
+checks passing (bench, rtl, coverage, mutants, gatesim, power at 102.88 mW,
+crossings, equiv, sdc, constrained and exceptions among them), macros,
+routing, ir, drc and clocks failing, and lvs, slack and electrical open.
+Every miss is listed in `signoff/pending` with its figure and cause.
 
 ![The top after the router's first pass, run top-route-03](runs/top-route-03.png)
 
@@ -42,9 +42,9 @@ equiv, rtl, parasitics and corners pass.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS with 5% OCV, tile | 1066.6 ps, no negative slack | sign-off: +3.1 ps (dsc_ready to a descriptor output register); before the ECO -49.2 ps on 36 miss_rsp_data input paths | tile-signoff-04 (tile-eco-01) |
-| core clock at SS with 5% OCV, top | 1066.6 ps, no negative slack | flat timing, func mode: -374.3 ps at SS and -206.6 ps at FF (dsc_data[75] output port); sign-off (slack check): -373.0 ps on 250 of 1,382 output endpoints at SS | flat-02, top-signoff-05 on top-route-03 |
+| core clock at SS with 5% OCV, top | 1066.6 ps, no negative slack | flat timing, func mode: -374.3 ps at SS and -206.6 ps at FF (dsc_data[75] output port); sign-off (slack check): -373.0 ps on 249 of 1,382 output endpoints at SS, -227.9 ps on 103 other endpoints | flat-02, top-signoff-06 on top-route-03 |
 | hold at FF, tile | no violation | sign-off: +4.3 ps, a scan path inside the scoreboard | tile-signoff-04 |
-| hold at FF, top | no violation, 10 ps margin in the flow | flat timing, func mode: -106.9 ps at FF (a storage-completion slice's skid to main register); shift mode -12.2 ps at an SRAM enable | flat-02 on top-route-03 |
+| hold at FF, top | no violation, 10 ps margin in the flow | flat timing, func mode: -106.9 ps at FF (a storage-completion slice's skid to main register); shift mode -12.2 ps at an SRAM enable; sign-off -106.9 ps on 700 of 28,556 endpoints | flat-02, top-signoff-06 on top-route-03 |
 | top clock tree | H-tree from the south-edge port to the eight tile clock pins | tile pins 304.8 ps at SS, spread 1.3 ps; 90% of the registers behind clock gates within 592.5 to 618.8 ps, against the tiles' registers at 600.7 ps | top-cts-04 |
 | tile cells | about 26,000 | 25,822 after synthesis, 29,730 routed and 1,140 taps (`CACHE_ENTRIES` = 9) | tile-eco-01 |
 | top cells, its own | about 16,000 | 40,760 after synthesis, 46,749 after placement, 56,943 after the tree and repair (6,583 hold cells), over the estimate (plan, Sizes) | top-cts-04 |
@@ -57,13 +57,13 @@ equiv, rtl, parasitics and corners pass.
 | channels between tiles | plain, at most 10 um | 9.920 um, no macro in any channel (`make check-top-channels`) | top-route-03 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage-tile coverage-top`, and the tile's sign-off run |
 | scan shift | every chain flushed | tile: 4 chains, 5,481 flops; top: 42 chains through the top and the tiles, 56,921 flops, 1,544 shifts; pass (`make scan-shift-top`) | tile-route-05, top-route-02 |
-| static IR drop | 3% per rail at 1.25 x peak | tile 0.213% (VDD) and 0.241% (VSS) at 1x from its M6 pins, against its 0.8% share; the top's drop and the per-instance table not measured, since no top sign-off run has reached ir | tile-signoff-04 |
+| static IR drop | 3% per rail at 1.25 x peak | tile 0.213% (VDD) and 0.241% (VSS) at 1x from its M6 pins, against its 0.8% share; top 2.42% (VDD) and 2.06% (VSS) at 1x against its 1.6% share; at 1.25 x (`make ir-instances`) the eight tiles 1.82 to 2.23%, the top's own cells 3.022% on VDD, over | tile-signoff-04, top-signoff-06 |
 | routing layers | tile M1 to M5, top to M7 | tile routed on M2 to M5 (M6 power only), top on M2 to M7 (M8 and M9 power only) | tile-route-06, top-route-03 |
 
 Figures before detailed routing rest on estimated wires. The top's
-figures come from a layout with 138,544 router violations; its flow was
-built on the tile's abstract and timing views of tile-route-05, while flat
-timing reads that tile's own netlist and parasitics.
+figures come from top-route-03, a layout with 39,112 router violations after
+the router's first pass, built on the signed-off tile's abstract and timing
+views; flat timing reads that tile's own netlist and parasitics.
 
 ## What is closed and what is open
 
@@ -75,9 +75,10 @@ coverage, the tile's sign-off (every check of `signoff run` passes on its
 routed and ECO-mended layout, run tile-signoff-04), and the project's own
 checks with their failing cases: scan shift of every chain, four-state reset
 behaviour, tile utilization and aspect, channels and SLVT share. The top's
-crossings and its spare and unread ports have entries with reasons, and its
-structure, crossings, grid, equiv and design checks pass (run record
-top-signoff-04).
+crossings and its spare and unread ports have entries with reasons, and 21
+of its sign-off checks pass on its first-pass layout, among them bench, rtl,
+coverage, mutants, gatesim, power, structure, crossings, grid, equiv, sdc,
+constrained and exceptions (run record top-signoff-06).
 
 Open, in the order they are next:
 
@@ -89,20 +90,25 @@ Open, in the order they are next:
   spine on the top row. The router's first pass leaves 39,112 violations
   and 1,234 shorts at lvs (run record top-route-03); the flow stops the
   router after that pass, and no top has been routed to convergence.
-- The top's timing (signoff/pending): the descriptor output ports miss
-  setup by up to 373 ps at SS, storage-completion slice paths miss hold by
-  up to 107 ps at FF, and 1,156 pins miss the slew limit on the first-pass
-  routing (run record top-signoff-05). Flat timing adds scan-port paths
-  into the tiles in the functional mode (-152.7 ps) and one SRAM enable's
-  hold in the shift mode (-12.2 ps, run flat-02).
-- The top's full sign-off run has not ended. On top-route-03 it stayed
-  under 16 GB, but its routing and drc checks work through the layout in
-  windows of minutes each, and it was stopped after 66 minutes with bench,
-  coverage, mutants, gatesim, power, ir, clocks, sdc, constrained,
-  exceptions, routing, drc, levels and goals without a verdict for the top
-  (run record top-signoff-05). The first pass's top had stopped at 48 GB
-  instead (run record top-signoff-04). `make ir-instances` has no top run
-  to read yet.
+- The top's timing and clocks (signoff/pending): the descriptor output
+  ports miss setup by up to 373 ps at SS, storage-completion slice paths
+  miss hold by up to 107 ps at FF, the port registers' clock arrivals spread
+  174 ps against 53.3 ps, and 1,156 pins miss the slew limit on the
+  first-pass routing (run record top-signoff-06). Flat timing adds
+  scan-port paths into the tiles in the functional mode (-152.7 ps) and one
+  SRAM enable's hold in the shift mode (-12.2 ps, run flat-02). The slices
+  caused the first three: edge slices had stood beside their tiles, up to
+  330 um from their pins. The flow now holds every edge slice level with its
+  pins and every tile-side slice beside its tile during global placement;
+  the placement met setup after repair (top-place-15, against -221.8 ps),
+  and no top built so has been routed yet.
+- The top's static drop, 2.42% against its 1.6% share (3.022% at 1.25
+  times peak for its own cells): the M8 and M9 meshes had one strap pair a
+  bump column and row. The flow's grid now has straps every 8 um a net on
+  both layers, not yet signed off.
+- The top's database kept the whole-tile blockages that the detailed-route
+  stage gives the router (macros check); the stage now reads the routed nets
+  back into the database from before routing.
 - The tile's hold slack at the fast corner is +4.3 ps, inside the few
   picoseconds by which flat timing can read worse than the tile alone.
 - The top is 3.6 times its cell estimate after the tree and repair (56,943
