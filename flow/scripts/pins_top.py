@@ -96,9 +96,24 @@ place(matching(r"(apb_|pclk$|presetn$)"), "north", "M5", width / 2 - 4.5, width 
 
 # clock at the centre of the south edge, reset and test either side of it
 place(matching(r"clk$"), "south", "M5", width / 2, width / 2, "clock")
+
+# Each tile's scan pin pairs on the south edge below its column, level with
+# the tile's own scan pins, so that their wires run straight up over the
+# bottom row on M7. From the edge's centre they ran up to 400 um to the
+# outer columns' tiles and missed the functional mode's port budget by up
+# to 152.7 ps (flat-02).
+for k in range(8):
+    tile = block.findInst(f"g_tile\\[{k}\\].u_tile")
+    if tile is None:
+        raise SystemExit(f"pins: no instance g_tile[{k}].u_tile")
+    left = tile.getBBox().xMin() / dbu
+    members = [ports[f"scan_{side}[{4 * k + bit}]"] for side in ("in", "out") for bit in range(4)]
+    offset = 62.0 if k < 4 else 73.0
+    place(members, "south", "M5", left + offset, left + offset + 10.0, f"tile {k} scan")
 rest = matching(r".")
 half = len(rest) // 2
-place(rest[:half], "south", "M5", width / 2 - 30, width / 2 - 1, "reset and test")
-place(rest[half:], "south", "M5", width / 2 + 1, width / 2 + 30, "reset and test")
+# within 10 um of the clock, clear of the tiles' scan pins below column 1
+place(rest[:half], "south", "M5", width / 2 - 10, width / 2 - 1, "reset and test")
+place(rest[half:], "south", "M5", width / 2 + 1, width / 2 + 10, "reset and test")
 
 design.writeDb(os.environ["OUTPUT_DB"])
