@@ -61,3 +61,5 @@ flat-02,2026-12-21,cluster,flat timing,-374.3,,-101.5,,,,"four sessions on top-r
 top-place-14,2026-12-21,scp_top,place,0.0,0.0,0.0,,,7630,"edge slices held in the die-edge strips during global placement (a fault in the row search put them all in the spine's rows, level with no pin); 4 threads; against top-place-13's -221.8 ps (top-route-04.rst)"
 top-place-15,2026-12-21,scp_top,place,0.0,0.0,0.0,,,7940,"edge slices level with their own pins, tile-side slices in the spine beside their tile's pin edge, 9,776 registers and gates held; 48,546 cells; 4 threads (top-route-04.rst)"
 top-signoff-06,2026-12-21,scp_top,sign-off,-373.0,,-106.9,,39112,9372,"signoff run -j 10 --record on top-route-03 to its end in 95 min: FAIL, 21 passed; failed macros, routing, ir (2.42% VDD), drc, clocks (port skew 173.8 ps); open lvs, slack, electrical; make ir-instances 3.022% for the top's own cells (top-signoff-06.rst)"
+top-grt-09,2026-12-22,scp_top,global route,-234.8,-37493.9,-95.4,49767,,9427,"placed as top-place-15, run again on the denser M8 and M9 meshes, 4 threads: tile-side slices packed tight at the channel mouths left overflow there and over the spine's top edge at the centre (9,846 in top-grt-08); worst paths scan_in to tile 6 and u_regs address decode; no descriptor output path among them (top-route-04.rst)"
+top-place-17,2026-12-22,scp_top,place,0.0,0.0,0.0,,,7895,"tile-side slices at half density in the spine above their tiles, clear of the channel mouths; each tile's scan pins below its column; denser M8 and M9 meshes; 48,474 cells; 8 threads (top-route-04.rst, runs/top-place-17.png)"

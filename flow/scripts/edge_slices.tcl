@@ -91,8 +91,9 @@ proc slice_rows {} {
 
 # Packs one cell into the free site nearest (x, y) within [low, high] in x,
 # searching rows outwards from y. The occupied spans of each row piece are
-# kept sorted, and the cell goes into the nearest gap between them.
-proc slice_pack {inst x y low high} {
+# kept sorted, and the cell goes into the nearest gap between them; a span
+# keeps pad free on either side of its cell.
+proc slice_pack {inst x y low high {pad 0}} {
     upvar #0 ::slice_rows rows ::slice_taken taken
     set width [[$inst getMaster] getWidth]
     set first [[lindex $rows 0 1 0] getBBox]
@@ -120,12 +121,12 @@ proc slice_pack {inst x y low high} {
             set gap_start $left
             foreach span [concat $busy [list [list $right $right]]] {
                 set gap_end [expr {min($right, [lindex $span 0])}]
-                set want [expr {max($gap_start, min($gap_end - $width, $x - $width / 2))}]
+                set want [expr {max($gap_start + $pad, min($gap_end - $width - $pad, $x - $width / 2))}]
                 set at [expr {$origin + ($want - $origin + $site - 1) / $site * $site}]
-                if {$at + $width > $gap_end} {
+                if {$at + $width + $pad > $gap_end} {
                     set at [expr {$origin + ($want - $origin) / $site * $site}]
                 }
-                if {$at >= $gap_start && $at + $width <= $gap_end} {
+                if {$at >= $gap_start + $pad && $at + $width + $pad <= $gap_end} {
                     set distance [expr {abs($at + $width / 2 - $x)}]
                     if {$best eq "" || $distance < [lindex $best 0]} {
                         set best [list $distance $at $row]
@@ -138,7 +139,7 @@ proc slice_pack {inst x y low high} {
             lassign $best - at row
             set key [$row getName]
             set busy [expr {[dict exists $taken $key] ? [dict get $taken $key] : {}}]
-            dict set taken $key [lsort -integer -index 0 [lappend busy [list $at [expr {$at + $width}]]]]
+            dict set taken $key [lsort -integer -index 0 [lappend busy [list [expr {$at - $pad}] [expr {$at + $width + $pad}]]]]
             $inst setOrient [$row getOrient]
             $inst setLocation $at $row_y
             $inst setPlacementStatus FIRM
@@ -170,10 +171,14 @@ proc place_edge_slices {} {
     set strip [dict create \
         west [list [expr {[$core xMin] + $port_band}] [expr {$tiles_west - $halo}]] \
         east [list [expr {$tiles_east + $halo}] [expr {[$core xMax] - $port_band}]]]
-    # A tile-side slice stays within this reach of its tile's pin edge.
-    set reach [expr {round(20.0 * $dbu)}]
-    set inward [expr {round(3.0 * $dbu)}]
-
+    # A tile-side slice stands in the spine above its tile's corner or
+    # middle, clear of the channel mouth where the tile's pins and the
+    # channel's wires meet, within this reach and at half density: packed
+    # tight at the mouths, the slices left the global route 49,767 overflow
+    # there and over the spine's top edge (top-grt-09, against 9,846 in top-grt-08).
+    set reach [expr {round(25.0 * $dbu)}]
+    set inward [expr {round(8.0 * $dbu)}]
+    set aside [expr {round(15.0 * $dbu)}]
     # jobs: {members anchor_kind ...}
     set jobs {}
     for {set k 0} {$k < 8} {incr k} {
@@ -226,9 +231,14 @@ proc place_edge_slices {} {
             set box [lindex $tiles $k]
             set south [expr {$k < 4}]
             set y [expr {$south ? [$box yMax] + $inward : [$box yMin] - $inward}]
-            set x [expr {$stream eq "cap" ? [$box xMin] : $stream eq "cqe" ? ([$box xMin] + [$box xMax]) / 2 : [$box xMax]}]
+            set x [expr {$stream eq "cap" ? [$box xMin] + $aside : $stream eq "cqe" ? ([$box xMin] + [$box xMax]) / 2 :
+                [$box xMax] - $aside}]
+            # within the tile's own width, clear of the channels
+            set low [expr {max([$box xMin], $x - $reach)}]
+            set high [expr {min([$box xMax], $x + $reach)}]
             foreach member $members {
-                set rows [slice_pack [lindex $member 0] $x $y [expr {$x - $reach}] [expr {$x + $reach}]]
+                set width [[[lindex $member 0] getMaster] getWidth]
+                set rows [slice_pack [lindex $member 0] $x $y $low $high [expr {$width / 2}]]
                 dict set worst tile [expr {max([dict get $worst tile], $rows)}]
                 lappend held [lindex $member 0]
             }
