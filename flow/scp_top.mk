@@ -39,6 +39,10 @@ TOP_PLACE_PAD_SITES := 0
 # 217 could not be placed within 60 um (DPL-0036).
 TOP_PLACE_REACH_UM := 150
 
+# Stream slices held during global placement (edge_slices.tcl): all, or
+# the edge slices alone (edge)
+TOP_EDGE_SLICES ?= all
+
 # scan: core chains of at most 1,500 flops and one pclk chain
 TOP_SCAN_MAX_LENGTH := 1500
 
@@ -53,7 +57,7 @@ top_env = $(common_env) DESIGN=scp_top LEVEL_DIR=$(TOP_DIR) \
 	TILE_COLUMN_PITCH_UM=$(TILE_COLUMN_PITCH_UM) SPINE_HEIGHT_UM=$(SPINE_HEIGHT_UM) \
 	SRAM_COLUMN_UM=$(SRAM_COLUMN_UM) SRAM_GROUP_GAP_UM=$(SRAM_GROUP_GAP_UM) MACRO_ROW_HALO_UM=2 PIN_ZONE_UM=$(TOP_PIN_ZONE_UM) \
 	M7_STRAP_PITCH_UM=$(TOP_M7_STRAP_PITCH_UM) MAX_ROUTING_LAYER=M7 PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_PAD_SITES=$(TOP_PLACE_PAD_SITES) PLACE_REACH_UM=$(TOP_PLACE_REACH_UM) \
-	SCAN_CHAINS="clk:1 pclk:1" SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) EDGE_SLICES=1 \
+	SCAN_CHAINS="clk:1 pclk:1" SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) EDGE_SLICES=$(TOP_EDGE_SLICES) \
 	SYNC_FIRST_STAGE='(\.meta(\[\d+\])?|\.stage1_n)_reg$$'
 
 # clock tree and routing

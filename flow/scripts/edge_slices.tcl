@@ -194,7 +194,7 @@ proc place_edge_slices {} {
             if {$edge_slice >= 0} {
                 lappend jobs [list edge $edge $stream $k [slice_members $insts "$prefix\[$edge_slice\]" $width $main_names]]
             }
-            if {$tile_slice != $edge_slice} {
+            if {$tile_slice != $edge_slice && $::env(EDGE_SLICES) ne "edge"} {
                 lappend jobs [list tile $edge $stream $k [slice_members $insts "$prefix\[$tile_slice\]" $width $main_names]]
             }
         }
