@@ -39,9 +39,11 @@ TOP_PLACE_PAD_SITES := 0
 # 217 could not be placed within 60 um (DPL-0036).
 TOP_PLACE_REACH_UM := 150
 
-# Stream slices held during global placement (edge_slices.tcl): all, or
-# the edge slices alone (edge)
-TOP_EDGE_SLICES ?= all
+# Stream slices held during global placement (edge_slices.tcl): the edge
+# slices alone (edge), or the tile-side slices too (all). Holding the
+# tile-side slices above their tiles left 45,798 global-route overflow across
+# the SRAM groups (top-grt-10), the edge slices alone 10,369 (top-grt-12).
+TOP_EDGE_SLICES ?= edge
 
 # scan: core chains of at most 1,500 flops and one pclk chain
 TOP_SCAN_MAX_LENGTH := 1500

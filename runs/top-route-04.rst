@@ -45,6 +45,11 @@ Global route
     top-grt-08   top-place-13    9,846     1,148   2,596   3,919   2,183     -506.4 ps  -69.6 ps
     top-grt-09   top-place-15    49,767    14,711  12,438  11,724  10,894    -234.8 ps  -95.4 ps
     top-grt-10   top-place-17    45,798    7,256   23,691  14,464  387       -273.2 ps  -144.0 ps
+    top-grt-11   top-place-17,   24,073    3,361   11,734  8,851   127       -165.1 ps  -58.4 ps
+                 M2 0.4, M4 0.1,
+                 M6 0.0
+    top-grt-12   edge slices     10,369    777     3,901   4,496   1,195     -115.2 ps  -116.1 ps
+                 alone held
 
 In top-grt-09 the tightly packed tile-side slices put the overflow at the
 channel mouths and over the spine's top edge at the centre, where tile 5's
@@ -60,6 +65,31 @@ completions of columns 0 and 1) come to about 1,700 wires, against about
 2,000 tracks over an SRAM's width by estimate, so the crossing is near full
 whatever the slices do. Why holding the slices doubled the overflow there
 has not been found.
+
+Lower horizontal adjustments (top-grt-11: M2 0.4, M4 0.1, M6 0.0 against
+0.5, 0.2 and 0.1) give M2, M4 and M6 a sixth more capacity and halve the
+overflow, which stays across the SRAM groups.
+
+On the global routes' guides, 2,338 nets cross the line x = 225 um inside
+the spine in top-grt-08 and 2,798 in top-grt-10. By estimate the cut there
+holds about 2,600 tracks: M6 over the 84 um of SRAM (about 1,100 free of
+the grid's M6 straps) and M2, M4 and M6 in the 30 um above and below it
+(about 1,450 at the flow's adjustments). A cut near the east end of the
+spine, between column 3 and the east strip, is crossed only by the
+descriptor and storage-completion streams of columns 0 to 2, about 960
+wires, so SRAMs there would halve the crossing at their cut, but move them
+from the spine's centre where the architecture's floorplan puts them.
+Taking the grid's M6 straps off over the SRAMs would give back about 200
+tracks by estimate.
+
+Holding the edge slices alone (top-grt-12, TOP_EDGE_SLICES=edge, now the
+flow's setting) brings the overflow back to that of the free placement,
+10,369 against 9,846 in top-grt-08, and gives the best setup at global route
+of the four, -115.2 ps. So it is the tile-side slices, held above their
+tiles, that more than quadruple the crossing's overflow. Left free, they
+spread again: tile 5's descriptor slice has its main registers between
+x = 226 and 447 um and its skid registers between 218 and 280 um. Hold at
+global route is -116.1 ps, with no repair at that stage.
 
 The worst setup paths at global route are the scan ports into the tiles and
 into the top's own chains in the functional mode, and the first slices'

@@ -14,7 +14,10 @@
 # Before global placement each such slice's registers and clock gates are
 # packed into rows near their anchor and held while the rest is placed
 # around them; afterwards they are movable again, so that legalization and
-# repair treat them like any other cell. The multiplexers in front of the
+# repair treat them like any other cell. The tile-side slices are held only
+# when EDGE_SLICES is "all": held above their tiles, they more than quadrupled
+# the global route's overflow across the SRAM groups (top-grt-10 against
+# top-grt-12). The multiplexers in front of the
 # registers are left to the placer, which puts them beside the registers
 # they drive.
 #

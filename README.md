@@ -85,11 +85,14 @@ Open, in the order they are next:
 - The top's routing. With 9.92 um channels, lower adjustments on the
   vertical layers, delay cells for hold repair and the APB wires kept in
   their channel, its global route keeps 9,846 overflow (top-grt-08),
-  against 44,245 before: horizontal over the SRAM groups, where only M6
-  passes over the SRAMs, and vertical where the outer channels meet the
-  spine on the top row. The router's first pass leaves 39,112 violations
+  against 44,245 before. The router's first pass leaves 39,112 violations
   and 1,234 shorts at lvs (run record top-route-03); the flow stops the
-  router after that pass, and no top has been routed to convergence.
+  router after that pass, and no top has been routed to convergence. The
+  spine's centre is the bottleneck: about 1,700 stream wires must cross the
+  SRAM groups, where only M6 passes over the SRAMs. Holding the tile-side
+  slices above their tiles left 45,798 overflow there (top-grt-10); the
+  flow holds the edge slices alone, which leaves 10,369 (top-grt-12, run
+  record top-route-04).
 - The top's timing and clocks (signoff/pending): the descriptor output
   ports miss setup by up to 373 ps at SS, storage-completion slice paths
   miss hold by up to 107 ps at FF, the port registers' clock arrivals spread
@@ -99,9 +102,9 @@ Open, in the order they are next:
   SRAM enable's hold in the shift mode (-12.2 ps, run flat-02). The slices
   caused the first three: edge slices had stood beside their tiles, up to
   330 um from their pins. The flow now holds every edge slice level with its
-  pins and every tile-side slice beside its tile during global placement;
-  the placement met setup after repair (top-place-15, against -221.8 ps),
-  and no top built so has been routed yet.
+  pins during global placement; placement then meets setup after repair,
+  against -221.8 ps before, and the global route's worst setup is -115.2 ps
+  (top-grt-12), with no descriptor output path among the worst.
 - The top's static drop, 2.42% against its 1.6% share (3.022% at 1.25
   times peak for its own cells): the M8 and M9 meshes had one strap pair a
   bump column and row. The flow's grid now has straps every 8 um a net on
