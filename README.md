@@ -101,10 +101,13 @@ Open, in the order they are next:
   scan-port paths into the tiles in the functional mode (-152.7 ps) and one
   SRAM enable's hold in the shift mode (-12.2 ps, run flat-02). The slices
   caused the first three: edge slices had stood beside their tiles, up to
-  330 um from their pins. The flow now holds every edge slice level with its
-  pins during global placement; placement then meets setup after repair,
-  against -221.8 ps before, and the global route's worst setup is -115.2 ps
-  (top-grt-12), with no descriptor output path among the worst.
+  330 um from their pins, and one slice's two registers up to 200 um apart
+  on different branches of the tree. The flow now holds every edge slice
+  level with its pins during global placement; placement then meets setup
+  after repair, against -221.8 ps before, and the global route's worst
+  setup is -115.2 ps (top-grt-12), with no descriptor output path among the
+  worst. The tile-side slices are free again, and hold at global route is
+  -116.1 ps with no repair at that stage.
 - The top's static drop, 2.42% against its 1.6% share (3.022% at 1.25
   times peak for its own cells): the M8 and M9 meshes had one strap pair a
   bump column and row. The flow's grid now has straps every 8 um a net on
