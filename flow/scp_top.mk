@@ -75,13 +75,15 @@ TOP_HOLD_MARGIN_PS := 10
 # on the horizontal layers across the SRAM groups, where M6 alone passes
 # over the SRAMs.
 TOP_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.15 M4 0.2 M5 0.05 M6 0.1 M7 0.05
-# First pass: global routing at these adjustments had not cleared its
-# overflow after 15 rounds in 50 minutes, nor after 9 at lower ones, so the
-# top is routed with the overflow it has after 10 rounds, without repair at
-# global route, and with the detailed router stopped after its first pass
-# (an end iteration of 0): its first pass alone takes over an hour. The tree's non-default rules are taken off before global
+# Global routing at these adjustments had not cleared its overflow after 15
+# rounds in 50 minutes, nor after 9 at lower ones, so the top is routed with
+# the overflow it has after 10 rounds, without repair at global route. The
+# detailed router stops after its third repair pass (an end iteration of 3):
+# on 14 threads its first pass and three repairs took 105 minutes and
+# left 31,357, 13,725, 10,155 and 7,912 violations
+# (top-route-04). The tree's non-default rules are taken off before global
 # routing.
-TOP_GRT_SETTINGS := GRT_ROUNDS=10 GRT_ALLOW_CONGESTION=1 GRT_REPAIR=0 DROP_CLOCK_NDR=1 DRT_END_ITER=0 \
+TOP_GRT_SETTINGS := GRT_ROUNDS=10 GRT_ALLOW_CONGESTION=1 GRT_REPAIR=0 DROP_CLOCK_NDR=1 DRT_END_ITER=3 \
 	DRT_BLOCKED_MASTER=scp_tile DRT_BLOCKED_LAYERS="M4 M5"
 MACRO_LEFS_scp_top = $(SRAM_LEF) $(TILE_VIEWS)/scp_tile.lef
 

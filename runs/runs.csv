@@ -66,3 +66,4 @@ top-place-17,2026-12-22,scp_top,place,0.0,0.0,0.0,,,7895,"tile-side slices at ha
 top-grt-10,2026-12-22,scp_top,global route,-273.2,-18714.0,-144.0,45798,,9250,"top-place-17 through the tree, 8 threads: overflow now horizontal (M4 23,691, M6 14,464, M2 7,256) across the SRAM groups at the spine's centre, 2,000 to 2,500 a 25 um bin there against about 900 in top-grt-08; vertical overflow 387 (top-route-04.rst)"
 top-grt-11,2026-12-22,scp_top,global route,-165.1,-23629.5,-58.4,24073,,,"top-grt-10's tree with lower horizontal adjustments (M2 0.4, M4 0.1, M6 0.0), 8 threads: M4 11,734, M6 8,851, M2 3,361, vertical 127; still across the SRAM groups (top-route-04.rst)"
 top-grt-12,2026-12-22,scp_top,global route,-115.2,-4894.4,-116.1,10369,,,"edge slices alone held (TOP_EDGE_SLICES=edge), scan pins below the columns, denser M8 and M9 meshes; placement met setup with 47,293 cells; M4 3,901, M6 4,496, vertical 1,195; tile-side slices free again, one slice's registers up to 106 um apart (top-route-04.rst)"
+top-route-04,2026-12-22,scp_top,detailed route,-136.1,-4079.6,-135.2,10369,7912,9228,"from top-grt-12, router's first pass and three repair passes (end iteration 3), 14 threads, 105 min, 23.6 GB: 31,357, 13,725, 10,155, 7,912 violations (39,112 after the first pass alone in top-route-03); final report worst setup u_regs address decode; not signed off (top-route-04.rst)"

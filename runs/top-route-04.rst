@@ -2,7 +2,8 @@ top-route-04: stream slices held at their pins, and the global route across the 
 =====================================================================================
 
 Trial tops after top-signoff-06, built from the committed flow in folders of
-their own while the sign-off run used ten cores. None was detail-routed.
+their own while the sign-off run used ten cores. The last, top-grt-12, was
+detail-routed.
 
 Placement
 ---------
@@ -94,3 +95,28 @@ global route is -116.1 ps, with no repair at that stage.
 The worst setup paths at global route are the scan ports into the tiles and
 into the top's own chains in the functional mode, and the first slices'
 control paths.
+
+Detailed route
+--------------
+
+top-grt-12 through the router's first pass and three repair passes (an end
+iteration of 3, now the flow's setting), on 14 threads in 105 minutes, at
+up to 23.6 GB:
+
+.. code-block:: text
+
+    pass          violations
+    first         31,357     (39,112 in top-route-03, first pass alone)
+    repair 1      13,725
+    repair 2      10,155
+    repair 3       7,912
+
+    final report (extraction, slow and fast corners)
+    setup  -136.1 ps, u_regs.address_q[3]_reg to acknowledge_read_data[5]_reg
+    hold   -135.2 ps
+    cells  57,280, 9,228 um2, 60.1% utilization, SLVT 0.1%
+
+The routed nets were read back into the database from before routing, all
+61,472 of them, so the database keeps the tile's abstract as its LEF gives
+it. No sign-off run has been made on this top; its layout picture was not
+rendered (the render was stopped after 400 s).

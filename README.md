@@ -91,8 +91,11 @@ Open, in the order they are next:
   spine's centre is the bottleneck: about 1,700 stream wires must cross the
   SRAM groups, where only M6 passes over the SRAMs. Holding the tile-side
   slices above their tiles left 45,798 overflow there (top-grt-10); the
-  flow holds the edge slices alone, which leaves 10,369 (top-grt-12, run
-  record top-route-04).
+  flow holds the edge slices alone, which leaves 10,369 (top-grt-12). The
+  router, now stopped after three repair passes, leaves 7,912 violations on
+  that top (top-route-04, setup -136.1 ps and hold -135.2 ps in the final
+  report); no sign-off run has been made on it yet (run record
+  top-route-04).
 - The top's timing and clocks (signoff/pending): the descriptor output
   ports miss setup by up to 373 ps at SS, storage-completion slice paths
   miss hold by up to 107 ps at FF, the port registers' clock arrivals spread
