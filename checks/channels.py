@@ -12,6 +12,17 @@ def check(condition, message):
         failures.append(message)
 
 
+def kind(inst):
+    master = inst.getMaster()
+    if master.isBlock():
+        return "macros"
+    if master.getType() == "CORE_WELLTAP":
+        return "taps"
+    if master.getType() == "CORE_SPACER":
+        return "fill"
+    return "other cells"
+
+
 path = os.environ["CHECK_DB"]
 if not os.path.isfile(path):
     print(f"FAIL  no database at {path}")
@@ -32,10 +43,12 @@ if sorted(len(row) for row in rows.values()) != [4, 4]:
           + (", ".join(f"{len(row)} at y = {y / dbu:.3f} um" for y, row in sorted(rows.items())) or "none"))
     sys.exit(1)
 
-# A plain channel is open floor between two tiles: no macro stands in it.
-# Standard cells in it (repeaters, the clock trunk, spilled top logic) are
-# counted and printed, but allowed.
-others = [inst for inst in block.getInsts() if inst.getMaster().getName() != "scp_tile"]
+# A plain channel holds no cell of any kind, only the wires between the
+# tiles. Anything else whose box overlaps it fails, taps and fill included.
+boxes = []
+for inst in block.getInsts():
+    box = inst.getBBox()
+    boxes.append((inst, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 for y, row in sorted(rows.items()):
     row.sort(key=lambda inst: inst.getBBox().xMin())
     for west, east in zip(row, row[1:]):
@@ -46,12 +59,18 @@ for y, row in sorted(rows.items()):
         width = (x_max - x_min) / dbu
         check(0 <= width <= limit, f"channel {name} is {width:.3f} um wide, at most {limit:g}")
 
-        inside = [inst for inst in others if inst.getBBox().xMax() > x_min and inst.getBBox().xMin() < x_max
-                  and inst.getBBox().yMax() > y_min and inst.getBBox().yMin() < y_max]
-        macros = sum(1 for inst in inside if inst.getMaster().isBlock())
-        taps = sum(1 for inst in inside if inst.getMaster().getType() == "CORE_WELLTAP")
-        check(macros == 0, f"channel {name} holds no macro, found {macros}, with {len(inside) - macros - taps} "
-              f"standard cells and {taps} taps")
+        pair = (west.getId(), east.getId())
+        inside = [inst for inst, left, bottom, right, top in boxes
+                  if right > x_min and left < x_max and top > y_min and bottom < y_max and inst.getId() not in pair]
+        kinds = {"macros": 0, "other cells": 0, "taps": 0, "fill": 0}
+        for inst in inside:
+            kinds[kind(inst)] += 1
+        found = f"found {len(inside)}"
+        if inside:
+            named = sorted(inside, key=lambda inst: (list(kinds).index(kind(inst)), inst.getName()))
+            found += (" (" + ", ".join(f"{count} {group}" for group, count in kinds.items()) + "), among them "
+                      + ", ".join(inst.getName().replace("\\", "") for inst in named[:5]))
+        check(not inside, f"channel {name} holds no cell, {found}")
 
 print(f"scp_top: {len(failures)} channel check(s) failed" if failures else "scp_top: channel checks passed")
 sys.exit(1 if failures else 0)

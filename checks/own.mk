@@ -6,15 +6,18 @@ TOP_DB ?= $(TOP_DIR)/final.odb
 IVERILOG ?= iverilog
 VVP ?= vvp
 
+TILE_TARGET_UTIL ?= 0.62
+TILE_UTIL_TOLERANCE ?= 0.01
+
 # Near-square is taken as sides within 5% of each other, far looser than the
 # one-row and one-track steps that the outline is drawn in.
-TILE_MAX_UTIL ?= 0.62
 TILE_MIN_ASPECT ?= 0.95
 TILE_MAX_ASPECT ?= 1.05
 TOP_MAX_CHANNEL_UM ?= 10
 MAX_SLVT_SHARE ?= 0.25
 
-utilization_env = MAX_UTIL=$(TILE_MAX_UTIL) MIN_ASPECT=$(TILE_MIN_ASPECT) MAX_ASPECT=$(TILE_MAX_ASPECT)
+utilization_env = TARGET_UTIL=$(TILE_TARGET_UTIL) UTIL_TOLERANCE=$(TILE_UTIL_TOLERANCE) \
+	MIN_ASPECT=$(TILE_MIN_ASPECT) MAX_ASPECT=$(TILE_MAX_ASPECT)
 own_python = $(OPENROAD) -python -no_splash -exit
 
 .PHONY: check-tile-utilization check-top-channels check-slvt check-xprop-tile check-xprop-top check-own-fails
@@ -47,8 +50,15 @@ check-tile-utilization-fails:
 	@if $(utilization_env) CHECK_DB=$(OWN_DIR)/tile_small_outline.odb $(own_python) checks/utilization.py \
 			> $(OWN_DIR)/tile_small_outline.log 2>&1; then \
 		echo "utilization check passed a tile at a small oblong outline"; exit 1; fi
-	@grep "FAIL  utilization" $(OWN_DIR)/tile_small_outline.log
+	@grep "FAIL  utilization .* above the ceiling" $(OWN_DIR)/tile_small_outline.log
 	@grep "FAIL  die .* aspect ratio" $(OWN_DIR)/tile_small_outline.log
+
+	INPUT_DB=$(TILE_DB) OUTPUT_DB=$(OWN_DIR)/tile_large_outline.odb $(OPENROAD) -no_splash -exit \
+		tests/cases/own_tile_large_outline.tcl > $(OWN_DIR)/tile_large_outline_case.log 2>&1
+	@if $(utilization_env) CHECK_DB=$(OWN_DIR)/tile_large_outline.odb $(own_python) checks/utilization.py \
+			> $(OWN_DIR)/tile_large_outline.log 2>&1; then \
+		echo "utilization check passed a tile at a square outline too large for its cells"; exit 1; fi
+	@grep "FAIL  utilization .* below the floor" $(OWN_DIR)/tile_large_outline.log
 
 check-top-channels-fails:
 	@mkdir -p $(OWN_DIR)
@@ -58,6 +68,14 @@ check-top-channels-fails:
 			> $(OWN_DIR)/top_bad_channels.log 2>&1; then \
 		echo "channel check passed a wide channel"; exit 1; fi
 	@grep -F "FAIL  channel g_tile[0].u_tile to g_tile[1].u_tile is" $(OWN_DIR)/top_bad_channels.log
+
+	INPUT_DB=$(TOP_DB) OUTPUT_DB=$(OWN_DIR)/top_channel_cell.odb $(OPENROAD) -no_splash -exit \
+		tests/cases/own_top_channel_cell.tcl > $(OWN_DIR)/top_channel_cell_case.log 2>&1
+	@if MAX_CHANNEL_UM=$(TOP_MAX_CHANNEL_UM) CHECK_DB=$(OWN_DIR)/top_channel_cell.odb $(own_python) checks/channels.py \
+			> $(OWN_DIR)/top_channel_cell.log 2>&1; then \
+		echo "channel check passed a channel holding a buffer"; exit 1; fi
+	@grep -F "FAIL  channel g_tile[1].u_tile to g_tile[2].u_tile holds no cell, found 1 " $(OWN_DIR)/top_channel_cell.log \
+		| grep -F channel_buffer
 
 check-slvt-fails:
 	@mkdir -p $(OWN_DIR)

@@ -35,12 +35,18 @@ taps = sum(1 for inst in cells if inst.getMaster().getType() == "CORE_WELLTAP")
 cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / dbu ** 2
 core_area = core.dx() * core.dy() / dbu ** 2
 utilization = 100 * cell_area / core_area
-limit = 100 * float(os.environ["MAX_UTIL"])
+target = 100 * float(os.environ["TARGET_UTIL"])
+tolerance = 100 * float(os.environ["UTIL_TOLERANCE"])
+floor, ceiling = round(target - tolerance, 6), round(target + tolerance, 6)
 print(f"      {len(cells)} cells ({taps} taps) of {cell_area:.1f} um2 in a core of "
       f"{core.dx() / dbu:.3f} x {core.dy() / dbu:.3f} um ({core_area:.1f} um2)")
-margin = limit - utilization
-check(utilization <= limit, f"utilization {utilization:.2f}% of the core, at most {limit:g}%, "
-      f"{abs(margin):.2f} points {'below' if margin >= 0 else 'above'} it")
+if utilization < floor:
+    place = f"{floor - utilization:.2f} points below the floor of {floor:g}%"
+elif utilization > ceiling:
+    place = f"{utilization - ceiling:.2f} points above the ceiling of {ceiling:g}%"
+else:
+    place = f"within {floor:g}% to {ceiling:g}%, {utilization - target:+.2f} points from {target:g}%"
+check(floor <= utilization <= ceiling, f"utilization {utilization:.2f}% of the core, {place}")
 
 # near-square die
 aspect = die.dx() / die.dy()

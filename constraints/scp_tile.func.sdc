@@ -35,6 +35,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set boundary [expr {0.65 * $period}]
 
+# The flow's repair stages add a setup margin on the port paths
+# (::port_margin_ps); sign-off reads the budgets as they stand.
+if {[info exists ::port_margin_ps]} {
+    set boundary [expr {$boundary + $::port_margin_ps}]
+}
+
 # capsule ingress
 set_input_delay {*}$outside -max $boundary [get_ports {cap_valid cap_data[*] cap_last cap_qid[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {cap_valid cap_data[*] cap_last cap_qid[*]}]

@@ -4,9 +4,11 @@ TILE_JSON ?= designs/scp_tile.json
 TILE_FILES = $(call design_files,$(TILE_JSON))
 
 # floorplan: the core side is set once here and the outline follows from it.
-# It holds the routed tile at the target utilization, and a trial with its
-# tree built and repaired fixes it at RTL freeze.
-TILE_CORE_UM := 88
+# The core is 323 rows (87.21 um) square, sized from the routed tile of the
+# first full pass: its 4,687 um2 of cells with taps read 61.6% of it, with
+# about 100 um2 of room for repair before 63% (plan, "Changes after the
+# first full pass", C4). The first outline, an 88 um core, read 60.72%.
+TILE_CORE_UM := 87.21
 TILE_CORE_MARGIN_UM := 1.08
 TILE_TARGET_UTIL := 0.62
 TILE_OUTLINE_UM := $(shell echo "$(TILE_CORE_UM) + 2 * $(TILE_CORE_MARGIN_UM)" | bc)
@@ -38,17 +40,27 @@ TILE_PLACE_PAD_SITES := 1
 TILE_SCAN_CHAINS := clk:4
 TILE_SCAN_MAX_LENGTH := 1500
 
-tile_env = $(common_env) DESIGN=scp_tile LEVEL_DIR=$(TILE_DIR) \
+# The tile's runs are pinned at ten threads: its detailed route is most of
+# the build's time (tile-route-07).
+TILE_THREADS ?= 10
+
+tile_env = $(common_env) THREADS=$(TILE_THREADS) DESIGN=scp_tile LEVEL_DIR=$(TILE_DIR) \
 	SDC=constraints/scp_tile.func.sdc SHIFT_SDC=constraints/scp_tile.shift.sdc \
 	MACRO_LEFS="" MACRO_LIBS="" \
 	DIE_WIDTH_UM=$(TILE_OUTLINE_UM) DIE_HEIGHT_UM=$(TILE_OUTLINE_UM) CORE_MARGIN_UM=$(TILE_CORE_MARGIN_UM) \
 	SIDE_PIN_SPAN_UM=$(TILE_SIDE_PIN_SPAN_UM) MACRO_ROW_HALO_UM=2 MAX_ROUTING_LAYER=M5 \
 	PLACE_DENSITY=$(TILE_PLACE_DENSITY) PLACE_PAD_SITES=$(TILE_PLACE_PAD_SITES) SCAN_CHAINS=$(TILE_SCAN_CHAINS) SCAN_MAX_LENGTH=$(TILE_SCAN_MAX_LENGTH) \
 	M5_STRAP_OFFSET_UM=$(TILE_M5_STRAP_OFFSET_UM) M5_STRAP_PITCH_UM=$(TILE_M5_STRAP_PITCH_UM) M5_STRAP_PAIR_UM=0.312 \
-	M6_STRAP_OFFSET_UM=$(TILE_M6_STRAP_OFFSET_UM) M6_STRAP_PITCH_UM=$(TILE_M6_STRAP_PITCH_UM)
+	M6_STRAP_OFFSET_UM=$(TILE_M6_STRAP_OFFSET_UM) M6_STRAP_PITCH_UM=$(TILE_M6_STRAP_PITCH_UM) \
+	PORT_MARGIN_PS=$(TILE_PORT_MARGIN_PS)
 
 # clock tree and routing
 TILE_HOLD_MARGIN_PS := 10
+# Setup margin on the port paths in the flow's repairs and the ECO: flat
+# timing reads a tile's paths a few ps worse inside the cluster than alone,
+# and tile-signoff-04 left only +3.1 ps on dsc_ready. The sign-off
+# constraints carry no margin.
+TILE_PORT_MARGIN_PS := 10
 # M2 and M3 keep room for pin access, as at the top. With 0.5 on M2, 0.35
 # on M3 and 0.25 above, the tile's first global route needed 13 rounds to
 # clear its overflow, and the route after repair did not clear it in 60.

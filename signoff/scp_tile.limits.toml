@@ -33,3 +33,9 @@ max = 1.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 7.0
+
+# Tile outline: near-square at 62% utilization of the routed tile, sized
+# from the routed tile's 4,687 um2 of cells with taps (run tile-eco-01)
+[[goal]]
+figure = "die_area_um2"
+max = 7990.0

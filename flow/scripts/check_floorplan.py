@@ -89,7 +89,10 @@ for bterm in block.getBTerms():
     _, edge, layer, condition = rule
     for box in (box for pin in pins for box in pin.getBoxes()):
         where = edge_of(box)
-        along = um(box.yMin() if where in ("west", "east") else box.xMin())
+        # A pin stands on its track, at the centre of its shape, as the pin
+        # placer chose it: on the 89.37 um tile the last capsule track lies
+        # 2 nm inside the span and the shape's lower edge 10 nm outside it.
+        along = um((box.yMin() + box.yMax()) / 2 if where in ("west", "east") else (box.xMin() + box.xMax()) / 2)
         if where != edge or box.getTechLayer().getName() != layer:
             misplaced.append(f"{bterm.getName()} on the {where} edge on {box.getTechLayer().getName()}")
         elif condition is not None and not condition(along):

@@ -36,6 +36,9 @@ file delete $spef
 # stages after the tree, so that shift paths count for hold.
 set ::clock_tree_built 1
 set ::test_pins_free 1
+if {[info exists ::env(PORT_MARGIN_PS)]} {
+    set ::port_margin_ps $::env(PORT_MARGIN_PS)
+}
 read_sdc $::env(SDC)
 
 proc figures {tag} {

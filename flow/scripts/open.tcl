@@ -33,6 +33,9 @@ proc open_stage {} {
         set ::clock_tree_built 1
         set ::test_pins_free 1
     }
+    if {[info exists ::env(PORT_MARGIN_PS)]} {
+        set ::port_margin_ps $::env(PORT_MARGIN_PS)
+    }
     read_sdc $::env(SDC)
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE)

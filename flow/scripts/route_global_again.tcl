@@ -9,9 +9,29 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 set_wire_rc -clock -layer M5
 
 # Without repair the first route stands: its guides are in the database.
+# On the tile at its 62% outline, 30 rounds left 12 overflow at the capsule
+# pins' corner after hold repair, one track each in eight cells.
 set reports $level/reports
 if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
-    global_route -congestion_iterations 30 -congestion_report_file $reports/7_congestion_repaired.rpt -verbose
+    global_route -congestion_iterations 100 -congestion_report_file $reports/7_congestion_repaired.rpt -verbose
+}
+
+# Hold again on the new routes. On the tile at its 62% outline the clock
+# nets of the capsule slots detoured round the congested pin corner, and
+# ten of their registers missed hold by up to 33 ps. Their hold buffers go
+# in incrementally: with a margin, 143 buffers went into that corner, and a
+# second route from scratch dropped the tree's rules net by net without an
+# end (tile-grt-06).
+if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
+    estimate_parasitics -global_routing
+    set hold [sta::worst_slack_cmd min]
+    if {$hold < 0} {
+        puts "route_global_again: hold [sta::format_time $hold 1] ps on the new routes, repaired"
+        global_route -start_incremental
+        repair_timing -hold -hold_margin 0
+        detailed_placement
+        global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_congestion_hold.rpt
+    }
 }
 
 # ASAP7's technology LEF has no antenna rules, so this inserts no diode.
