@@ -30,10 +30,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 # Test controls are static in this mode. Holding test_mode low selects the
 # reset synchronizers' outputs, and holding scan_en low makes every scan
 # flop take D and every clock gate follow its enable.
-# The flow leaves both free after the clock tree, so that hold repair
-# covers the chains.
+# The flow leaves scan_en free after the clock tree, so that hold repair
+# covers the chains. test_mode stays low there too: free, its reset bypass
+# put rst_n on every port handshake at the core period, and repair strung
+# buffers along those paths (top-cts-05). The shift mode times the bypass.
+set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::test_pins_free] || !$::test_pins_free} {
-    set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -85,6 +87,14 @@ set_input_delay {*}$outside -max [expr {0.5 * $period}] [get_ports $clk_scan_in]
 set_input_delay {*}$outside -min 0 [get_ports $clk_scan_in]
 set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports $clk_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $clk_scan_out]
+
+# A scan input reaches only SI pins, of the top's chain heads and through
+# the tiles' scan_in pins. With scan_en held low no scan flop selects SI, so
+# nothing on a scan input reaches a register's output in this mode: its
+# paths get a second cycle for setup, and keep their hold check. The shift
+# mode times them at its own period.
+set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}]
 
 # The core reset is asynchronous and reaches only the first stage of its
 # synchronizer. Its wire is bounded to one core period and has no hold check.

@@ -90,3 +90,28 @@ Two coverings have not run yet. The top's clock tree report and flat timing
 (R7) wait for the top to be built on the routed tile's views, and the
 per-instance IR table (R9) waits for the sign-off runs of both levels.
 
+Review after the first full pass
+--------------------------------
+
+The first full pass signed off the tile and routed the top to 7,912 router
+violations from 10,369 global-route overflow (run records top-route-03 and
+top-route-04). The floorplan and outline changes that followed (plan,
+Changes after the first full pass) were reviewed on the same terms.
+
+====  ========  ================================================  ================================================  ==============================================
+id    severity  failing case                                      fix                                               covered by
+====  ========  ================================================  ================================================  ==============================================
+A1    high      Moving the SRAM groups east does not clear the    The top routes over the tiles on M6 between the   top global route with zero overflow and the
+                cut through them by itself. Over an SRAM only     tile's own M6 straps: the tile's abstract         crossing count on its guides at each SRAM
+                M6 passes, so a cut through one holds about       blocks M1 to M5 and carries on M6 only its        cut (``make check-top-cuts``); detailed
+                2,190 horizontal tracks at the flow's             supply straps, which adds about 1,070 tracks a    route to zero violations; the top's drc,
+                adjustments, not 2,600, and with the table's      tile row. Each cut must stay at or below 60% of   lvs and macros checks on the new abstract
+                own nets added to the streams the cuts carry      its tracks. If overflow remains, the die grows
+                1,657 to 1,847 nets, 76 to 84% of them.           one bump pitch to 450 by 350 um.
+A2    medium    The first outline sized from 62% sat on the       A core of 323 rows, 87.21 um square (die          tile rebuilt at the new outline to SIGNOFF
+                utilization check's ceiling: an 89.1 um die       89.37 um), reads 61.6% on today's cells with      PASS; the utilization check on the routed
+                snaps to a core of 86.94 um, where today's        about 100 um2 of room before 63%. The die area    tile, with a failing case at an outline too
+                4,687 um2 of cells read 62.01%, and repair at     goal is 7,990 um2, and the utilization check      large
+                global route alone had added 11 um2.              holds the routed tile within one point of 62%
+                                                                  on both sides.
+====  ========  ================================================  ================================================  ==============================================

@@ -93,28 +93,3 @@ top-final-image: $(TOP_DIR)/final.png
 	INPUT_DB=$< OUTPUT_SHAPES=$*/5_3_place.shapes $(OPENROAD) -python -no_splash -exit \
 		flow/scripts/picture_shapes.py > $*/logs/image.log 2>&1
 	klayout -zz -r flow/scripts/image.py -rd shapes=$*/5_3_place.shapes -rd out=$@ -rd size=1200 >> $*/logs/image.log 2>&1
-
-# ---------------------------------------------------------------- hand-off
-
-# The views that chip integration takes: each level's GDS, netlist, SPEF and
-# SDCs, and the tile's abstract and timing views at every corner.
-HANDOFF_DIR := build/handoff
-
-.PHONY: handoff
-handoff: $(TILE_DIR)/final.gds $(TILE_DIR)/final.spef $(TILE_DIR)/scp_tile.lef \
-		$(TILE_DIR)/scp_tile_SS.lib $(TILE_DIR)/scp_tile_TT.lib $(TILE_DIR)/scp_tile_FF.lib \
-		$(TOP_DIR)/final.gds $(TOP_DIR)/final.spef
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(TILE_DIR)/final.gds $(HANDOFF_DIR)/scp_tile.gds
-	cp $(TILE_DIR)/final.v $(HANDOFF_DIR)/scp_tile.v
-	cp $(TILE_DIR)/final.spef $(HANDOFF_DIR)/scp_tile.spef
-	cp $(TILE_DIR)/scp_tile.lef $(TILE_DIR)/scp_tile_SS.lib $(TILE_DIR)/scp_tile_TT.lib $(TILE_DIR)/scp_tile_FF.lib $(HANDOFF_DIR)/
-	cp $(TOP_DIR)/final.gds $(HANDOFF_DIR)/scp_top.gds
-	cp $(TOP_DIR)/final.v $(HANDOFF_DIR)/scp_top.v
-	cp $(TOP_DIR)/final.spef $(HANDOFF_DIR)/scp_top.spef
-	cp constraints/scp_tile.func.sdc constraints/scp_tile.shift.sdc constraints/scp_top.func.sdc \
-		constraints/scp_top.shift.sdc $(HANDOFF_DIR)/
-	@ls -l $(HANDOFF_DIR)
-
-%/final.spef: %/final.odb flow/scripts/spef.tcl
-	$(call stage,8_spef,$(common_env) LEVEL_DIR=$* MACRO_LIBS="" INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/spef.tcl)

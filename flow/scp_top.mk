@@ -4,7 +4,7 @@ TOP_JSON ?= designs/scp_top.json
 TOP_FILES = $(call design_files,$(TOP_JSON))
 
 # floorplan: a die of whole bump pitches, two rows of four tiles facing the
-# spine, and the SRAMs in two facing groups at the spine's centre
+# spine, and the SRAMs in two facing groups level with columns 2 and 3
 TOP_DIE_WIDTH_UM := 450
 TOP_DIE_HEIGHT_UM := 300
 TOP_CORE_MARGIN_UM := 1.08
@@ -19,11 +19,11 @@ TOP_CORE_MARGIN_UM := 1.08
 # column 0 (DRT-0073, top-build-03).
 TILE_COLUMN_PITCH_UM := 100.08
 SPINE_HEIGHT_UM := 114
+# SRAM groups: a logic column of 20 um between the two macros of a group,
+# and each group at least this far from the channel mouths either side of
+# the tile column it stands level with, where the tiles' side pins come out
 SRAM_COLUMN_UM := 20
-SRAM_GROUP_GAP_UM := 24
-# Tile pins lie within 20 um of the spine; beyond this zone the channels
-# and die margins in the tile rows are blocked for cells.
-TOP_PIN_ZONE_UM := 24
+SRAM_MOUTH_CLEARANCE_UM := 15
 
 # power grid
 TOP_M7_STRAP_PITCH_UM := 10.8
@@ -34,6 +34,10 @@ TOP_PLACE_DENSITY := 0.60
 # at the die's edges, and with one site a side the legalizer could not place
 # 175 cells after hold repair (DPL-0036).
 TOP_PLACE_PAD_SITES := 0
+# Tie cells beside their loads, a buffer on every tile output, and at most
+# 150 um of wire between repeaters: in top-grt-13 the stream runs kept
+# unbuffered stretches of 180 to 320 um
+TOP_PLACE_REPAIR := SEPARATE_TIES=1 BUFFER_BLOCK_OUTPUTS=scp_tile REPAIR_MAX_WIRE_UM=150
 # Legalization's reach: with the outer channels blocked, cells that global
 # placement left over a tile lie up to 70 um or more from a free row, and
 # 217 could not be placed within 60 um (DPL-0036).
@@ -45,7 +49,10 @@ TOP_PLACE_REACH_UM := 150
 # the SRAM groups (top-grt-10), the edge slices alone 10,369 (top-grt-12).
 TOP_EDGE_SLICES ?= edge
 
-# scan: core chains of at most 1,500 flops and one pclk chain
+# scan: nine core chains of at most 1,500 flops and one pclk chain, so that
+# the pclk chain takes pin pair 41 and pairs 42 and 43 stay spare
+# (Interface, Scan)
+TOP_SCAN_CHAINS := clk:9 pclk:1
 TOP_SCAN_MAX_LENGTH := 1500
 
 # The tile's abstract and timing views: the routed tile's, or its early views
@@ -57,9 +64,9 @@ top_env = $(common_env) DESIGN=scp_top LEVEL_DIR=$(TOP_DIR) \
 	MACRO_LEFS="$(SRAM_LEF) $(TILE_VIEWS)/scp_tile.lef" MACRO_LIBS="$(SRAM_LIB) $(TILE_VIEWS)/scp_tile_SS.lib" \
 	DIE_WIDTH_UM=$(TOP_DIE_WIDTH_UM) DIE_HEIGHT_UM=$(TOP_DIE_HEIGHT_UM) CORE_MARGIN_UM=$(TOP_CORE_MARGIN_UM) \
 	TILE_COLUMN_PITCH_UM=$(TILE_COLUMN_PITCH_UM) SPINE_HEIGHT_UM=$(SPINE_HEIGHT_UM) \
-	SRAM_COLUMN_UM=$(SRAM_COLUMN_UM) SRAM_GROUP_GAP_UM=$(SRAM_GROUP_GAP_UM) MACRO_ROW_HALO_UM=2 PIN_ZONE_UM=$(TOP_PIN_ZONE_UM) \
-	M7_STRAP_PITCH_UM=$(TOP_M7_STRAP_PITCH_UM) MAX_ROUTING_LAYER=M7 PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_PAD_SITES=$(TOP_PLACE_PAD_SITES) PLACE_REACH_UM=$(TOP_PLACE_REACH_UM) \
-	SCAN_CHAINS="clk:1 pclk:1" SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) EDGE_SLICES=$(TOP_EDGE_SLICES) \
+	SRAM_COLUMN_UM=$(SRAM_COLUMN_UM) SRAM_MOUTH_CLEARANCE_UM=$(SRAM_MOUTH_CLEARANCE_UM) MACRO_ROW_HALO_UM=2 \
+	M7_STRAP_PITCH_UM=$(TOP_M7_STRAP_PITCH_UM) MAX_ROUTING_LAYER=M7 PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_PAD_SITES=$(TOP_PLACE_PAD_SITES) PLACE_REACH_UM=$(TOP_PLACE_REACH_UM) $(TOP_PLACE_REPAIR) \
+	SCAN_CHAINS="$(TOP_SCAN_CHAINS)" SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) EDGE_SLICES=$(TOP_EDGE_SLICES) \
 	SYNC_FIRST_STAGE='(\.meta(\[\d+\])?|\.stage1_n)_reg$$'
 
 # clock tree and routing
@@ -169,3 +176,10 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TILE_DIR)/final.gds flow/scripts/gd
 .PHONY: top-bumps
 top-bumps: $(TOP_DIR)/4_pdn.odb flow/scripts/bump_sources.py
 	INPUT_DB=$< OUTPUT_TOML=signoff/scp_top.power.toml $(OPENROAD) -python -no_splash -exit flow/scripts/bump_sources.py
+
+# Setup slack of every tile's stream runs at global route, by tile and stream
+.PHONY: top-stream-runs
+top-stream-runs: $(TOP_DIR)/7_1_grt.odb flow/scripts/stream_runs.tcl
+	$(top_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< STREAM_RUNS_REPORT=$(TOP_DIR)/reports/7_stream_runs.txt \
+		$(OPENROAD) -no_splash -exit flow/scripts/stream_runs.tcl
+	cat $(TOP_DIR)/reports/7_stream_runs.txt

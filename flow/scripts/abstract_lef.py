@@ -1,10 +1,13 @@
-# The tile's abstract for the top: the whole tile blocked on M1 to M6, so
-# that the top routes over it on M7 alone, except in a strip along each pin
-# edge on that edge's pin layer (M4 on the west and east edges, M5 on the
-# north edge). There the tile's own shapes are blocked one by one, from an
-# abstract written without bloat, and the rest is open, so that the top's
-# routes reach every pin from outside the tile without crossing a blocked
-# global-routing cell.
+# The tile's abstract for the top: the whole tile blocked on M1 to M5,
+# except in a strip along each pin edge on that edge's pin layer (M4 on the
+# west and east edges, M5 on the north edge). There the tile's own shapes
+# are blocked one by one, from an abstract written without bloat, and the
+# rest is open, so that the top's routes reach every pin from outside the
+# tile without crossing a blocked global-routing cell. On M6 the tile has
+# only its supply straps, which are its supply pins: M6 is blocked only
+# where the tile has a shape that is no pin, so that the top routes over
+# the tile on M6 between the straps, and on M7 (plan, "Changes after the
+# first full pass", C2).
 #
 # usage: abstract_lef.py RAW_LEF EXACT_LEF STRIP_UM OUT_LEF
 import re
@@ -77,10 +80,36 @@ for layer, areas in strips.items():
                    for a in areas):
             raise SystemExit(f"abstract_lef: {layer} pin {pin} lies outside the open strips")
 
+# supply pin shapes on M6, from the raw abstract's supply PIN sections
+supply_m6 = []
+for block in re.findall(r"\n  PIN .*?\n  END \S+", raw, re.S):
+    if "USE POWER" in block or "USE GROUND" in block:
+        supply_m6.extend(rects_by_layer(block).get("M6", []))
+if not supply_m6:
+    raise SystemExit("abstract_lef: the raw abstract has no supply pins on M6")
+if pins.get("M6"):
+    raise SystemExit(f"abstract_lef: the tile has {len(pins['M6'])} signal pin shapes on M6")
+
 lines = ["  OBS"]
 counts = {}
 for n in range(1, 7):
     layer = f"M{n}"
+    if layer == "M6":
+        # the tile's own M6 shapes, less its supply pins
+        kept = 0
+        lines.append(f"    LAYER {layer} ;")
+        for rect in exact_obs.get(layer, []):
+            pieces = [rect]
+            for pin in supply_m6:
+                pieces = [p for piece in pieces for p in subtract(piece, pin)]
+            for p in pieces:
+                if p[2] - p[0] > 1e-6 and p[3] - p[1] > 1e-6:
+                    lines.append(f"     RECT {p[0]:.4f} {p[1]:.4f} {p[2]:.4f} {p[3]:.4f} ;")
+                    kept += 1
+        counts[layer] = kept
+        if not kept:
+            lines.pop()
+        continue
     lines.append(f"    LAYER {layer} ;")
     if layer not in strips:
         lines.append(f"     RECT 0 0 {width:g} {height:g} ;")
@@ -109,5 +138,6 @@ lines.append("  END")
 start = raw.index("\n  OBS")
 end = raw.index("\n  END", raw.rindex("\n  OBS")) + len("\n  END")
 open(out_path, "w").write(raw[:start] + "\n" + "\n".join(lines) + raw[end:])
-print(f"abstract_lef: strips of {strip:g} um open on M4 (west, east) and M5 (north); "
+print(f"abstract_lef: strips of {strip:g} um open on M4 (west, east) and M5 (north), M6 open but for "
+      f"{len(supply_m6)} supply strap shapes; "
       + ", ".join(f"{layer} {count} own shapes kept" for layer, count in counts.items()))

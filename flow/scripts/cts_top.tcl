@@ -328,7 +328,9 @@ proc group_latencies {groups} {
     }]
 }
 
-# Delay the given loads by one BUFx4 placed at the first of them.
+# Delay the given loads by one buffer placed at the first of them. A
+# group of flops on one leaf gets a BUFx12: a BUFx4 driving a whole leaf
+# slewed the APB request register's clock to 130 ps at TT (top-signoff-06).
 proc delay_loads {loads} {
     lassign [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] - x y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -337,7 +339,8 @@ proc delay_loads {loads} {
     } else {
         set net {}
     }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L {*}$net -load_pins $loads \
+    set cell [expr {[llength $loads] > 1 ? "BUFx12_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    insert_buffer -buffer_cell $cell {*}$net -load_pins $loads \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_delay -net_name clk_delay
 }
 

@@ -1,8 +1,9 @@
 # Stream slices beside the pins they serve
 #
 # Every capsule, descriptor, storage-completion and completion-entry stream
-# has one register slice at its die edge (Architecture, Floorplan), and a
-# run of more than one slice has another beside its tile. Global placement
+# has one register slice at its die edge (plan, "Changes after the first
+# full pass", C3); a run of more than one slice would have another beside
+# its tile. Global placement
 # does not put them there by itself: a chain of two-pin nets from a tile to
 # a port has the same wire length wherever its slices stand along the way.
 # In top-route-03 tile 0's descriptor edge slice sat beside tile 0, 330 um
@@ -188,7 +189,11 @@ proc place_edge_slices {} {
         foreach stream {cap stc dsc cqe} width {133 32 128 128} edge {west east east west} {
             set prefix "g_tile\[$k\].u_${stream}_pipe.g_slice"
             set count [slice_count $insts $prefix]
-            # the slice at the tile, and the one at the die edge
+            # the slice at the tile, and the one at the die edge. A tile's
+            # completion entries meet the merge, whose own slice is the edge
+            # slice; held in the west strip level with the merge's port
+            # bits, the streams' slices left 2,262 horizontal overflow
+            # there (top-grt-13), so they are placed freely.
             set inbound [expr {$stream in {cap stc}}]
             set tile_slice [expr {$inbound ? $count - 1 : 0}]
             set edge_slice [expr {$stream eq "cqe" ? -1 : $inbound ? 0 : $count - 1}]

@@ -1,4 +1,5 @@
-# Tiles in two rows facing the spine, SRAMs in two facing groups at its centre
+# Tiles in two rows facing the spine, SRAMs in two facing groups level with
+# columns 2 and 3, and every channel between tiles blocked for cells
 import math
 import os
 import re
@@ -52,7 +53,12 @@ for k, tile in enumerate(tiles):
     place(tile, west + column * pitch, bottom if row == 0 else spine_high, "R0" if row == 0 else "MX")
 
 # SRAMs: each group is an MY macro, a logic column and an R0 macro, so both
-# pin edges face the column. The groups stand either side of the spine centre.
+# pin edges face the column. One group stands in the spine level with
+# column 2's centre and one level with column 3's, each clear of the channel
+# mouths where tile pins come out, with the arbiter and read mux between
+# them (plan, "Changes after the first full pass", C1). At the spine's
+# centre the groups stood where the most stream wires cross, and over a
+# macro only M6 passes (top-route-04).
 srams = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeram_256x128"),
                key=lambda inst: inst.getName())
 if len(srams) != 4:
@@ -60,53 +66,46 @@ if len(srams) != 4:
 sram_width = srams[0].getMaster().getWidth() / dbu
 sram_height = srams[0].getMaster().getHeight() / dbu
 column = float(os.environ["SRAM_COLUMN_UM"])
-gap = float(os.environ["SRAM_GROUP_GAP_UM"])
 group = 2 * sram_width + column
 sram_y = (spine_low + spine_high - sram_height) / 2
+mouth = float(os.environ["SRAM_MOUTH_CLEARANCE_UM"])
 for index, sram in enumerate(srams):
     side, position = divmod(index, 2)
-    group_left = die_width / 2 - gap / 2 - group if side == 0 else die_width / 2 + gap / 2
+    tile_left = west + (2 + side) * pitch
+    group_left = tile_left + (tile_width - group) / 2
+    # clear of the mouths of the channels either side of the tile column
+    if group_left < tile_left + mouth or group_left + group > tile_left + tile_width - mouth:
+        raise SystemExit(f"macros: the SRAM group level with column {2 + side} comes within {mouth} um "
+                         f"of a channel mouth")
     x = group_left if position == 0 else group_left + sram_width + column
     place(sram, x, sram_y, "MY" if position == 0 else "R0")
 
 for inst in tiles + srams:
     inst.setPlacementStatus("FIRM")
 
-# The clock trunk runs up the channel between columns 1 and 2 from the south
-# pin to the spine centre. Soft blockages keep that channel and the root
+# Root of the clock's H-tree at the spine centre: a soft blockage keeps it
 # free of logic during global placement.
-channel_left = west + 2 * pitch - pitch + tile_width
-channel_right = west + 2 * pitch
-odb.dbBlockage_create(block, int(channel_left * dbu), 0, int(channel_right * dbu), int(spine_low * dbu)).setSoft()
 root = 4.0
 odb.dbBlockage_create(block, int((die_width / 2 - root) * dbu), int(spine_low * dbu),
                       int((die_width / 2 + root) * dbu), int(((spine_low + spine_high) / 2 + root) * dbu)).setSoft()
-print(f"macros: soft blockages on the clock channel ({channel_left:.1f} to {channel_right:.1f} um) and the root")
+print("macros: soft blockage on the clock root")
 
-# Over a tile the top routes only on M7, which runs north to south, so no
-# wire can cross a tile row from east to west. Every tile pin lies within
-# 20 um of the spine; beyond a pin zone of PIN_ZONE_UM from the spine, the
-# channels between columns 0 and 1 and between columns 2 and 3 get hard
-# blockages, so that no buffer lands where its nets would have to cross a
-# tile. The channel between columns 1 and 2 is blocked so in its upper
-# half only, where APB runs down to the spine: cells that placement had put
-# there were driven from the channel between columns 0 and 1, over the top
-# row's tiles (top-grt-05). Its lower half stays open for the clock trunk,
-# under its soft blockage. The die's margins above and below the tile rows
-# stay open too, for the buffers of the north and south ports.
-# The rows there are cut as well, so that the tap stage puts no tap or
-# end cap inside a blockage; the blocked bands run to the die's edges, since
-# the short rows left in the margins above those channels met no strap.
-zone = float(os.environ["PIN_ZONE_UM"])
-bands = ((0.0, spine_low - zone), (spine_high + zone, die_height))
+# A plain channel holds no cell: every channel between two tiles of a row
+# is blocked between the tiles' facing edges, so that the clock trunk, the
+# APB wires and the streams into the tiles' side pins pass through it as
+# wires alone, and their cells stand in the spine or at the die's edges.
+# The rows there are cut as well, so that the tap stage puts no tap or end
+# cap inside a channel. The die's margins above and below the tile rows
+# stay open, for the buffers of the north and south ports.
 blocked = []
-for band, (y_low, y_high) in enumerate(bands):
-    for c in ((0, 2) if band == 0 else (0, 1, 2)):
+for row_tiles in (tiles[:4], tiles[4:]):
+    y_low = min(t.getBBox().yMin() for t in row_tiles) / dbu
+    y_high = max(t.getBBox().yMax() for t in row_tiles) / dbu
+    for c in range(3):
         x_low, x_high = west + c * pitch + tile_width, west + (c + 1) * pitch
         odb.dbBlockage_create(block, int(x_low * dbu), int(y_low * dbu), int(x_high * dbu), int(y_high * dbu))
         blocked.append(tuple(int(v * dbu) for v in (x_low, y_low, x_high, y_high)))
-    print(f"macros: hard blockages in the channels {', '.join(f'{c}-{c + 1}' for c in ((0, 2) if band == 0 else (0, 1, 2)))}, "
-          f"{y_low:.1f} to {y_high:.1f} um")
+    print(f"macros: hard blockages in the channels 0-1, 1-2 and 2-3, {y_low:.2f} to {y_high:.2f} um")
 
 cut = 0
 for row in list(block.getRows()):
@@ -127,5 +126,15 @@ for row in list(block.getRows()):
             odb.dbRow_create(block, f"{name}_{index}", site, x0, origin_y, orient, "HORIZONTAL", (x1 - x0) // step, step)
     cut += 1
 print(f"macros: {cut} rows cut at the channel blockages")
+
+# No rows in the north margin: APB logic placed there beside its pins filled
+# the six rows above the channel mouth, and the clock tree's buffers could
+# not be legalized (DPL-0036). APB's cells stand in the spine at the
+# channel's mouth, and its wires run down the channel.
+top_row = max(t.getBBox().yMax() for t in tiles)
+margin_rows = [row for row in block.getRows() if row.getBBox().yMin() >= top_row]
+for row in margin_rows:
+    odb.dbRow_destroy(row)
+print(f"macros: {len(margin_rows)} rows removed from the north margin")
 
 design.writeDb(os.environ["OUTPUT_DB"])

@@ -54,7 +54,25 @@ add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -off
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
+# The tile's abstract leaves M6 open between its own straps, for the top's
+# signals. The core grid's M6 straps would run over the tiles too, beside
+# the tiles' straps, and take about 210 tracks a tile row, so they are kept
+# off the tiles by obstructions that stand only while the grid is built.
+set keep_off {}
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "scp_tile"} {
+        set box [$inst getBBox]
+        lappend keep_off [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
 pdngen
+
+foreach obstruction $keep_off {
+    odb::dbObstruction_destroy $obstruction
+}
 
 check_power_grid -net VDD
 check_power_grid -net VSS
