@@ -41,11 +41,9 @@ again. In that time the top completes no handshake on ``cap``, ``dsc``,
 ``stc`` and ``cqe`` (``cap_ready``, ``dsc_valid``, ``stc_ready`` and
 ``cqe_valid`` are held low). ``cap_ready`` and ``stc_ready`` are high again at
 the third edge at which ``rst_n`` is sampled high, while the tiles are still
-leaving reset, and the register slices then hold up to four storage
-completions for tiles 0, 1, 4 and 5 and two for tiles 2, 3, 6 and 7. So a
-tile's ``stc_ready`` is low only while its slices are full, and from the
-eighth such edge (tiles 0, 1, 4 and 5) or the seventh (tiles 2, 3, 6 and 7)
-on it is low only in reset. The reset clears the tiles and the top's core
+leaving reset, and each tile's register slice then holds up to two storage
+completions. So a tile's ``stc_ready`` is low only while its slice is full,
+and from the seventh such edge on it is low only in reset. The reset clears the tiles and the top's core
 logic and drops every command, capsule, descriptor and completion in flight,
 with no completion entry for them. The extent table keeps its contents, except
 the word that a window write was writing at that moment, which is undefined.
@@ -418,7 +416,7 @@ south    ``scan_out[43:0]``                 out
 =======  =================================  =====  ==================================
 
 Scan chain 4k + c is chain c of tile k (0 to 31). Chains 32 to 40 hold the
-top's 12,983 ``clk`` flops, about 1,440 each, and chain 41 its 90 ``pclk``
+top's 9,583 ``clk`` flops, about 1,065 each, and chain 41 its 90 ``pclk``
 flops. Pins 42 and 43 are spare, with ``scan_out`` driven 0. The stitching
 report of the flow names the chain on each pin pair.
 

@@ -108,13 +108,16 @@ The top
 The top carries eight capsule streams from the west edge to the tiles, eight
 descriptor streams and eight storage-completion streams between the tiles and
 the east edge, and merges the tiles' completion entries into two egress
-streams on the west edge. Streams run through register slices with skid
-buffers, one at each die edge and one more for every further 200 um of wire,
-so every top port is registered near its pin. Measured from the die edge along
-the spine and 20 um into the channel, the capsule and completion-entry runs
-are 54, 152, 250 and 348 um long for columns 0 to 3 and get 1, 1, 2 and 2
-slices. The descriptor and storage-completion runs to the east edge mirror
-them with 2, 2, 1 and 1.
+streams on the west edge. Each stream runs through one register slice with a
+skid buffer, at its die edge, so every top port is registered near its pin.
+The longest runs from an edge slice to its tile pin (column 0's descriptors
+and storage completions, column 3's capsules and completion entries) are 410
+to 430 um, about 460 ps at SS with repeaters, setup and uncertainty, inside
+the top's 693 ps. The first full pass had a second slice beside the tiles of
+the far columns. Held above their tiles, those slices quadrupled the global
+route's overflow, and left free they spread up to 200 um apart, which cost
+hold and port skew, so they were removed (see Changes after the first full
+pass).
 
 The extent table holds 16 extents for each of 64 namespaces in four
 ``fakeram_256x128`` SRAMs. A fetch of group g of namespace n reads address
@@ -212,21 +215,27 @@ die 300 um tall leave a spine of about 114 um, enough for the 84 um SRAMs.
 Both dimensions are multiples of the 50 um bump pitch. The bottom row is placed
 R0 and the top row MX, so all eight north edges face the spine.
 
-The spine holds, from west to east, the completion merge, the ingress slices,
-the SRAMs with the miss arbiter, the register block, the egress slices, and
-the east I/O strip. A ``fakeram_256x128`` is 16.72 by 84 um with all 267
-signal pins on one 84 um edge on M4, so the four SRAMs stand in two facing
-groups (review finding R6). Each group is an MY macro, a logic column of about
-20 um and an R0 macro, and the arbiter's read mux is split between the two
-logic columns, which also hold the SRAMs' input hold buffers (about five an
-input).
+The west I/O strip holds the capsule edge slices and the completion merge,
+and the east strip the descriptor and storage-completion edge slices, each
+slice level with its pins. A ``fakeram_256x128`` is 16.72 by 84 um with all
+267 signal pins on one 84 um edge on M4, so the four SRAMs stand in two
+facing groups (review finding R6). Each group is an MY macro, a logic column
+of about 20 um and an R0 macro, and the arbiter's read mux is split between
+the two logic columns, which also hold the SRAMs' input hold buffers (about
+five an input). One group stands in the spine level with column 2 and one
+level with column 3, each at least 15 um from the channel mouths, with the
+arbiter between them. The register block and the clock root stay at the
+spine's centre, beside the APB channel. In the first full pass the groups
+stood at the centre, where about 1,700 stream wires cross the spine and only
+M6 passes over an SRAM (run record top-route-04).
 
 Capsule streams for columns 1 to 3 run east along the spine through register
 slices and drop into each tile's west pins through the channel. Descriptors
 from columns 0 to 2 run back up the channel and east along the spine. Column 0
 and column 3 connect straight to the west and east edges. Over the tiles the
-top routes only on M7. APB comes from the north edge down the channel between
-columns 1 and 2.
+top routes on M6, between the tile's own M6 straps, and on M7. APB comes from
+the north edge down the channel between columns 1 and 2, as wires alone: the
+channels and the north margin hold no cells.
 
 Power
 -----
@@ -302,17 +311,19 @@ after routing reads the extracted parasitics into both corners and the
 constraints after them, as sign-off does, so that its figures and sign-off's
 agree to a few tenths of a picosecond.
 
-The top's cells are not padded: its logic sits in the spine, the channels
-and the I/O strips, and padded cells could not all be legalized after hold
-repair (run record top-cts-03). Over a tile the top routes only on M7, which
-runs north to south, so no top wire may cross a tile row from east to west.
-Every tile pin lies within 20 um of the spine; the channels have no rows and
-a hard blockage beyond 24 um of the spine, so that no buffer lands where its
-nets would have to cross a tile. The lower half of the channel between
-columns 1 and 2 keeps its rows for the clock trunk, and APB's pins sit on
-the 9 um of the north edge above that channel's upper half, down which
-their wires run. Legalization at the top reaches 150 um (run record
-top-grt-04). The column pitch is 100.08 um, for channels of 9.92 um, and
+The top's cells are not padded: its logic sits in the spine and the I/O
+strips, and padded cells could not all be legalized after hold repair (run
+record top-cts-03). Every channel between two tiles has a hard blockage and
+no rows between the tiles' facing edges, and the north margin has no rows,
+so a channel carries wires alone: the clock trunk, APB and the streams into
+the tiles' side pins. The clock trunk's buffers stand in the south margin
+and the spine, and APB's logic stands in the spine at its channel's mouth;
+in the north margin it filled the rows above the mouth, and the clock tree's
+buffers could not be legalized. Legalization at the top reaches 150 um (run
+record top-grt-04). Tie cells are placed beside each load, every tile output
+gets a buffer beside its pin, since electrical repair leaves nets that a
+hardened block drives as they are, and repair puts a repeater at least every
+150 um. The column pitch is 100.08 um, for channels of 9.92 um, and
 each column stands on the M3 and M5 tracks: at 97.968 um the channels' pin
 zones, where about 300 nets meet the tile pins, overflowed on the vertical
 layers (run record top-grt-06). Global
@@ -321,10 +332,18 @@ M4, 15% of M3, 10% of M6 and 5% of M5 and M7. Hold repair at the top may use
 the kit's delay cells HB1xp67 to HB4xp67; with buffers alone it strung
 16,803 of them, mostly in chains of four at input ports and tile pins.
 
-The tile's abstract blocks the whole tile on M1 to M6 except a strip of the
+The tile's abstract blocks the whole tile on M1 to M5 except a strip of the
 core margin along each pin edge, on that edge's pin layer (M4 west and east,
 M5 north), where only the tile's own shapes are blocked; global routing
-reads that. The detailed router blocks the tile whole on M4 and M5, since
+reads that. On M6 the abstract carries only the tile's supply straps, as its
+supply pins, so the top routes over the tiles on M6 between them, about
+1,070 tracks a tile row. The top's own M6 straps are kept off the tiles.
+Wires over a tile cannot be buffered, so they serve detours of about a
+column's width, and the tile's timing views leave out their coupling to the
+tile's M5. The nets that cross a vertical cut through each SRAM, on the
+guides of the deciding global route, must stay at or below 60% of the cut's
+horizontal tracks at the flow's adjustments, over-tile M6 included
+(``make check-top-cuts``). The detailed router blocks the tile whole on M4 and M5, since
 with the strips open it found no access point for some of the tile's M4
 pins (run record top-route-03).
 
@@ -383,15 +402,16 @@ Nine entries bring the tile nearest the planned 26,000 cells, so
 splitter's run state) and the rest its comparators and its row of the
 ordering tables.
 
-The top's own logic synthesizes to 40,760 cells with 13,073 flip-flops
-(top-place-06), against an estimate of 16,000 cells. The stream slices hold
-about 10,600 of those flip-flops: 48 skid slices of two registers each carry
-capsules (133 bits), descriptors and completion entries (128 bits) and
-storage completions (32 bits), and the merge adds one edge slice for each
-egress stream. The event counters hold 1,536 more. The slice count follows
-the wire budget above, and the flat timing run after routing will show
-whether fewer slices would do. Until then the top stays over its estimate,
-and no function was removed to lower it.
+The top's own logic synthesized to 40,760 cells with 13,073 flip-flops in
+the first full pass (top-place-06), against an estimate of 16,000 cells: it
+had 48 skid slices of two registers each. With one slice a stream (see
+Changes after the first full pass, C3) it synthesizes to 31,766 cells with
+9,673 flip-flops (build of the commit that removed the second slices, top
+synthesis log). The 33 slices hold about 7,100 of those flip-flops: capsules
+(133 bits), descriptors and completion entries (128 bits) and storage
+completions (32 bits) on two registers each, and the merge's edge slice for
+each egress stream. The event counters hold 1,536 more. The top stays about
+twice its estimate, and no function was removed to lower it.
 
 RTL freeze
 ----------
@@ -419,3 +439,44 @@ top die                450 x 300 um, 135,000 um2
 tile column pitch      97.968 um, channels 7.808 um
 =====================  =========================================
 
+The outline table above is the one frozen with the RTL. The tile was
+re-outlined after the first full pass to a core of 323 rows, 87.21 um square
+(die 89.37 um, 7,987 um2), and the column pitch is now 100.08 um (see
+Changes after the first full pass, C4, and Placement and routing).
+
+
+Changes after the first full pass
+---------------------------------
+
+The first full pass signed the tile off and routed the top to 7,912 router
+violations from 10,369 global-route overflow (run records top-route-03 and
+top-route-04). It showed two faults of this plan and one figure that missed
+its target. These changes replace the text above where they differ; the
+design review's findings A1 and A2 cover them (Mannikin-SCP design review,
+Review after the first full pass).
+
+C1, SRAM groups east. The spine's centre is where the most stream wires
+cross it, about 1,700, and over a ``fakeram_256x128`` only M6 passes. The
+extent table moves east: one facing group level with column 2 and one level
+with column 3, each at least 15 um from the channel mouths, with the arbiter
+between them and the register block at the centre beside the APB channel.
+
+C2, top wires over the tiles on M6. The tile's abstract blocks M1 to M5
+(with its pin strips as before) and carries on M6 only its straps, as supply
+pins, so that the top routes horizontal wires over the tiles on M6 between
+them. The cuts through the SRAMs must stay at or below 60% of their tracks
+on the deciding global route, over-tile M6 counted (``make check-top-cuts``).
+If overflow remains, the die grows one bump pitch in height, to 450 by
+350 um.
+
+C3, one slice a stream. Each stream keeps only its edge slice if the longest
+one-slice runs meet setup at SS on the global route with 30 ps to spare.
+They did on top-grt-14, whose worst such run had +193.3 ps
+(``make top-stream-runs``), so the second slices were removed from the RTL
+with that report as the reason; both benches and the top's coverage run were
+repeated on the change. Each skid slice's two registers are placed together.
+
+C4, tile outline from 62%. The frozen outline gave 60.72% on the routed
+tile. The core is now 323 rows, 87.21 um square (die 89.37 um, 7,987 um2,
+under the 7,990 um2 goal), and the project's utilization check holds the
+routed tile within one point of 62% on both sides.

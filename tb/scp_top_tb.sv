@@ -1809,16 +1809,15 @@ module scp_top_tb;
 
   // Storage completions for free tags, waiting for the first cycle after a core reset: a burst of six in one half of
   // the tiles, a single one in the other. A single completion must leave stc_ready high. A burst fills the slices
-  // while the tile behind them is still in reset, so stc_ready may be low until the eighth edge that samples rst_n
-  // high in columns 0 and 1 (four slice registers) and the seventh in columns 2 and 3 (two). stc_grace counts from
-  // the second such edge.
+  // while the tile behind them is still in reset, so stc_ready may be low until the seventh edge that samples rst_n
+  // high (two slice registers). stc_grace counts from the second such edge.
   bit release_burst_low = 1;
 
   function automatic void queue_release_completions();
     bit burst;
     for (int k = 0; k < TILES; k++) begin
       burst = (k < 4) == release_burst_low;
-      stc_grace[k] = !burst ? 0 : (k % 4 < 2) ? 5 : 4;
+      stc_grace[k] = burst ? 4 : 0;
       for (int c = 0; c < (burst ? 6 : 1); c++) begin
         queue_bad_completion(k, 5'(edge_random.next()), 6'(edge_random.range(1, 63)));
       end
@@ -2391,8 +2390,8 @@ module scp_top_tb;
   endfunction
 
   // Installs that pass over held entries, the cache filled to its depth with a run over all of it that ends before
-  // the command, runs held at a tile's output while their namespace is invalidated, blocks across 2^16 and decode
-  // failures in every tile
+  // the command, an update begun while the install behind that run waits, runs held at a tile's output while their
+  // namespace is invalidated, blocks across 2^16 and decode failures in every tile
   task automatic run_cache();
     int space_w;
     int space_m;
@@ -2492,12 +2491,59 @@ module scp_top_tb;
     end
     wait_drained(20000, 0);
 
-    // One tile at a time, the last descriptor of a run looked up before the begin waits in the tile's output
-    // register (tiles 0 to 3) or its skid register (tiles 4 to 7), with a run of M behind it. The top's slices hold four descriptors of tiles in columns 0 and 1 and two of the others, so the run
-    // is made that much longer, and its extents are cached first so that it is one run. The invalidate stays
-    // pending until dsc_ready rises.
+    // The same run again, with the begin of W landing while every tile's install of the next extent waits for a
+    // free entry. The clear wins over that install, so the end of the command must use the extent as rewritten
+    // after the acknowledge. A plain invalidate of W first lets the nine commands below replace every entry.
+    update_begin(space_w);
+    update_end(space_w);
     for (int k = 0; k < TILES; k++) begin
-      depth = (k % 4 < 2) ? 4 : 2;
+      for (int i = 0; i < CACHE_DEPTH; i++) begin
+        push_extents(k, space_w, i, i);
+      end
+    end
+    wait_drained(20000, 0);
+    versioned = 1;
+    for (int k = 0; k < TILES; k++) begin
+      dsc_ready_low[k] = 1;
+      slba = 64'(space_start(space_w, 0) + 36'(host_random.range(0, 5)));
+      last = space_start(space_w, CACHE_DEPTH) + 36'(host_random.range(0, 5));
+      push_command(k, random_opcode(), space_w, slba, 16'(last - slba[35:0]), 0, 0);
+    end
+    wait_cycles(300);
+    reg_write(REG_UPDATE_BEGIN, 32'(space_w));
+    under_update[space_w] = 1;
+    reg_expect(REG_UPDATE_STATUS, 32'h3);
+
+    // Only the waiting extent is rewritten. Its old copy must be dropped and its fetch held until the end, so every
+    // descriptor of W from here on, the held runs included, must match the new table.
+    pending_model = copy_model(models[models.size() - 1]);
+    layout[space_w][CACHE_DEPTH][95:72] = layout[space_w][CACHE_DEPTH][95:72] ^ 24'(host_random.range(1, 24'hFF_FFFF));
+    pending_model.write_extent(space_w, CACHE_DEPTH, layout[space_w][CACHE_DEPTH]);
+    models.push_back(copy_model(pending_model));
+    first_version[space_w] = models.size() - 1;
+    last_version[space_w] = models.size() - 1;
+    for (int k = 0; k < TILES; k++) begin
+      dsc_ready_low[k] = 0;
+    end
+    wait_invalidate_done();
+
+    // The restarted miss installs the extent again once the update ends
+    for (int j = 0; j < TILES; j++) begin
+      cache[j].invalidate(space_w);
+      cache[j].cached[space_w][CACHE_DEPTH] = 1;
+    end
+    window_write(space_w, CACHE_DEPTH, layout[space_w][CACHE_DEPTH]);
+    update_end(space_w);
+    reg_expect(REG_UPDATE_STATUS, 32'h0);
+    wait_drained(20000, 0);
+    versioned = 0;
+
+    // One tile at a time, the last descriptor of a run looked up before the begin waits in the tile's output
+    // register (tiles 0 to 3) or its skid register (tiles 4 to 7), with a run of M behind it. The top's slice
+    // holds two descriptors, so the run is made that much longer, and its extents are cached first so that it is
+    // one run. The invalidate stays pending until dsc_ready rises.
+    for (int k = 0; k < TILES; k++) begin
+      depth = 2;
       held = depth + 1 + k / 4;
       push_extents(k, space_w, 2, 1 + held);
       wait_drained(20000, 0);

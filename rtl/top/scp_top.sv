@@ -2,9 +2,7 @@
 //
 // Eight command tiles, the extent table with its miss arbiter, the completion
 // merge and the APB register port. Every stream between a die edge and a tile
-// runs through register slices, one at the edge and then one for every
-// further 200 um of wire, so the slice count of a tile's stream follows its
-// column.
+// runs through one register slice, which stands at its die edge.
 module scp_top (
   input  logic          clk,
   input  logic          rst_n,
@@ -46,29 +44,12 @@ module scp_top (
   output logic          apb_pslverr
 );
 
-  // Slice counts from the floorplan. A stream's run from its die edge to the
-  // tile pin, along the spine and into the channel (DROP_UM), is cut into
-  // segments of at most SLICE_SPACING_UM, with the first slice at the edge.
-  // West runs (capsules, completion entries) give 1, 1, 2 and 2 slices for
-  // columns 0 to 3, east runs (descriptors, storage completions) 2, 2, 1, 1.
-  localparam int TILE_OFFSET_UM = 34;
-  localparam int COLUMN_PITCH_UM = 98;
-  localparam int TILE_WIDTH_UM = 88;
-  localparam int DIE_WIDTH_UM = 450;
-  localparam int DROP_UM = 20;
-  localparam int SLICE_SPACING_UM = 200;
-
-  function automatic int slices_for(input int distance_um);
-    return (distance_um + SLICE_SPACING_UM - 1) / SLICE_SPACING_UM;
-  endfunction
-
-  function automatic int west_slices(input int column);
-    return slices_for(TILE_OFFSET_UM + COLUMN_PITCH_UM * column + DROP_UM);
-  endfunction
-
-  function automatic int east_slices(input int column);
-    return slices_for(DIE_WIDTH_UM - (TILE_OFFSET_UM + TILE_WIDTH_UM + COLUMN_PITCH_UM * column) + DROP_UM);
-  endfunction
+  // One slice a stream, at its die edge. The longest runs from an edge slice
+  // to its tile pin (column 0's descriptors and storage completions, column
+  // 3's capsules and completion entries) are about 430 um, which meet the
+  // top's 65% of the period at the slow corner with repeaters alone (plan,
+  // "Changes after the first full pass", C3).
+  localparam int STREAM_SLICES = 1;
 
   logic         core_reset_n;
   logic         apb_reset_n;
@@ -190,11 +171,9 @@ module scp_top (
 
   // Tiles and their streams
   for (genvar k = 0; k < 8; k++) begin : g_tile
-    localparam int COLUMN = k % 4;
-
     scp_ingress_pipe #(
       .WIDTH  (133),
-      .STAGES (west_slices(COLUMN))
+      .STAGES (STREAM_SLICES)
     ) u_cap_pipe (
       .clk        (clk),
       .reset_n     (stream_reset_n),
@@ -210,7 +189,7 @@ module scp_top (
 
     scp_egress_pipe #(
       .WIDTH  (128),
-      .STAGES (east_slices(COLUMN))
+      .STAGES (STREAM_SLICES)
     ) u_dsc_pipe (
       .clk          (clk),
       .reset_n      (stream_reset_n),
@@ -226,7 +205,7 @@ module scp_top (
 
     scp_ingress_pipe #(
       .WIDTH  (32),
-      .STAGES (east_slices(COLUMN))
+      .STAGES (STREAM_SLICES)
     ) u_stc_pipe (
       .clk        (clk),
       .reset_n     (stream_reset_n),
@@ -243,7 +222,7 @@ module scp_top (
     // Toward the merge at the west edge, which holds the edge slice
     scp_egress_pipe #(
       .WIDTH  (128),
-      .STAGES (west_slices(COLUMN))
+      .STAGES (STREAM_SLICES)
     ) u_cqe_pipe (
       .clk          (clk),
       .reset_n      (stream_reset_n),
