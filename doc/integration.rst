@@ -1,67 +1,318 @@
 Mannikin-SCP integration notes
 ==============================
 
-These notes are for the chip team that places ``scp_top`` and connects it to
-the network and storage blocks. The ports, formats and registers are in the
-Mannikin-SCP interface specification, and the derivation of the sizes and
-budgets is in the Mannikin-SCP implementation plan.
+``scp_top`` is a hard macro of 450 by 300 um in ASAP7. It holds eight
+command tiles (``scp_tile``, hardened once and placed eight times), the extent
+table in four ``fakeram_256x128`` SRAMs, the miss arbiter, the completion
+merge and the APB3 register port. The network side connects on the west edge,
+the storage side on the east edge, the host's APB on the north edge, and
+clock, reset and scan on the south edge. The cluster takes its supply only
+from the bump array above it, through its own M8 and M9 meshes.
+
+These notes are for the chip team that places the cluster and connects it.
+The ports, formats and registers are in the Mannikin-SCP interface
+specification, and the derivation of the sizes and budgets is in the
+Mannikin-SCP implementation plan. The cluster is not yet signed off. A figure
+that is not final names the run it comes from, and a figure whose final run
+has not been made is marked *pending*.
+
+Ports
+-----
+
+Every top port is registered near its pin. The budgets below are the input
+and output delays of the functional constraints, counted from the mean
+arrival of the port's clock at the cluster's registers (see Clocks). Minimum
+delays are 0. The constraints assume a ``BUFx2_ASAP7_75t_L`` driving each
+input and a load of 10 fF on each output. Tile k is on bit k or slice k of
+each bus, and egress stream s on bit s.
+
+=====  =======================  ===================================================================  =====  =====================
+edge   interface                ports                                                                layer  budget, in and out
+=====  =======================  ===================================================================  =====  =====================
+west   capsule ingress          ``cap_valid[7:0]``, ``cap_ready[7:0]``, ``cap_last[7:0]``,           M4     480 ps of ``clk``
+                                ``cap_qid[31:0]``, ``cap_data[1023:0]``
+west   completion-entry egress  ``cqe_valid[1:0]``, ``cqe_ready[1:0]``, ``cqe_data[255:0]``          M4     480 ps of ``clk``
+east   transfer descriptors     ``dsc_valid[7:0]``, ``dsc_ready[7:0]``, ``dsc_data[1023:0]``         M4     530 ps of ``clk``
+east   storage completions      ``stc_valid[7:0]``, ``stc_ready[7:0]``, ``stc_data[255:0]``          M4     530 ps of ``clk``
+north  APB3                     ``apb_paddr[11:0]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,  M5     4 ns of ``pclk``
+                                ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
+                                ``apb_pslverr``
+north  APB clock and reset      ``pclk``, ``presetn``                                                M5     see Clocks and Resets
+south  core clock and reset     ``clk``, ``rst_n``                                                   M5     see Clocks and Resets
+south  test                     ``test_mode``, ``scan_en``, ``scan_in[43:0]``, ``scan_out[43:0]``    M5     see Scan
+=====  =======================  ===================================================================  =====  =====================
+
+On each side edge the pins are grouped by tile, level with the tile's row:
+tiles 0 to 3 from the bottom, tiles 7 to 4 from the top, and on the west edge
+the completion egress in the middle, level with the spine. On the routed top
+of top-route-04, for example, tile 0's 135 capsule pins lie between y = 2.0
+and 31.3 um on the west edge, the 260 completion-egress pins between 121.3
+and 178.2 um, and tile 0's 164 descriptor and storage-completion pins between
+2.0 and 38.5 um on the east edge. The APB pins lie within 4.5 um of the
+north edge's centre, above the channel between columns 1 and 2. ``clk`` is at
+the centre of the south edge (x = 225 um), with reset, test and the top's own
+scan pins within 10 um either side of it, and each tile's eight scan pins
+below its column.
 
 Clocks
 ------
 
-``clk`` enters at the centre of the south edge and must arrive there from the
-chip's clock tree with the insertion delay that the top's views state. ``pclk``
-enters on the north edge and is asynchronous to ``clk``. Both run at 10 ns in
-scan shift. The top's port budgets count from the mean arrival of ``clk`` at
-the port registers, so the chip-level paths to and from the pins get the
-stated input and output delays against an ideal clock at that arrival.
+========  =========  =================  =================================================
+clock     frequency  pin                use
+========  =========  =================  =================================================
+``clk``   937.5 MHz  south edge centre  every tile, the top's data path, the extent table
+``pclk``  100 MHz    north edge centre  the APB slave only, asynchronous to ``clk``
+========  =========  =================  =================================================
+
+In scan shift both clocks run at 10 ns. Uncertainty is 32 ps for setup and
+8 ps for hold, and cell and net delays are derated by 5% either way.
+
+The port budgets count from the mean arrival of the clock at the top's
+registers, not from the clock pin. The constraints name the register whose
+arrival is nearest that mean as the reference pin of every input and output
+delay. On top-route-04, ``clk`` reaches the registers 713.6 ps after the
+pin on average at SS and 444.1 ps at FF, and ``pclk`` 552.6 ps and 327.9 ps.
+For example, a capsule bit must be stable at its pin no later than 480 ps
+after the ``clk`` edge at those registers, which at SS is 1193.6 ps after the
+edge at the ``clk`` pin. A chip whose registers at the cluster's pins see the
+clock at that mean arrival can spend the whole budget on its own logic and
+wire. The final top's arrivals are *pending* (timing of the final top's
+hand-off).
+
+The top's H-tree brings the eight tile clock pins to equal wire lengths from
+the root, and the top's register tree is balanced to the tiles' own insertion
+delay, on average 284.3 ps at SS and 166.2 ps at FF from the tile's clock pin
+(tile-eco-01).
+
+The SDCs take the mean arrival from a procedure of the sign-off tools
+(``at_mean_arrival``), which they source from the tools' installation. The
+hand-off carries, for each level, mode and corner, the constraints as the
+timer holds them (``effective.sdc``), with the chosen register named, so that
+a chip flow without those tools can read the same budgets.
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` may be asserted and released at any time. Each is
-synchronized inside, for assertion and release, so the cluster reacts two
-cycles of its own clock later. Hold ``rst_n`` low for at least 8 ``clk`` cycles
-and 3 ``pclk`` cycles. The storage back end must share the core reset and drop
-its outstanding transfers with it, so that no completion from before a reset
-arrives after it. A stray one is dropped by the scoreboard's tag and credit
-checks and counted, but a completion that happens to match a new command's tag
-and credits cannot be told apart.
+``rst_n`` (core) and ``presetn`` (APB) are active low and may be asserted and
+released at any time. Each passes a two-flop synchronizer in its own clock
+domain, for assertion as well as release, so the cluster reacts two edges of
+that clock later. ``rst_n`` must be held low for at least 8 ``clk`` cycles and
+3 ``pclk`` cycles. The core domain is in reset from the second rising ``clk``
+edge at which ``rst_n`` is sampled low until the second edge at which it is
+sampled high again, and in that time the cluster completes no handshake on
+``cap``, ``dsc``, ``stc`` and ``cqe``.
 
-During scan test, ``test_mode`` = 1 bypasses both reset synchronizers, so the
-tester controls the resets directly.
+=================  ======================================================================
+reset alone        what it does
+=================  ======================================================================
+core (``rst_n``)   Clears the tiles and the top's core logic and drops every command,
+                   capsule, descriptor and completion in flight, with no completion entry
+                   for them. The extent table keeps its contents, except a word that a
+                   window write was writing at that moment. ``CONTROL`` returns to 0, so
+                   every tile is disabled until the host enables it again. The APB side
+                   keeps running, ``STATUS.core_reset`` reads 1, and an access to any
+                   register but ``ID`` and ``STATUS`` ends with ``PSLVERR``.
+APB (``presetn``)  Clears the APB side only. Traffic goes on, and the core registers keep
+                   their values. An access in flight is abandoned, and the first access
+                   after ``presetn`` rises is served normally.
+=================  ======================================================================
+
+The storage back end must share the core reset and drop its outstanding
+transfers with it, so that no storage completion from before a reset arrives
+after it. The scoreboard drops and counts a stray completion whose tag is free
+or whose credits exceed what the tag has outstanding, but one that happens to
+match a new command's tag and credits cannot be told apart.
+
+``cap_ready`` and ``stc_ready`` are high again at the third edge at which
+``rst_n`` is sampled high, while the tiles are still leaving reset. Each
+storage-completion stream has one register slice, which takes up to two
+completions in that time. After that a tile's ``stc_ready`` is low only while
+its slice is full, and from the seventh such edge on it is low only in reset.
+The routed top of top-route-04 was built before the streams were cut to one
+slice each. There tiles 0, 1, 4 and 5 hold up to four completions and keep
+``stc_ready`` low only in reset from the eighth edge.
+
+In scan test ``test_mode`` = 1 bypasses both synchronizers, so the tester
+drives the resets directly.
 
 Bring-up
 --------
 
 The extent table's contents are undefined after power-up, and every tile is
-disabled after a core reset. The host must write every extent of every
-namespace that a tile can see (unused extents with valid 0) before it sets the
-tile's bit in ``CONTROL``. Table changes after that go through
-``UPDATE_BEGIN``, the window and ``UPDATE_END``, as the interface
-specification describes.
+disabled after a core reset. The host writes every extent of every namespace
+that a tile can see (unused extents with valid 0) before it sets the tile's
+bit in ``CONTROL``. Later changes go through ``UPDATE_BEGIN``, the window and
+``UPDATE_END``, as the interface specification describes under Table update.
 
-Pins and power
---------------
+Scan
+----
 
-The network-side streams are on the west edge, the storage-side streams on the
-east edge, APB on the north edge, and clock, reset and scan on the south edge.
-Every top port is registered near its pin, behind a port buffer.
+Every flip-flop is a scan flop. ASAP7's scan flop has only an inverted
+output, so a chain inverts when it holds an odd number of inverting stages.
+Each chain has its own pin pair and one clock.
 
-The top's supply grid ends in M8 and M9 meshes sized for a bump array at a
-50 um pitch with VDD and VSS alternating, bumps at (25 + 50i, 25 + 50j) um from
-the die's lower left corner. The top's static IR analysis takes five points
-on each bump's own M9 strap under its pad as the only sources; the points are
-generated from the grid by ``make top-bumps``.
+=======================================  ========  =====  =======  =====================
+pins                                     clock     flops  inverts  run
+=======================================  ========  =====  =======  =====================
+``scan_in[4k+c]``, ``scan_out[4k+c]``    ``clk``   1,371  yes      tile-eco-01
+tile k (0 to 7), chain c (0 to 2)
+``scan_in[4k+3]``, ``scan_out[4k+3]``    ``clk``   1,368  no       tile-eco-01
+tile k, chain 3
+``scan_in[32]``, ``scan_out[32]``        ``clk``   1,447  yes      top-route-03
+``scan_in[33]``, ``scan_out[33]``        ``clk``   1,441  yes      top-route-03
+``scan_in[34]``, ``scan_out[34]``        ``clk``   1,444  no       top-route-03
+``scan_in[35]``, ``scan_out[35]``        ``clk``   1,441  yes      top-route-03
+``scan_in[36]``, ``scan_out[36]``        ``clk``   1,445  yes      top-route-03
+``scan_in[37]``, ``scan_out[37]``        ``clk``   1,442  no       top-route-03
+``scan_in[38]``, ``scan_out[38]``        ``clk``   1,441  yes      top-route-03
+``scan_in[39]``, ``scan_out[39]``        ``clk``   1,443  yes      top-route-03
+``scan_in[40]``, ``scan_out[40]``        ``clk``   1,439  yes      top-route-03
+``scan_in[41]``, ``scan_out[41]``        ``pclk``  90     no       top-route-03
+``scan_in[43:42]``, ``scan_out[43:42]``  none      spare           ``scan_out`` driven 0
+=======================================  ========  =====  =======  =====================
+
+The counts and polarities come from the scan shift simulation (``make
+scan-shift-tile`` and ``make scan-shift-top``), which shifts a pattern
+through every chain of the netlist written from the database. The tile's
+chains are those of the signed-off tile. The top's chains are laid anew at
+each placement. The routed tops so far had 12,983 ``clk`` flops, and
+top-route-04 was stitched to chains of 1,435 to 1,451 flops but has not been
+through the simulation. With one register slice a stream the top has 9,583
+``clk`` flops, about 1,065 a chain (interface specification, Top), and the
+final top's counts and polarities are *pending* (scan shift simulation of the
+final top).
+
+=============  =====  ======================================================================
+pin            value  use
+=============  =====  ======================================================================
+``scan_en``    1      shift, with every flop taking its scan input and every clock gate open
+               0      functional operation
+``test_mode``  1      scan test, with both reset synchronizers bypassed
+               0      functional operation
+=============  =====  ======================================================================
+
+In the functional mode both pins are held at 0, and the scan pins get half
+the period of their chain's clock. A scan input reaches only the scan inputs
+of flops, which no flop selects in this mode, so its paths have a second
+cycle for setup. In shift the tester holds all other inputs steady, and scan inputs and outputs have 40% of the 10 ns period against their
+chain's clock.
+
+Supply and IR drop
+------------------
+
+The cluster has one supply, VDD (0.7 V, and 0.63 V at the slow corner), and
+its ground VSS. Its supply pins are its M9 straps, 1.6 um wide, with one VDD
+and one VSS strap every 8 um across the whole die, and an M8 mesh of the same
+straps lies below them. The package's bumps sit at (25 + 50i, 25 + 50j) um
+from the die's lower left corner, VDD where i + j is even and VSS where it is
+odd, each a 16 um square on the M9 straps, so the 450 by 300 um die has 27
+bumps of each net. The top's IR analysis feeds the grid only at those
+squares.
+
+The limit is 3% of the supply per rail at 1.25 times the peak workload's
+power, which is 2.4% at the workload's own power. The drops of the two levels
+add, so 0.8% is given to the tile, measured from its M6 supply pins, and 1.6%
+to the top, from the bumps to the tile pins and the top's own cells. The
+result for each rail of every instance (each tile's drop at its M6 pins in
+the top plus the tile's own drop, scaled by 1.25) is the IR table of the
+hand-off, which ``make handoff`` copies from ``make ir-instances``. Its rows
+are also in the hand-off excerpt among the run records.
+
+================================  ======================  =============================
+figure                            value                   run
+================================  ======================  =============================
+tile's own drop, workload power   0.213% VDD, 0.241% VSS  tile-signoff-04 (tile-eco-01)
+tile instances in the top, x1.25  1.82% to 2.23%          top-signoff-06 (top-route-03)
+top's own cells, x1.25            3.022% VDD, 2.575% VSS  top-signoff-06 (top-route-03)
+every instance of the final top   *pending*               sign-off of the final top
+================================  ======================  =============================
+
+The top's own cells of top-route-03 were over the limit on VDD. The top has
+since been given denser M8 and M9 meshes (top-route-04), which have not been
+through sign-off. Every IR figure is an estimate, since it rests on the
+SRAMs' assumed power (see SRAM models).
+
+The tile abstract
+-----------------
+
+The tile is a 90.16 um square in the hand-off of tile-eco-01. It is being
+rebuilt at 89.37 um (a core of 323 rows), and the new outline's views are
+*pending* (sign-off of the rebuilt tile).
+
+The abstract blocks M1 to M5 over the whole tile, except a strip of 1.08 um
+along each pin edge on that edge's pin layer: M4 on the west and east edges,
+and M5 on the north edge. Within a strip only the pins and the tile's own
+shapes are blocked, so the top reaches every pin from outside the tile. On M6
+the tile carries only its supply straps, pairs of 0.288 um VDD and VSS straps
+every 5.4 um, which are its supply pins, and M6 is otherwise open. The top's
+M7 straps land on them. So the top routes over the tiles on M6, between the
+straps, and on M7. The abstract of tile-eco-01 in the present hand-off still
+blocks M6 whole, since it was written before this change.
+
+=====  ==========================================================================  =====
+edge   pins                                                                        layer
+=====  ==========================================================================  =====
+west   capsule ingress, within 20 um of the north-west corner                      M4
+east   descriptors and storage completions, within 20 um of the north-east corner  M4
+north  ``clk`` at the centre, miss, completion entries, control, events,           M5
+       reset and scan
+=====  ==========================================================================  =====
+
+The tile's timing views leave out the coupling between the top's M6 wires
+over a tile and the tile's own M5 wires, which cross them at right angles.
+The tile is extracted alone and the top sees it only as an abstract, so
+neither the views, nor the SPEF of either level, nor the flat timing holds
+that coupling, and its size has not been measured. The tile's Liberty views
+(SS, TT and FF) are written from the functional constraints without port
+drivers, one corner a session. The top's shift-mode timing through the tiles
+is therefore read from the flat timing, which links the tile's netlist and
+SPEF.
+
+SRAM models
+-----------
+
+The kit's ``fakeram_256x128`` has only a typical Liberty view and no layout.
+The constraints use that view at every corner and derate its own delays by
+10% either way, twice the margin of the cells. Every slack on a path through
+an SRAM is therefore an estimate.
+
+Each SRAM is counted at 4 mW, which is an estimate. Its Liberty gives
+2 x 1.345 pJ a cycle (2.52 mW at 937.5 MHz) and 0.13 mW of leakage, and
+1.35 mW is added to each instance, with its clock running every cycle as the
+peak workload assumes. The top's power and every IR figure rest on it.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the GDS, gate netlist and extracted SPEF of both
-levels, the tile's abstract LEF and its timing views at SS, TT and FF, and
-the SDCs of both modes. The SDCs take their port budgets from the mean clock
-arrival at the port registers through a procedure of the sign-off tools
-(``at_mean_arrival``), which they source from the tools' installation. A chip
-flow without those tools needs the same input and output delays against a
-clock whose latency is that mean arrival.
+``make handoff`` builds the hand-off in ``build/handoff`` from the final
+database of each level (``TILE_DIR`` and ``TOP_DIR``, by default
+``build/scp_tile`` and ``build/scp_top``), the committed constraints, and
+sign-off's results where they belong to those databases. It builds no
+database itself, and it stops with a message when an input is missing, older
+than its database, or cannot be read.
 
+============================  ============================================================================
+folder                        contents
+============================  ============================================================================
+``scp_tile``                  GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF at SS, TT and FF,
+                              functional and shift SDCs
+``scp_top``                   GDS, netlist, SPEF at SS, TT and FF, functional and shift SDCs
+``reports/timing``            each level alone, func and shift at SS and FF: setup and hold by path group,
+                              the worst paths, the mean clock arrivals and the effective constraints
+``reports/flat_timing``       the cluster flat, with every tile's netlist and SPEF linked into the top
+``reports/ir_instances.txt``  static IR drop on each rail of every instance at 1.25 times peak power
+``summary.txt``               sizes, the origin of each SPEF and every verdict
+============================  ============================================================================
+
+A level's SPEF is sign-off's extraction when sign-off's database is that
+level's final database. Otherwise the hand-off extracts the final database
+itself, with the same rules and via resistances. The rules have one process
+corner, so the three corners' files hold one extraction, as in sign-off. The
+IR table is taken only from a sign-off of the databases handed off. The top
+of top-route-04 has no sign-off yet, so its SPEF is extracted in the hand-off
+and its IR table is *pending* (sign-off of the final top). The top's timing
+alone rests on the tile's Liberty view, an abstract, and is therefore an
+estimate, while the flat timing links the tile's own netlist and SPEF.
+
+``make handoff-excerpt`` writes the worst path of each level, mode and corner,
+and the IR table, into the hand-off excerpt among the run records.
