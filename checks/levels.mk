@@ -10,7 +10,11 @@ FLAT_DIR ?= build/flat_timing
 FLAT_THREADS ?= 2
 FLAT_SESSIONS ?= func_SS func_FF shift_SS shift_FF
 
-flat_libs = $(call corner_libs,$(1)) $(SRAM_LIB)
+# The SEQ libraries without the clock gate's enable condition on its clock
+# arc (handoff_libs, checks/handoff.mk): with it, OpenSTA passes no edge
+# through a gate whose test enable is held at 1, and the shift mode left the
+# registers behind every clock gate without a timing check.
+flat_libs = $(call handoff_libs,$(1)) $(SRAM_LIB)
 mode_of = $(firstword $(subst _, ,$(1)))
 corner_of = $(lastword $(subst _, ,$(1)))
 

@@ -36,6 +36,12 @@ TILE_PLACE_DENSITY := 0.60
 # side of every cell in legalization.
 TILE_PLACE_PAD_SITES := 1
 
+# Electrical repair keeps each net to this many loads: the placement's
+# repair left one BUFx5 driving 51 loads over 201 um, which read 729 ps of
+# slew against 320 ps once the routed wires were extracted, past what an
+# SLVT swap mends (tile-route-08).
+TILE_MAX_FANOUT := 24
+
 # scan: four chains on clk, each of at most 1,500 flops
 TILE_SCAN_CHAINS := clk:4
 TILE_SCAN_MAX_LENGTH := 1500
@@ -52,10 +58,13 @@ tile_env = $(common_env) THREADS=$(TILE_THREADS) DESIGN=scp_tile LEVEL_DIR=$(TIL
 	PLACE_DENSITY=$(TILE_PLACE_DENSITY) PLACE_PAD_SITES=$(TILE_PLACE_PAD_SITES) SCAN_CHAINS=$(TILE_SCAN_CHAINS) SCAN_MAX_LENGTH=$(TILE_SCAN_MAX_LENGTH) \
 	M5_STRAP_OFFSET_UM=$(TILE_M5_STRAP_OFFSET_UM) M5_STRAP_PITCH_UM=$(TILE_M5_STRAP_PITCH_UM) M5_STRAP_PAIR_UM=0.312 \
 	M6_STRAP_OFFSET_UM=$(TILE_M6_STRAP_OFFSET_UM) M6_STRAP_PITCH_UM=$(TILE_M6_STRAP_PITCH_UM) \
-	PORT_MARGIN_PS=$(TILE_PORT_MARGIN_PS)
+	PORT_MARGIN_PS=$(TILE_PORT_MARGIN_PS) MAX_FANOUT=$(TILE_MAX_FANOUT)
 
 # clock tree and routing
 TILE_HOLD_MARGIN_PS := 10
+# hold margin of the incremental repair on the routed guides
+# (route_global_again.tcl)
+TILE_GRT_HOLD_MARGIN_PS := 5
 # Setup margin on the port paths in the flow's repairs and the ECO: flat
 # timing reads a tile's paths a few ps worse inside the cluster than alone,
 # and tile-signoff-04 left only +3.1 ps on dsc_ready. The sign-off
@@ -77,7 +86,7 @@ TILE_DRT_END_ITER := 64
 # -49.2 ps on the miss_rsp_data input paths, each through five hold buffers.
 TILE_ECO_SETUP_MARGIN_PS := 25
 
-tile_routed_env = $(tile_env) DRT_END_ITER=$(TILE_DRT_END_ITER) ECO_SETUP_MARGIN_PS=$(TILE_ECO_SETUP_MARGIN_PS) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="" HOLD_MARGIN_PS=$(TILE_HOLD_MARGIN_PS) \
+tile_routed_env = $(tile_env) DRT_END_ITER=$(TILE_DRT_END_ITER) ECO_SETUP_MARGIN_PS=$(TILE_ECO_SETUP_MARGIN_PS) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="" HOLD_MARGIN_PS=$(TILE_HOLD_MARGIN_PS) GRT_HOLD_MARGIN_PS=$(TILE_GRT_HOLD_MARGIN_PS) \
 	ROUTE_ADJUSTMENTS="$(TILE_ROUTE_ADJUSTMENTS)"
 
 .PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-global tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-abstract

@@ -67,3 +67,19 @@ top-grt-10,2026-12-22,scp_top,global route,-273.2,-18714.0,-144.0,45798,,9250,"t
 top-grt-11,2026-12-22,scp_top,global route,-165.1,-23629.5,-58.4,24073,,,"top-grt-10's tree with lower horizontal adjustments (M2 0.4, M4 0.1, M6 0.0), 8 threads: M4 11,734, M6 8,851, M2 3,361, vertical 127; still across the SRAM groups (top-route-04.rst)"
 top-grt-12,2026-12-22,scp_top,global route,-115.2,-4894.4,-116.1,10369,,,"edge slices alone held (TOP_EDGE_SLICES=edge), scan pins below the columns, denser M8 and M9 meshes; placement met setup with 47,293 cells; M4 3,901, M6 4,496, vertical 1,195; tile-side slices free again, one slice's registers up to 106 um apart (top-route-04.rst)"
 top-route-04,2026-12-22,scp_top,detailed route,-136.1,-4079.6,-135.2,10369,7912,9228,"from top-grt-12, router's first pass and three repair passes (end iteration 3), 14 threads, 105 min, 23.6 GB: 31,357, 13,725, 10,155, 7,912 violations (39,112 after the first pass alone in top-route-03); final report worst setup u_regs address decode; not signed off (top-route-04.rst)"
+tile-grt-05,2026-12-22,scp_tile,global route,,,,12,,,"89.37 um tile (323-row core): the reroute after repair with 30 rounds kept 12 overflow; the flow's rounds went to 100"
+tile-grt-06,2026-12-22,scp_tile,global route,,,-33.2,,,,"89.37 um tile: hold -33.2 ps on 10 u_ingress queue_id endpoints after the reroute (clock detour at the capsule corner); 143 hold buffers with margin and a second route from scratch did not converge (non-default rule drop loop); stopped"
+tile-grt-07,2026-12-22,scp_tile,global route,-25.3,,0.0,0,,,"89.37 um tile: first reroute converged at round 70 of 100; hold repaired incrementally on the routed guides (18 buffers); WNS includes the 10 ps port margin; 29,695 cells, 61.5%"
+tile-route-07,2026-12-22,scp_tile,detailed route,,,,0,11,,"from tile-grt-07, 10 threads: 13,922, 3,077, 2,581, 303, 105, 104, 50, 11, 11 violations after passes 0 to 8 in about 100 min; lost with its machine before the ECO stage"
+top-grt-13,2026-12-22,scp_top,global route,,,,2953,,,"SRAM groups east (C1), tile abstract open on M6 (C2), on tile-eco-01's views: 2,953 overflow in the west strip, where the held completion-entry slices packed"
+top-place-18,2026-12-22,scp_top,place,,,,,,,"completion-entry slices free: the tree stage stopped on a constraint file that was edited while it read it; rerun as top-place-20"
+top-place-19,2026-12-22,scp_top,place,,,,,,,"APB logic in the north margin's rows: the legalizer could not place the tree's buffers there (DPL-0036); north margin rows removed"
+top-place-20,2026-12-22,scp_top,place,,,,,,,"C1 and C2 on tile-eco-01's views, north margin and channels without rows, tie cells beside their loads, a buffer on each of the 2,240 tile outputs, repeaters every 150 um; 42,832 cells"
+top-cts-05,2026-12-22,scp_top,cts,,,,,,,"from top-place-20: 50,196 cells with 1,039 hold buffers, against 6,583 in top-cts-04"
+top-grt-14,2026-12-22,scp_top,global route,-122.6,,-87.8,227,,,"from top-cts-05, 10 rounds: overflow at x 275 to 300 um over SRAM group 0's column; worst setup u_regs address to tile 5's counter gate enable with 280 ps of clock skew; SRAM cuts 45.3, 43.4, 41.0, 24.0% (make check-top-cuts); every one-slice stream run at least +193.3 ps at SS (make top-stream-runs), the reason for C3"
+top-grt-15,2026-12-22,scp_top,global route,-246.2,,-158.4,1,,,"top-grt-14's tree with 30 rounds: overflow 1, but detours: u_regs address to read data -246.2, the spine reset to tile 3 -190.8, tile 5's storage completions -115.7"
+top-ir-01,2026-12-22,scp_top,ir,,,,,,,"signoff run --only ir on top-route-04: VDD 1.039%, VSS 1.045% (limit 1.6%), pass; make ir-instances at 1.25 times peak power: tiles 0.765 to 1.049%, top's own cells 1.299 and 1.307%, all within 3%"
+tile-route-08,2026-12-22,scp_tile,detailed route,-55.6,-1402.6,-3.9,0,0,4680,"89.37 um tile rebuilt from synthesis in an empty folder, 10 threads: global route as tile-grt-07, router to 0 violations after 9 passes in 2 h 35 min; 61.54% (own check); extracted: 137 slew pins (one net, a BUFx5 on 51 loads over 201 um, 729 ps), hold -3.9 ps on two scan links; ECO mended setup (+3.5 ps, 1,064 swaps) but not slew or hold, so the stage failed (tile-route-08.rst)"
+top-place-21,2026-12-22,scp_top,place,0.0,0.0,0.0,,,6753,"one slice a stream (C3), on the early views of tile-route-08's build: 42,841 cells, 57.4%, 8 threads (top-grt-16.rst)"
+top-cts-06,2026-12-22,scp_top,cts,0.0,0.0,0.0,,,,"from top-place-21: 49,724 cells with 68 hold buffers (top-grt-16.rst)"
+top-grt-16,2026-12-22,scp_top,global route,-21.0,-81.4,-51.3,54,,7896,"from top-cts-06, 10 rounds: overflow 54 (43 on M6); worst u_regs address to read data; SRAM cuts 43.7, 41.7, 40.7, 23.8%; stream runs all at least +96.6 ps; not detailed-routed (top-grt-16.rst)"

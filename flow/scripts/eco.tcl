@@ -76,14 +76,26 @@ proc slew_violators {} {
     close $in
     return [lsort -unique $pins]
 }
+# A net with several pins over the limit is listed once a pin; its driver is
+# swapped once. A driver that is already SLVT is left, and the check at the
+# end reports the miss if it remains.
+set slew_drivers [dict create]
 foreach pin [slew_violators] {
     set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
     set cell [get_cells -of_objects $driver]
+    dict set slew_drivers [get_full_name $cell] $pin
+}
+dict for {name pin} $slew_drivers {
+    set cell [get_cells $name]
     set master [get_property $cell ref_name]
-    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} flavour] || [get_lib_cells -quiet */$flavour] eq ""} {
-        error "eco: no SLVT flavour for [get_full_name $cell] ($master), the driver of $pin"
+    if {[string match *_ASAP7_75t_SL $master]} {
+        puts "eco: $pin over its slew limit, driver $name already SLVT ($master)"
+        continue
     }
-    puts "eco: $pin over its slew limit, driver [get_full_name $cell] to $flavour"
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} flavour] || [get_lib_cells -quiet */$flavour] eq ""} {
+        error "eco: no SLVT flavour for $name ($master), the driver of $pin"
+    }
+    puts "eco: $pin over its slew limit, driver $name to $flavour"
     replace_cell $cell [lindex [get_lib_cells */$flavour] 0]
 }
 

@@ -37,6 +37,11 @@ proc open_stage {} {
         set ::port_margin_ps $::env(PORT_MARGIN_PS)
     }
     read_sdc $::env(SDC)
+    # A level may cap the fanout for the flow's electrical repair; the
+    # sign-off constraints carry no such cap.
+    if {[info exists ::env(MAX_FANOUT)]} {
+        set_max_fanout $::env(MAX_FANOUT) [current_design]
+    }
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE)
 

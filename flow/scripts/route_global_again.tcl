@@ -22,13 +22,17 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
 # in incrementally: with a margin, 143 buffers went into that corner, and a
 # second route from scratch dropped the tree's rules net by net without an
 # end (tile-grt-06).
+#
+# The margin is small but not nil: with none, the extracted wires of the
+# routed tile read two scan links at -3.9 and -1.1 ps (tile-route-08).
 if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
     estimate_parasitics -global_routing
     set hold [sta::worst_slack_cmd min]
-    if {$hold < 0} {
-        puts "route_global_again: hold [sta::format_time $hold 1] ps on the new routes, repaired"
+    set hold_margin [expr {[info exists ::env(GRT_HOLD_MARGIN_PS)] ? $::env(GRT_HOLD_MARGIN_PS) : 0}]
+    if {[sta::time_sta_ui $hold] < $hold_margin} {
+        puts "route_global_again: hold [sta::format_time $hold 1] ps on the new routes, repaired to a margin of $hold_margin ps"
         global_route -start_incremental
-        repair_timing -hold -hold_margin 0
+        repair_timing -hold -hold_margin $hold_margin
         detailed_placement
         global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_congestion_hold.rpt
     }

@@ -11,29 +11,29 @@ APB3 register port.
 
 ![The routed tile, metal layers M2 to M6, routed to zero router violations, run tile-route-06](runs/tile-route-06.png)
 
-The design is **not signed off** as a whole. The RTL is frozen (see the
-plan, RTL freeze), with the tile outline at 90.16 by 90.16 um and the top die
-at 450 by 300 um.
+The design is **not signed off**. Neither level has a SIGNOFF PASS on the
+databases that the committed flow builds today.
 
-The tile is signed off: `signoff run signoff/scp_tile.toml` gives SIGNOFF
-PASS with all 27 checks on the tile routed to zero router violations
-(tile-route-06) and mended by an ECO that swaps 672 cells to SLVT and moves
-no wire (run record tile-eco-01; recorded run tile-signoff-04 in
-runs/signoff.csv). Its worst setup slack is +3.1 ps and its worst hold slack
-+4.3 ps, both at their corners' limits of the functional mode, power 7.14 mW
-on the workload, static drop 0.21% (VDD) and 0.24% (VSS).
-
-The top is not routed clean. Built again on the signed-off tile, with
-9.92 um channels, lower adjustments on the vertical layers, delay cells for
-hold repair and the APB wires kept in their channel, its global route keeps
-9,846 overflow (44,245 before), and the router's first pass leaves 39,112
-violations (138,544 before; run record top-route-03). The flow stops the
-router after that pass. The top's full `signoff run` on that layout ran to
-its end in 95 minutes (run record top-signoff-06): SIGNOFF FAIL, with 21
-checks passing (bench, rtl, coverage, mutants, gatesim, power at 102.88 mW,
-crossings, equiv, sdc, constrained and exceptions among them), macros,
-routing, ir, drc and clocks failing, and lvs, slack and electrical open.
-Every miss is listed in `signoff/pending` with its figure and cause.
+- Tile. The flow now builds the tile at a core of 323 rows, 87.21 um square
+  (die 89.37 um, 7,987 um2), for 62% utilization. Built from an empty
+  folder, it routes to zero router violations at 61.54% and aspect 1.000
+  (`make check-tile-utilization`; run record tile-route-08). Its ECO stage
+  then stops: one net left by placement's repair with 51 loads reads 729 ps
+  of slew against 320 ps, and two scan links miss hold by 3.9 and 1.1 ps at
+  FF. The flow now caps fanout at 24 in repair and keeps a 5 ps hold margin
+  at global route; the tile has not been rebuilt through routing with them.
+  The tile signed off earlier (tile-signoff-04: SIGNOFF PASS, setup +3.1 ps,
+  hold +4.3 ps, 7.14 mW, drop 0.21% and 0.24%) stood on the frozen
+  90.16 um outline, at 60.72%, over the die-area goal of 7,990 um2.
+- Top. With one register slice a stream, the SRAM groups level with
+  columns 2 and 3 and the tile's abstract open on M6, the top's global
+  route on the new tile's early views keeps 54 overflow with setup -21.0 ps
+  and every SRAM cut at 43.7% of its tracks or less (run record
+  top-grt-16), against 10,369 overflow and 7,912 router violations in the
+  first full pass (top-route-04). It has not been detailed-routed since.
+  Its last full sign-off (top-signoff-06) is of the first full pass's
+  layout; IR drop on top-route-04 passed (VDD 1.039%, VSS 1.045%, run
+  top-ir-01), and that database is gone with its machine.
 
 ![The top after the router's first pass, run top-route-03](runs/top-route-03.png)
 
@@ -47,12 +47,12 @@ Every miss is listed in `signoff/pending` with its figure and cause.
 | hold at FF, top | no violation, 10 ps margin in the flow | flat timing, func mode: -106.9 ps at FF (a storage-completion slice's skid to main register); shift mode -12.2 ps at an SRAM enable; sign-off -106.9 ps on 700 of 28,556 endpoints | flat-02, top-signoff-06 on top-route-03 |
 | top clock tree | H-tree from the south-edge port to the eight tile clock pins | tile pins 304.8 ps at SS, spread 1.3 ps; 90% of the registers behind clock gates within 592.5 to 618.8 ps, against the tiles' registers at 600.7 ps | top-cts-04 |
 | tile cells | about 26,000 | 25,822 after synthesis, 29,730 routed and 1,140 taps (`CACHE_ENTRIES` = 9) | tile-eco-01 |
-| top cells, its own | about 16,000 | 40,760 after synthesis, 46,749 after placement, 56,943 after the tree and repair (6,583 hold cells), over the estimate (plan, Sizes) | top-cts-04 |
+| top cells, its own | about 16,000 | 31,766 after synthesis with one slice a stream, 42,841 after placement, 49,724 after the tree and repair (68 hold cells), over the estimate (plan, Sizes) | top-cts-06 |
 | hit latency | at most 7 cycles | 6 | tile bench, every run with hits |
 | capsule interval, tile | at most 4.0 cycles | 4.000 | tile bench, workload |
 | capsule interval, worst tile at the top | at most 4.0 cycles | 4.000 | top bench, workload |
 | descriptor interval on a hit | at most 1.0 cycle | 1.000 | tile bench, workload |
-| tile utilization | near-square at 62% on the routed tile | 60.72%, aspect 1.000 (`make check-tile-utilization`) | tile-eco-01 |
+| tile utilization | near-square at 62% on the routed tile | 61.54%, aspect 1.000, on the 89.37 um tile before its ECO (`make check-tile-utilization`); 60.72% on the signed-off 90.16 um tile | tile-route-08; tile-eco-01 |
 | SLVT share | at most 25% of cells | 2.81% tile, 1.54% top, 2.56% over all 294,783 cells (`make check-slvt`) | tile-eco-01, top-route-03 |
 | channels between tiles | plain, at most 10 um | 9.920 um, no macro in any channel (`make check-top-channels`) | top-route-03 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make coverage-tile coverage-top`, and the tile's sign-off run |
