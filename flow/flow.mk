@@ -79,15 +79,32 @@ floorplan-check-fails: $(TILE_DIR)/5_2_stitch.odb
 
 # ---------------------------------------------------------------- pictures
 
-.PHONY: tile-image top-image tile-final-image top-final-image
+.PHONY: tile-image top-image tile-final-image top-final-image tile-congestion-image top-congestion-image
 tile-image: $(TILE_DIR)/5_3_place.png
 top-image: $(TOP_DIR)/5_3_place.png
 tile-final-image: $(TILE_DIR)/final.png
 top-final-image: $(TOP_DIR)/final.png
+tile-congestion-image: $(TILE_DIR)/7_1_grt_congestion.png
+top-congestion-image: $(TOP_DIR)/7_1_grt_congestion.png
 
 %/final.png: %/final.gds flow/scripts/gds_image.py
-	klayout -zz -r flow/scripts/gds_image.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ \
-		-rd size=1600 > $*/logs/final_image.log 2>&1
+	klayout -zz -r flow/scripts/gds_image.py -rd gds=$< -rd out=$@ -rd size=1600 > $*/logs/final_image.log 2>&1
+
+# Each level's own layer adjustments, which set the free tracks
+define congestion_image
+	INPUT_DB=$(1) OUTPUT_SHAPES=$(2:.png=.boxes) ROUTE_ADJUSTMENTS="$(3)" $(OPENROAD) -python -no_splash -exit \
+		flow/scripts/congestion_picture.py > $(dir $(2))logs/congestion_image.log 2>&1 || \
+		{ tail -n 5 $(dir $(2))logs/congestion_image.log; exit 1; }
+	klayout -zz -r flow/scripts/congestion_image.py -rd shapes=$(2:.png=.boxes) -rd out=$(2) -rd size=1200 \
+		>> $(dir $(2))logs/congestion_image.log 2>&1
+	@grep -v -e "^swig" -e "ORD-0039" $(dir $(2))logs/congestion_image.log
+endef
+
+$(TILE_DIR)/7_1_grt_congestion.png: $(TILE_DIR)/7_1_grt.odb flow/scripts/congestion_picture.py flow/scripts/congestion_image.py
+	$(call congestion_image,$<,$@,$(TILE_ROUTE_ADJUSTMENTS))
+
+$(TOP_DIR)/7_1_grt_congestion.png: $(TOP_DIR)/7_1_grt.odb flow/scripts/congestion_picture.py flow/scripts/congestion_image.py
+	$(call congestion_image,$<,$@,$(TOP_ROUTE_ADJUSTMENTS))
 
 %/5_3_place.png: %/5_3_place.odb flow/scripts/picture_shapes.py flow/scripts/image.py
 	INPUT_DB=$< OUTPUT_SHAPES=$*/5_3_place.shapes $(OPENROAD) -python -no_splash -exit \

@@ -76,3 +76,10 @@ completions):
     7      stc         540.6  g_tile[7].u_stc_pipe.g_slice[0].main_valid_reg/QN -> g_tile[7].u_tile/stc_valid
     7      dsc         515.2  g_tile[7].u_dsc_pipe.g_slice[0].skid_valid_reg/QN -> g_tile[7].u_tile/dsc_ready
     7      cqe         320.0  g_tile[7].u_cqe_pipe.g_slice[0].skid_valid_reg/QN -> g_tile[7].u_tile/cqe_ready
+
+Routing demand against free tracks on this global route, 5.13 um bins, at
+the flow's adjustments (``make top-congestion-image``); the hottest bins,
+at 85 to 94%, stand at the mouths and west edges of SRAM group 0 and at
+SRAM 1 and 2's columns:
+
+.. image:: top-grt-16-congestion.png
