@@ -78,8 +78,13 @@ completions):
     7      cqe         320.0  g_tile[7].u_cqe_pipe.g_slice[0].skid_valid_reg/QN -> g_tile[7].u_tile/cqe_ready
 
 Routing demand against free tracks on this global route, 5.13 um bins, at
-the flow's adjustments (``make top-congestion-image``); the hottest bins,
-at 85 to 94%, stand at the mouths and west edges of SRAM group 0 and at
-SRAM 1 and 2's columns:
+the flow's adjustments (``make top-congestion-image``): the worst bin reads
+89%, horizontal, at x 251.4 to 256.5 um and y 102.6 to 107.7 um; 37 bins
+read 85 to 100% and none over 100%, at the SRAM groups' mouths on the spine
+and along the columns of SRAMs 0 and 1; vertical demand peaks at 74%. The picture counts guides against tracks
+and leaves out vias and pin access, so it shows no bin over 100% where
+the router reports 54 overflow; it reads a few points under the router's
+own usage on the tile.
+
 
 .. image:: top-grt-16-congestion.png

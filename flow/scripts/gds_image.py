@@ -32,6 +32,10 @@ view = lay.LayoutView()
 view.set_config("background-color", "#0d1117")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+
+# The SRAMs have no layout in the kit. Their empty cells would be drawn as
+# small labelled boxes, so they are hidden and the SRAMs show by their M5 grid.
+view.set_config("ghost-cells-visible", "false")
 view.show_layout(layout, False)
 view.clear_layers()
 for name, source, fill in styles:
