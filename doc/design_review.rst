@@ -1,12 +1,11 @@
 Mannikin-SCP design review
 ==========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it by reading and arithmetic, and reported only faults they
-could show. A second review of the plan followed on the same terms. The
-table keeps every fault found, the fix now in the plan and the specification,
-and the test or run that covers it.
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Concrete cases were worked through it by reading and arithmetic,
+and only faults that could be shown were reported. A second review of the
+plan followed on the same terms. The table keeps every fault found, the fix
+now in the plan and the specification, and the test or run that covers it.
 
 First review
 ------------
@@ -39,9 +38,9 @@ R4    medium    Handshake outputs lag an asynchronous reset by    The top gates 
 R5    high      The tile outline was sized on netlist area: the   Outline from a trial that has been placed, had    run tile-cts-04 (60.6% after the tree and
                 tree, repair and taps add 8 to 24%, so the        its tree built and been repaired: about           repair); the utilization check on the
                 routed tile would be at 67 to 77%.                7,700 um2, 88 by 88 um.                           routed tile
-R6    medium    Two of four SRAMs could not face the arbiter:     Two facing groups, each an MY macro, a logic      top placement and global route
-                stacked pairs need 168 um, and side by side the   column of about 20 um and an R0 macro.
-                outer macro's pins face the inner's back.
+R6    medium    Two of four SRAMs could not face the arbiter:     Two facing groups, each an MY macro, a logic      top global route with no overflow
+                stacked pairs need 168 um, and side by side the   column of about 20 um and an R0 macro.            (top-grt-17) and detailed route to zero
+                outer macro's pins face the inner's back.                                                           violations (top-route-05)
 R7    medium    Tile clock pins were not equidistant from the     H-tree with branches at the spine's quarter       top clock tree report; flat timing
                 root: 109 um to inner columns and 201 um to       points, every branch 354 um.
                 outer ones, about 50 ps of skew at SS.
@@ -86,9 +85,11 @@ budgets and the 35/65 boundary split at SS with OCV, the SRAM read path, the
 miss-response broadcast, the ingress bandwidth, the six-cycle hit pipeline,
 the merge rate, the IR split arithmetic and the scan chain lengths.
 
-Two coverings have not run yet. The top's clock tree report and flat timing
-(R7) wait for the top to be built on the routed tile's views, and the
-per-instance IR table (R9) waits for the sign-off runs of both levels.
+Two coverings are partial. The top's clock tree report has run (top-cts-04:
+the eight tile clock pins within 1.3 ps of each other at SS), but flat timing
+(R7) has not run on final databases of both levels. The per-instance IR
+table (R9) ran on the first full pass's top (top-ir-01, every instance
+within 3%), not on a signed-off top.
 
 Review after the first full pass
 --------------------------------

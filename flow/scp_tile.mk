@@ -41,6 +41,11 @@ TILE_PLACE_PAD_SITES := 1
 # slew against 320 ps once the routed wires were extracted, past what an
 # SLVT swap mends (tile-route-08).
 TILE_MAX_FANOUT := 24
+# Electrical repair after the tree keeps slews 20% under the limit: the
+# scan_en tree met the limit there and read 415 ps against 320 ps on the
+# routed wires, a BUFx2 on 18 SE pins behind a long wire from the port,
+# which an SLVT swap does not mend (tile-route-09).
+TILE_REPAIR_SLEW_MARGIN := 20
 
 # scan: four chains on clk, each of at most 1,500 flops
 TILE_SCAN_CHAINS := clk:4
@@ -58,7 +63,7 @@ tile_env = $(common_env) THREADS=$(TILE_THREADS) DESIGN=scp_tile LEVEL_DIR=$(TIL
 	PLACE_DENSITY=$(TILE_PLACE_DENSITY) PLACE_PAD_SITES=$(TILE_PLACE_PAD_SITES) SCAN_CHAINS=$(TILE_SCAN_CHAINS) SCAN_MAX_LENGTH=$(TILE_SCAN_MAX_LENGTH) \
 	M5_STRAP_OFFSET_UM=$(TILE_M5_STRAP_OFFSET_UM) M5_STRAP_PITCH_UM=$(TILE_M5_STRAP_PITCH_UM) M5_STRAP_PAIR_UM=0.312 \
 	M6_STRAP_OFFSET_UM=$(TILE_M6_STRAP_OFFSET_UM) M6_STRAP_PITCH_UM=$(TILE_M6_STRAP_PITCH_UM) \
-	PORT_MARGIN_PS=$(TILE_PORT_MARGIN_PS) MAX_FANOUT=$(TILE_MAX_FANOUT)
+	PORT_MARGIN_PS=$(TILE_PORT_MARGIN_PS) MAX_FANOUT=$(TILE_MAX_FANOUT) REPAIR_SLEW_MARGIN=$(TILE_REPAIR_SLEW_MARGIN)
 
 # clock tree and routing
 TILE_HOLD_MARGIN_PS := 10
@@ -73,7 +78,18 @@ TILE_PORT_MARGIN_PS := 10
 # M2 and M3 keep room for pin access, as at the top. With 0.5 on M2, 0.35
 # on M3 and 0.25 above, the tile's first global route needed 13 rounds to
 # clear its overflow, and the route after repair did not clear it in 60.
-TILE_ROUTE_ADJUSTMENTS := M2 0.45 M3 0.3 M4 0.2 M5 0.2
+# At 0.45, 0.3 and 0.2, the corner of the capsule and miss-response pins (x
+# 13 to 23 um, y 75 to 88 um) had no track to spare: the route after the
+# second hold repair, 42 cells, ended with 118 overflow there, one to three
+# tracks a cell on every layer, and routability-driven placement found
+# nothing to inflate (tile-grt-08). Five points less on each layer.
+TILE_ROUTE_ADJUSTMENTS := M2 0.40 M3 0.25 M4 0.15 M5 0.15
+# The tree's non-default rules (double spacing on its root nets) come off
+# before global routing, as at the top: with them, the incremental route
+# after hold repair at the capsule pins' corner dropped them one net at a
+# time and began its rounds again after each, seven nets in ten minutes
+# without an end (tile-grt-08).
+TILE_DROP_CLOCK_NDR := 1
 
 # The detailed router runs to convergence: from tile-grt-04 it reached 0
 # violations after seven passes (12,374, 2,682, 2,026, 89, 11, 11, 0) in
@@ -86,7 +102,7 @@ TILE_DRT_END_ITER := 64
 # -49.2 ps on the miss_rsp_data input paths, each through five hold buffers.
 TILE_ECO_SETUP_MARGIN_PS := 25
 
-tile_routed_env = $(tile_env) DRT_END_ITER=$(TILE_DRT_END_ITER) ECO_SETUP_MARGIN_PS=$(TILE_ECO_SETUP_MARGIN_PS) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="" HOLD_MARGIN_PS=$(TILE_HOLD_MARGIN_PS) GRT_HOLD_MARGIN_PS=$(TILE_GRT_HOLD_MARGIN_PS) \
+tile_routed_env = $(tile_env) DRT_END_ITER=$(TILE_DRT_END_ITER) ECO_SETUP_MARGIN_PS=$(TILE_ECO_SETUP_MARGIN_PS) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="" HOLD_MARGIN_PS=$(TILE_HOLD_MARGIN_PS) GRT_HOLD_MARGIN_PS=$(TILE_GRT_HOLD_MARGIN_PS) DROP_CLOCK_NDR=$(TILE_DROP_CLOCK_NDR) \
 	ROUTE_ADJUSTMENTS="$(TILE_ROUTE_ADJUSTMENTS)"
 
 .PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-global tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-abstract

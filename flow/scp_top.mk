@@ -38,6 +38,9 @@ TOP_PLACE_PAD_SITES := 0
 # 150 um of wire between repeaters: in top-grt-13 the stream runs kept
 # unbuffered stretches of 180 to 320 um
 TOP_PLACE_REPAIR := SEPARATE_TIES=1 BUFFER_BLOCK_OUTPUTS=scp_tile REPAIR_MAX_WIRE_UM=150
+# Electrical repair after the tree and at global route keeps slews 20%
+# under the limit, for the routed wires, as on the tile (tile-route-09).
+TOP_REPAIR_SLEW_MARGIN := 20
 # Legalization's reach: with the outer channels blocked, cells that global
 # placement left over a tile lie up to 70 um or more from a free row, and
 # 217 could not be placed within 60 um (DPL-0036).
@@ -66,7 +69,7 @@ top_env = $(common_env) DESIGN=scp_top LEVEL_DIR=$(TOP_DIR) \
 	TILE_COLUMN_PITCH_UM=$(TILE_COLUMN_PITCH_UM) SPINE_HEIGHT_UM=$(SPINE_HEIGHT_UM) \
 	SRAM_COLUMN_UM=$(SRAM_COLUMN_UM) SRAM_MOUTH_CLEARANCE_UM=$(SRAM_MOUTH_CLEARANCE_UM) MACRO_ROW_HALO_UM=2 \
 	M7_STRAP_PITCH_UM=$(TOP_M7_STRAP_PITCH_UM) MAX_ROUTING_LAYER=M7 PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_PAD_SITES=$(TOP_PLACE_PAD_SITES) PLACE_REACH_UM=$(TOP_PLACE_REACH_UM) $(TOP_PLACE_REPAIR) \
-	SCAN_CHAINS="$(TOP_SCAN_CHAINS)" SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) EDGE_SLICES=$(TOP_EDGE_SLICES) \
+	SCAN_CHAINS="$(TOP_SCAN_CHAINS)" SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) EDGE_SLICES=$(TOP_EDGE_SLICES) REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) \
 	SYNC_FIRST_STAGE='(\.meta(\[\d+\])?|\.stage1_n)_reg$$'
 
 # clock tree and routing
@@ -81,24 +84,34 @@ TOP_HOLD_MARGIN_PS := 10
 # 0.05 it was 28,005 (top-grt-06), the rest in the channels' pin zones and
 # on the horizontal layers across the SRAM groups, where M6 alone passes
 # over the SRAMs.
-TOP_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.15 M4 0.2 M5 0.05 M6 0.1 M7 0.05
-# Global routing at these adjustments had not cleared its overflow after 15
-# rounds in 50 minutes, nor after 9 at lower ones, so the top is routed with
-# the overflow it has after 10 rounds, without repair at global route. The
-# detailed router stops after its third repair pass (an end iteration of 3):
-# on 14 threads its first pass and three repairs took 105 minutes and
-# left 31,357, 13,725, 10,155 and 7,912 violations
-# (top-route-04). The tree's non-default rules are taken off before global
-# routing.
-TOP_GRT_SETTINGS := GRT_ROUNDS=10 GRT_ALLOW_CONGESTION=1 GRT_REPAIR=0 DROP_CLOCK_NDR=1 DRT_END_ITER=3 \
+# M6 takes no adjustment beyond its straps (a pair every 5.4 um, an eighth
+# of its tracks): it is the one horizontal layer over the SRAMs and the
+# tiles and held 43 of top-grt-16's 54 overflow at 0.1, and it has no pin
+# access to keep room for.
+TOP_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.15 M4 0.2 M5 0.05 M6 0.0 M7 0.05
+# With the streams cut to one slice and the SRAM groups east, 10 rounds left
+# 54 overflow (top-grt-16). The top now routes 30 rounds, repairs setup and
+# hold on the global routes, and routes again from scratch to no overflow,
+# as the tile does; detailed routing starts only from that clean plan and
+# runs to convergence. Electrical repair runs there too, and the hold
+# repair on the new routes keeps 5 ps of margin, as on the tile. The tree's
+# non-default rules are taken off before global routing: where overflow
+# remained, the router dropped them net by net and started its rounds again
+# after each.
+TOP_GRT_SETTINGS := GRT_ROUNDS=30 GRT_ALLOW_CONGESTION=1 GRT_REPAIR=1 GRT_REPAIR_DESIGN=1 GRT_HOLD_MARGIN_PS=5 DROP_CLOCK_NDR=1 DRT_END_ITER=64 \
 	DRT_BLOCKED_MASTER=scp_tile DRT_BLOCKED_LAYERS="M4 M5"
 MACRO_LEFS_scp_top = $(SRAM_LEF) $(TILE_VIEWS)/scp_tile.lef
 
+# ECO on the routed top: SLVT swaps on paths within 25 ps of the setup
+# limit and on the drivers of nets over the slew limit (eco.tcl), as on the
+# tile. It adds no cell, so a hold miss on the extracted wires stops it.
+TOP_ECO_SETUP_MARGIN_PS := 25
+
 top_routed_env = $(top_env) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="$(SRAM_LIB) $(TILE_VIEWS)/scp_tile_FF.lib" \
-	HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) HOLD_MAX_BUFFER_PERCENT=40 HOLD_DELAY_CELLS=1 ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" $(TOP_GRT_SETTINGS) \
+	HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) HOLD_MAX_BUFFER_PERCENT=40 HOLD_DELAY_CELLS=1 ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" $(TOP_GRT_SETTINGS) \
 	TILE_LATENCY_REPORT=$(TILE_DIR)/reports/6_cts.latency.txt
 
-.PHONY: top-synth top-floorplan top-pins top-pdn top-place top-cts top-grt top-route top-final top-gds
+.PHONY: top-synth top-floorplan top-pins top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_4_scan.odb
 top-pins: $(TOP_DIR)/3_pins.odb
@@ -107,6 +120,7 @@ top-place: $(TOP_DIR)/5_3_place.odb
 top-cts: $(TOP_DIR)/6_3_cts.odb
 top-grt: $(TOP_DIR)/7_1_grt.odb
 top-route: $(TOP_DIR)/7_2_route.odb
+top-eco: $(TOP_DIR)/7_3_eco.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 
@@ -166,7 +180,11 @@ $(TOP_DIR)/7_2_routed.odb: $(TOP_DIR)/7_1_grt.odb flow/scripts/route_detail.tcl
 $(TOP_DIR)/7_2_route.odb: $(TOP_DIR)/7_2_routed.odb flow/scripts/route_fill.tcl
 	$(call stage,7_2_fill,$(top_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_fill.tcl)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/7_2_route.odb flow/scripts/final.tcl
+$(TOP_DIR)/7_3_eco.odb: $(TOP_DIR)/7_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_apply.tcl
+	$(call stage,7_3_eco,$(top_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/eco.tcl && \
+		$(top_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/eco_apply.tcl)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/7_3_eco.odb flow/scripts/final.tcl
 	$(call stage,8_final,$(top_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/final.tcl)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TILE_DIR)/final.gds flow/scripts/gds.py

@@ -83,3 +83,5 @@ tile-route-08,2026-12-22,scp_tile,detailed route,-55.6,-1402.6,-3.9,0,0,4680,"89
 top-place-21,2026-12-22,scp_top,place,0.0,0.0,0.0,,,6753,"one slice a stream (C3), on the early views of tile-route-08's build: 42,841 cells, 57.4%, 8 threads (top-grt-16.rst)"
 top-cts-06,2026-12-22,scp_top,cts,0.0,0.0,0.0,,,,"from top-place-21: 49,724 cells with 68 hold buffers (top-grt-16.rst)"
 top-grt-16,2026-12-22,scp_top,global route,-21.0,-81.4,-51.3,54,,7896,"from top-cts-06, 10 rounds: overflow 54 (43 on M6); worst u_regs address to read data; SRAM cuts 43.7, 41.7, 40.7, 23.8%; stream runs all at least +96.6 ps; not detailed-routed (top-grt-16.rst)"
+tile-grt-08,2026-12-22,scp_tile,global route,-57.0,-5088.6,-8.4,118,,,"89.37 um tile from synthesis with fanout 24 and 5 ps hold margin at global route, 10 threads: the incremental route after hold repair dropped the tree's rules net by net (seven in ten minutes, stopped); with the rules off before routing, the route from scratch cleared its overflow (61 rounds) with hold -8.4 ps, and after 42 hold cells the incremental route ended congested, and a route from scratch in a session of its own left 118 overflow at the capsule and miss-response pins' corner; routability-driven placement inflated nothing there. The flow now lowers the tile's layer adjustments by five points"
+top-grt-17,2026-12-22,scp_top,global route,-24.7,-35.1,0.0,0,,7906,"one slice a stream on the early views of tile-grt-08's build, 5 threads; M6 adjustment 0.0 (was 0.1), 30 rounds: overflow 0 at the first route, then setup and hold repair (249 hold buffers), a route from scratch with 0 overflow; 91 pins over the slew limit, 27 of them on synthesis's test_mode fan-out, which no stage had repaired"

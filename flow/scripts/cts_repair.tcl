@@ -12,7 +12,7 @@ report_clock_latency -scenes slow > $level/reports/6_cts.latency.txt
 # Scan enable and test mode were constants until now, so no stage has
 # buffered them yet: scan_en alone reaches every scan flop.
 set wire_cap [expr {[info exists ::env(REPAIR_MAX_WIRE_UM)] ? [list -max_wire_length $::env(REPAIR_MAX_WIRE_UM)] : {}}]
-repair_design {*}$wire_cap
+repair_design_free {*}$wire_cap
 detailed_placement
 
 repair_timing -setup -repair_tns 100

@@ -81,7 +81,11 @@ proc slew_violators {} {
 # end reports the miss if it remains.
 set slew_drivers [dict create]
 foreach pin [slew_violators] {
-    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {$driver eq ""} {
+        puts "eco: $pin over its slew limit, driven by a port: no swap mends it"
+        continue
+    }
     set cell [get_cells -of_objects $driver]
     dict set slew_drivers [get_full_name $cell] $pin
 }

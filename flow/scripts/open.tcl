@@ -65,3 +65,26 @@ proc set_cut_resistance {} {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
 }
+
+# Electrical repair with the static test controls free. Case analysis holds
+# test_mode low in the functional mode, and repair_design leaves a constant
+# net as it is, so synthesis's BUFx2 fan-out of test_mode, ten loads a
+# buffer across the die, kept 0.9 to 1.5 ns of slew through every stage
+# (top-grt-17). Only the electrical repair sees the port free; setup and
+# hold repair see it held, as the mode's SDC holds it.
+proc repair_design_free {args} {
+    set held [get_ports -quiet test_mode]
+    if {$held ne ""} {
+        unset_case_analysis $held
+    }
+    # A level may keep its repaired slews a margin under the limit, for the
+    # routed wires: on the tile the scan_en tree met the limit at the tree and
+    # read 415 ps against 320 on the routed, extracted wires (tile-route-09).
+    if {[info exists ::env(REPAIR_SLEW_MARGIN)]} {
+        lappend args -slew_margin $::env(REPAIR_SLEW_MARGIN)
+    }
+    repair_design {*}$args
+    if {$held ne ""} {
+        set_case_analysis 0 $held
+    }
+}

@@ -34,11 +34,22 @@ source flow/scripts/report.tcl
 report_stage 7_grt_before_repair
 
 # Timing repair on the global routes. Electrical repair is left to the
-# placement stage: here it took over 15 minutes on the tile without ending.
+# placement stage on the tile: here it took over 15 minutes without ending.
+# A level may ask for it: at the top, tile outputs, reset synchronizers and
+# merge registers read 0.5 to 1 ns of slew on their global routes
+# (top-grt-17). The placement's cap on wire length holds here too: without
+# it, a BUFx24 drove tile 0's miss_req_ready through 49.8 fF of wire, with
+# 610 ps of slew at the pin and -59.3 ps of setup (top-grt-18). Repeaters
+# are legalized within the level's reach.
+set reach [expr {[info exists ::env(PLACE_REACH_UM)] ? [list -max_displacement [list $::env(PLACE_REACH_UM) $::env(PLACE_REACH_UM)]] : {}}]
+if {[info exists ::env(GRT_REPAIR_DESIGN)] && $::env(GRT_REPAIR_DESIGN)} {
+    set wire_cap [expr {[info exists ::env(REPAIR_MAX_WIRE_UM)] ? [list -max_wire_length $::env(REPAIR_MAX_WIRE_UM)] : {}}]
+    repair_design_free {*}$wire_cap
+}
 if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
-    detailed_placement
+    detailed_placement {*}$reach
 } else {
     puts "route_global: no repair at global route in this level's settings"
 }

@@ -18,23 +18,55 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
 
 # Hold again on the new routes. On the tile at its 62% outline the clock
 # nets of the capsule slots detoured round the congested pin corner, and
-# ten of their registers missed hold by up to 33 ps. Their hold buffers go
-# in incrementally: with a margin, 143 buffers went into that corner, and a
-# second route from scratch dropped the tree's rules net by net without an
-# end (tile-grt-06).
+# ten of their registers missed hold by up to 33 ps (tile-grt-06).
 #
 # The margin is small but not nil: with none, the extracted wires of the
 # routed tile read two scan links at -3.9 and -1.1 ps (tile-route-08).
+#
+# The hold cells go in with every other cell locked, and the design is then
+# routed again from scratch, once, in a session of its own. An incremental route of the new cells' nets
+# ended congested and left no routes to extract, both with the whole tile
+# legalized (cells moved up to 37.6 um) and with only the 42 new or resized
+# cells legalized (tile-grt-08).
 if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
     estimate_parasitics -global_routing
     set hold [sta::worst_slack_cmd min]
     set hold_margin [expr {[info exists ::env(GRT_HOLD_MARGIN_PS)] ? $::env(GRT_HOLD_MARGIN_PS) : 0}]
-    if {[sta::time_sta_ui $hold] < $hold_margin} {
+    if {[info exists ::env(GRT_HOLD_PASS)]} {
+        puts "route_global_again: hold [sta::format_time $hold 1] ps on the second route, after hold repair"
+    } elseif {[sta::time_sta_ui $hold] < $hold_margin} {
         puts "route_global_again: hold [sta::format_time $hold 1] ps on the new routes, repaired to a margin of $hold_margin ps"
-        global_route -start_incremental
+        set masters [dict create]
+        foreach inst [[ord::get_db_block] getInsts] {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
         repair_timing -hold -hold_margin $hold_margin
-        detailed_placement
-        global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_congestion_hold.rpt
+        set locked {}
+        set changed 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            set name [$inst getName]
+            if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+                incr changed
+            } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement {*}[expr {[info exists ::env(PLACE_REACH_UM)] ? [list -max_displacement [list $::env(PLACE_REACH_UM) $::env(PLACE_REACH_UM)]] : {}}]
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        puts "route_global_again: $changed new or resized cells legalized, [llength $locked] others held in place"
+        # The second route runs in a session of its own: a second
+        # global_route in this session started from 5% more usage than the
+        # first and ended with 121 overflow (tile-grt-08).
+        set held $level/7_1_held.odb
+        write_db $held
+        set ::env(INPUT_DB) $held
+        set ::env(GRT_HOLD_PASS) 2
+        puts [exec [info nameofexecutable] -no_splash -exit [info script] 2>@1]
+        file delete $held
+        exit 0
     }
 }
 
