@@ -224,12 +224,16 @@ figure                            value                   run
 tile's own drop, workload power   0.213% VDD, 0.241% VSS  tile-signoff-04 (tile-eco-01)
 tile instances in the top, x1.25  1.82% to 2.23%          top-signoff-06 (top-route-03)
 top's own cells, x1.25            3.022% VDD, 2.575% VSS  top-signoff-06 (top-route-03)
+top's drop, denser meshes, x1     1.039% VDD, 1.045% VSS  top-ir-01 (top-route-04)
+tile instances, denser, x1.25     0.765% to 1.049%        top-ir-01 (top-route-04)
+top's own cells, denser, x1.25    1.299% VDD, 1.307% VSS  top-ir-01 (top-route-04)
 every instance of the final top   *pending*               sign-off of the final top
 ================================  ======================  =============================
 
 The top's own cells of top-route-03 were over the limit on VDD. The top has
-since been given denser M8 and M9 meshes (top-route-04), which have not been
-through sign-off. Every IR figure is an estimate, since it rests on the
+since been given denser M8 and M9 meshes; on top-route-04, a top that the
+router left with violations, sign-off's ir check alone passed with them
+(top-ir-01), and the IR table was within 3% for every instance. Every IR figure is an estimate, since it rests on the
 SRAMs' assumed power (see SRAM models).
 
 The tile abstract

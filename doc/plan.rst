@@ -296,17 +296,23 @@ Placement and routing
 
 The tile is placed at a target density of 0.60, with one free site beside
 every cell in legalization, so that neighbouring cells' pins can be reached
-on M2. Global routing holds back 45% of M2, 30% of M3 and 20% of M4 and M5.
-Timing repair at global route is followed by a second global route from
-scratch, since the incremental route of the repaired nets did not end. The
-detailed router then reaches zero violations in seven passes, in about
-three and a half hours on seven threads (run record tile-route-06).
+on M2. Electrical repair caps fanout at 24 and keeps slews 20% under the
+limit, for the routed wires. The tree's non-default rules come off before
+global routing, which holds back 40% of M2, 25% of M3 and 15% of M4 and M5:
+at 45, 30 and 20% the corner of the capsule and miss-response pins had no
+track to spare (run record tile-route-09). Timing repair at global route is
+followed by a second global route from scratch, since the incremental route
+of the repaired nets did not end; if hold on the new routes is under 5 ps,
+hold cells go in with every other cell locked, and the design is routed
+from scratch once more, in a session of its own. The detailed router then
+reaches zero violations in six passes (run record tile-route-09).
 
 The last misses of the routed tile are mended by an ECO that moves no wire:
-cells on paths within 25 ps of the setup limit, and the drivers of nets
-over the slew limit, take their SLVT flavour, whose layout is the same
-(run record tile-eco-01). Resizing and buffering on the routed tile were
-tried first; their incremental routing did not converge. The flow's timing
+cells on paths within 25 ps of the setup limit, the capturing register of a
+path still missing, and the drivers of nets over the slew limit take their
+SLVT flavour, whose layout is the same (run records tile-eco-01 and
+tile-route-09). Resizing and buffering on the routed tile were tried first;
+their incremental routing did not converge. The flow's timing
 after routing reads the extracted parasitics into both corners and the
 constraints after them, as sign-off does, so that its figures and sign-off's
 agree to a few tenths of a picosecond.
@@ -328,7 +334,13 @@ each column stands on the M3 and M5 tracks: at 97.968 um the channels' pin
 zones, where about 300 nets meet the tile pins, overflowed on the vertical
 layers (run record top-grt-06). Global
 routing at the top holds back 50% of M2 for the spine's pin access, 20% of
-M4, 15% of M3, 10% of M6 and 5% of M5 and M7. Hold repair at the top may use
+M4, 15% of M3 and 5% of M5 and M7, and nothing on M6 beyond its straps; at
+10% on M6, 54 overflow was left (run record top-grt-16), at none, none
+(top-route-05). The top repairs slew, setup and hold on its global routes,
+as the tile does, with electrical repair seeing test_mode free: case
+analysis holds it low, and repair leaves a constant net alone, so
+synthesis's fan-out of it had never been buffered (run record
+top-route-05). Hold repair at the top may use
 the kit's delay cells HB1xp67 to HB4xp67; with buffers alone it strung
 16,803 of them, mostly in chains of four at input ports and tile pins.
 

@@ -104,7 +104,9 @@ MACRO_LEFS_scp_top = $(SRAM_LEF) $(TILE_VIEWS)/scp_tile.lef
 
 # ECO on the routed top: SLVT swaps on paths within 25 ps of the setup
 # limit and on the drivers of nets over the slew limit (eco.tcl), as on the
-# tile. It adds no cell, so a hold miss on the extracted wires stops it.
+# tile. It adds no cell: a hold miss on the extracted wires is left for
+# sign-off to report (top-route-05 read -33.6 ps at FF on scan links between
+# different tiles' gated clocks, +15.7 ps at global route).
 TOP_ECO_SETUP_MARGIN_PS := 25
 
 top_routed_env = $(top_env) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="$(SRAM_LIB) $(TILE_VIEWS)/scp_tile_FF.lib" \
@@ -174,7 +176,7 @@ $(TOP_DIR)/7_1_repaired.odb: $(TOP_DIR)/6_3_cts.odb flow/scripts/route_global.tc
 $(TOP_DIR)/7_1_grt.odb: $(TOP_DIR)/7_1_repaired.odb flow/scripts/route_global_again.tcl
 	$(call stage,7_1_grt_again,$(top_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_global_again.tcl)
 
-$(TOP_DIR)/7_2_routed.odb: $(TOP_DIR)/7_1_grt.odb flow/scripts/route_detail.tcl
+$(TOP_DIR)/7_2_routed.odb: $(TOP_DIR)/7_1_grt.odb flow/scripts/route_detail.tcl flow/scripts/route_detail_procs.tcl
 	$(call stage,7_2_route,$(top_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_detail.tcl)
 
 $(TOP_DIR)/7_2_route.odb: $(TOP_DIR)/7_2_routed.odb flow/scripts/route_fill.tcl

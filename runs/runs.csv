@@ -85,3 +85,7 @@ top-cts-06,2026-12-22,scp_top,cts,0.0,0.0,0.0,,,,"from top-place-21: 49,724 cell
 top-grt-16,2026-12-22,scp_top,global route,-21.0,-81.4,-51.3,54,,7896,"from top-cts-06, 10 rounds: overflow 54 (43 on M6); worst u_regs address to read data; SRAM cuts 43.7, 41.7, 40.7, 23.8%; stream runs all at least +96.6 ps; not detailed-routed (top-grt-16.rst)"
 tile-grt-08,2026-12-22,scp_tile,global route,-57.0,-5088.6,-8.4,118,,,"89.37 um tile from synthesis with fanout 24 and 5 ps hold margin at global route, 10 threads: the incremental route after hold repair dropped the tree's rules net by net (seven in ten minutes, stopped); with the rules off before routing, the route from scratch cleared its overflow (61 rounds) with hold -8.4 ps, and after 42 hold cells the incremental route ended congested, and a route from scratch in a session of its own left 118 overflow at the capsule and miss-response pins' corner; routability-driven placement inflated nothing there. The flow now lowers the tile's layer adjustments by five points"
 top-grt-17,2026-12-22,scp_top,global route,-24.7,-35.1,0.0,0,,7906,"one slice a stream on the early views of tile-grt-08's build, 5 threads; M6 adjustment 0.0 (was 0.1), 30 rounds: overflow 0 at the first route, then setup and hold repair (249 hold buffers), a route from scratch with 0 overflow; 91 pins over the slew limit, 27 of them on synthesis's test_mode fan-out, which no stage had repaired"
+top-route-05,2026-12-22,scp_top,detailed route,-4.6,-4.6,-33.6,0,0,7906,"detailed route of top-grt-17 on the early views, 5 threads: 10 passes, 20,304 to 0 router violations in 77 min, 23.2 GB; extracted: setup -4.6 ps, hold -33.6 ps at FF on 66 scan inputs behind other tiles' gated clocks (+15.7 ps at global route on the worst), 100 slew pins (top-route-05.rst)"
+top-grt-18,2026-12-22,scp_top,global route,-59.3,-94.4,-0.3,0,,7925,"top-cts of top-grt-17 with test_mode free in electrical repair, repair at global route without the wire-length cap, and the second route in a session of its own: overflow 0; tile 0's miss_req_ready on 49.8 fF of wire behind a BUFx24, 610 ps of slew; the flow keeps the wire-length cap at global route since"
+tile-route-09,2026-12-22,scp_tile,detailed route,6.5,0.0,1.7,0,0,4639,"89.37 um tile from synthesis, 10 threads, flow of this commit: tree rules off, adjustments M2 0.40 M3 0.25 M4 0.15 M5 0.15, slews repaired 20% under the limit; global route -23.5 ps (10 ps port margin), hold over 5 ps; router 11,725 to 0 in 6 passes, 12 min 42 s, 12.5 GB; ECO 1,213 SLVT swaps: -31.6 to +6.5 ps with the port margin, hold 5.5 to 1.7 ps at FF; 61.43%, aspect 1.000 (own check); SLVT 4.6% (tile-route-09.rst)"
+eco-hold-01,2026-12-22,scp_top,eco,,,-33.6,,,,"a hold ECO on the routed database (delay cells, incremental global route, detailed route in the same session), tried on a copy of top-route-05: extraction in the same session broke the wires' encoding (the router laid out 1.36 million violations on the tile's copy); with extraction in a session of its own it routed the tile's one new cell clean in two passes, but on the top the router stopped at a scan input left with no access point (DRT-1231), twice, also with the wires of every net on the 744 cells beside the 80 new ones taken off; not in the flow"

@@ -2,18 +2,18 @@ name,figure,value
 scp_tile,bench_capsule_interval_cycles,4
 scp_tile,bench_descriptor_interval_cycles,1
 scp_tile,bench_hit_latency_cycles,6
-scp_tile,cell_area_um2,4653.37
-scp_tile,core_area_um2,7719.02
-scp_tile,die_area_um2,8128.83
+scp_tile,cell_area_um2,4638.7
+scp_tile,core_area_um2,7605.58
+scp_tile,die_area_um2,7987
 scp_tile,excepted_endpoints,0
 scp_tile,exceptions,2
-scp_tile,hold_slack_ns,0.004346
+scp_tile,hold_slack_ns,0.001729
 scp_tile,period_ns,1.0666
-scp_tile,power_mw,7.14418
-scp_tile,setup_slack_ns,0.003105
+scp_tile,power_mw,7.06958
+scp_tile,setup_slack_ns,0.016901
 scp_tile,synth_cells,25822
 scp_tile,timed_endpoints,22812
-scp_tile,wire_length_um,221964
+scp_tile,wire_length_um,221308
 scp_top,bench_capsule_interval_cycles,4
 scp_top,bench_workload_window_end_ns,9446.4
 scp_top,bench_workload_window_start_ns,8870.7
