@@ -89,4 +89,4 @@ top-route-05,2026-12-22,scp_top,detailed route,-4.6,-4.6,-33.6,0,0,7906,"detaile
 top-grt-18,2026-12-22,scp_top,global route,-59.3,-94.4,-0.3,0,,7925,"top-cts of top-grt-17 with test_mode free in electrical repair, repair at global route without the wire-length cap, and the second route in a session of its own: overflow 0; tile 0's miss_req_ready on 49.8 fF of wire behind a BUFx24, 610 ps of slew; the flow keeps the wire-length cap at global route since"
 tile-route-09,2026-12-22,scp_tile,detailed route,6.5,0.0,1.7,0,0,4639,"89.37 um tile from synthesis, 10 threads, flow of this commit: tree rules off, adjustments M2 0.40 M3 0.25 M4 0.15 M5 0.15, slews repaired 20% under the limit; global route -23.5 ps (10 ps port margin), hold over 5 ps; router 11,725 to 0 in 6 passes, 12 min 42 s, 12.5 GB; ECO 1,213 SLVT swaps: -31.6 to +6.5 ps with the port margin, hold 5.5 to 1.7 ps at FF; 61.43%, aspect 1.000 (own check); SLVT 4.6% (tile-route-09.rst)"
 eco-hold-01,2026-12-22,scp_top,eco,,,-33.6,,,,"a hold ECO on the routed database (delay cells, incremental global route, detailed route in the same session), tried on a copy of top-route-05: extraction in the same session broke the wires' encoding (the router laid out 1.36 million violations on the tile's copy); with extraction in a session of its own it routed the tile's one new cell clean in two passes, but on the top the router stopped at a scan input left with no access point (DRT-1231), twice, also with the wires of every net on the 744 cells beside the 80 new ones taken off; not in the flow"
-tile-signoff-05,2026-12-22,scp_tile,signoff,16.9,,1.7,,0,4639,"signoff run signoff/scp_tile.toml -j 4 --record on tile-route-09: SIGNOFF PASS, 27 checks; setup +16.9 ps at SS (dsc_ready to dsc_data[66]_reg), hold +1.7 ps at FF (an internal path), 7.07 mW, IR 0.363% VDD and 0.267% VSS against 0.8%, die 7,987 um2 against the 7,990 goal; 13.6 minutes"
+tile-signoff-05,2026-12-22,scp_tile,sign-off,16.9,,1.7,,0,4639,"signoff run signoff/scp_tile.toml -j 4 --record on tile-route-09: SIGNOFF PASS, 27 checks; setup +16.9 ps at SS (dsc_ready to dsc_data[66]_reg), hold +1.7 ps at FF (an internal path), 7.07 mW, IR 0.363% VDD and 0.267% VSS against 0.8%, die 7,987 um2 against the 7,990 goal; about 14 minutes"
