@@ -154,9 +154,9 @@ Each chain has its own pin pair and one clock.
 =======================================  ========  =====  =======  =====================
 pins                                     clock     flops  inverts  run
 =======================================  ========  =====  =======  =====================
-``scan_in[4k+c]``, ``scan_out[4k+c]``    ``clk``   1,371  yes      tile-eco-01
+``scan_in[4k+c]``, ``scan_out[4k+c]``    ``clk``   1,371  yes      tile-route-09
 tile k (0 to 7), chain c (0 to 2)
-``scan_in[4k+3]``, ``scan_out[4k+3]``    ``clk``   1,368  no       tile-eco-01
+``scan_in[4k+3]``, ``scan_out[4k+3]``    ``clk``   1,368  no       tile-route-09
 tile k, chain 3
 ``scan_in[32]``, ``scan_out[32]``        ``clk``   1,447  yes      top-route-03
 ``scan_in[33]``, ``scan_out[33]``        ``clk``   1,441  yes      top-route-03
@@ -221,7 +221,7 @@ are also in the hand-off excerpt among the run records.
 ================================  ======================  =============================
 figure                            value                   run
 ================================  ======================  =============================
-tile's own drop, workload power   0.213% VDD, 0.241% VSS  tile-signoff-04 (tile-eco-01)
+tile's own drop, workload power   0.363% VDD, 0.267% VSS  tile-signoff-05 (tile-route-09)
 tile instances in the top, x1.25  1.82% to 2.23%          top-signoff-06 (top-route-03)
 top's own cells, x1.25            3.022% VDD, 2.575% VSS  top-signoff-06 (top-route-03)
 top's drop, denser meshes, x1     1.039% VDD, 1.045% VSS  top-ir-01 (top-route-04)
@@ -239,9 +239,11 @@ SRAMs' assumed power (see SRAM models).
 The tile abstract
 -----------------
 
-The tile is a 90.16 um square in the hand-off of tile-eco-01. It is being
-rebuilt at 89.37 um (a core of 323 rows), and the new outline's views are
-*pending* (sign-off of the rebuilt tile).
+The tile is an 89.37 um square (a core of 323 rows, 87.21 um square),
+signed off in run tile-signoff-05 on the layout of tile-route-09. The
+hand-off excerpt among the run records is still that of the 90.16 um tile
+of tile-eco-01; the hand-off of the 89.37 um tile waits for a signed-off
+top (*pending*).
 
 The abstract blocks M1 to M5 over the whole tile, except a strip of 1.08 um
 along each pin edge on that edge's pin layer: M4 on the west and east edges,
@@ -250,8 +252,9 @@ shapes are blocked, so the top reaches every pin from outside the tile. On M6
 the tile carries only its supply straps, pairs of 0.288 um VDD and VSS straps
 every 5.4 um, which are its supply pins, and M6 is otherwise open. The top's
 M7 straps land on them. So the top routes over the tiles on M6, between the
-straps, and on M7. The abstract of tile-eco-01 in the present hand-off still
-blocks M6 whole, since it was written before this change.
+straps, and on M7. The abstract of tile-eco-01 in the present hand-off excerpt
+still blocks M6 whole, since it was written before this change; that of
+tile-route-09 does not.
 
 =====  ==========================================================================  =====
 edge   pins                                                                        layer

@@ -90,3 +90,7 @@ top-grt-18,2026-12-22,scp_top,global route,-59.3,-94.4,-0.3,0,,7925,"top-cts of 
 tile-route-09,2026-12-22,scp_tile,detailed route,6.5,0.0,1.7,0,0,4639,"89.37 um tile from synthesis, 10 threads, flow of this commit: tree rules off, adjustments M2 0.40 M3 0.25 M4 0.15 M5 0.15, slews repaired 20% under the limit; global route -23.5 ps (10 ps port margin), hold over 5 ps; router 11,725 to 0 in 6 passes, 12 min 42 s, 12.5 GB; ECO 1,213 SLVT swaps: -31.6 to +6.5 ps with the port margin, hold 5.5 to 1.7 ps at FF; 61.43%, aspect 1.000 (own check); SLVT 4.6% (tile-route-09.rst)"
 eco-hold-01,2026-12-22,scp_top,eco,,,-33.6,,,,"a hold ECO on the routed database (delay cells, incremental global route, detailed route in the same session), tried on a copy of top-route-05: extraction in the same session broke the wires' encoding (the router laid out 1.36 million violations on the tile's copy); with extraction in a session of its own it routed the tile's one new cell clean in two passes, but on the top the router stopped at a scan input left with no access point (DRT-1231), twice, also with the wires of every net on the 744 cells beside the 80 new ones taken off; not in the flow"
 tile-signoff-05,2026-12-22,scp_tile,sign-off,16.9,,1.7,,0,4639,"signoff run signoff/scp_tile.toml -j 4 --record on tile-route-09: SIGNOFF PASS, 27 checks; setup +16.9 ps at SS (dsc_ready to dsc_data[66]_reg), hold +1.7 ps at FF (an internal path), 7.07 mW, IR 0.363% VDD and 0.267% VSS against 0.8%, die 7,987 um2 against the 7,990 goal; about 14 minutes"
+top-place-22,2026-12-22,scp_top,place,0.0,0.0,,,,,"one slice a stream, on tile-route-09's views, 8 threads: 42,811 cells, 57.4% (top-grt-19.rst)"
+top-cts-07,2026-12-22,scp_top,cts,0.0,0.0,0.0,,,,"from top-place-22: 1,418 repair buffers (slews 20% under the limit, test_mode free), 771 hold buffers, 50,701 cells (top-grt-19.rst)"
+top-grt-19,2026-12-22,scp_top,global route,-6.7,-20.9,-1.9,0,,,"from top-cts-07, 30 rounds, repair at global route and a second route from scratch after 80 hold cells: overflow 0, 51,672 cells; SRAM cuts 40.9, 40.4, 37.4, 21.9%; stream runs at least +191.6 ps; worst congestion bin 91% (top-grt-19.rst)"
+top-route-06,2026-12-22,scp_top,detailed route,39.0,0.0,-12.2,0,0,8127,"detailed route of top-grt-19 on tile-route-09's views, 8 threads: 9 passes, 21,384, 3,608, 2,870, 244, 38, 17, 16, 16, 0 in 53 min, 24.0 GB; ECO: 154 cells to SLVT, setup -0.9 to +39.0 ps, hold -12.2 ps at FF on 23 scan inputs behind other tiles' gated clocks left open, 100 slew pins left (tile 3's completion entries into their slice the worst, 471 ps); final and GDS written; no sign-off run"

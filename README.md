@@ -9,12 +9,13 @@ ASAP7 at 937.5 MHz as eight placements of a hardened command tile
 (`scp_tile`) and a top (`scp_top`) with four `fakeram_256x128` SRAMs and an
 APB3 register port.
 
-![The routed tile at 89.37 um, metal layers M2 to M6, run tile-route-09](runs/tile-route-09.png)
+![The top at global route on the signed-off tile's views: routing demand over free tracks, worst bin 91%, run top-grt-19](runs/top-grt-19-congestion.png)
 
 ## Status
 
 The tile is **signed off** at the 62% outline; the top is **not signed
-off**. Figures come from commit @COMMIT@ unless a row names an older run.
+off**. Figures come from the commit that carries this text, unless a row names an
+older run.
 
 - Tile. Die 89.37 um square (7,987 um2), built from an empty folder by the
   committed flow (run record tile-route-09): routed to zero router
@@ -26,7 +27,12 @@ off**. Figures come from commit @COMMIT@ unless a row names an older run.
   tile's early views routed to zero router violations (top-route-05), the
   first top to converge. On the extracted wires it reads -33.6 ps of hold at
   FF on 66 scan links between registers behind different tiles' clock
-  gates, which the flow does not yet mend. @TOPFINAL@
+  gates, which the flow does not yet mend. On the signed-off tile's views,
+  the top of this commit routes to zero router violations in nine passes
+  (top-route-06): after its ECO, setup +39.0 ps at SS, hold -12.2 ps at FF
+  on 23 scan inputs of the same kind, and 100 pins over the slew limit,
+  tile 3's and tile 7's completion-entry outputs into their slices the
+  worst. No sign-off run has been made on it.
 
 ## Targets and results
 
@@ -39,23 +45,23 @@ off**. Figures come from commit @COMMIT@ unless a row names an older run.
 | tile utilization | near-square at 62% on the routed tile | 61.43%, aspect 1.000 (`make check-tile-utilization`) | tile-route-09 |
 | tile power | | 7.07 mW | tile-signoff-05 |
 | static IR drop, tile | 0.8% of its 3% from its M6 pins | 0.363% VDD, 0.267% VSS | tile-signoff-05 |
-| core clock at SS, top | 1066.6 ps, no negative slack | @TOPSETUP@ | @TOPRUN@ |
-| hold at FF, top | no violation | @TOPHOLD@ | @TOPRUN@ |
-| top routing | zero global-route overflow, zero router violations | top-route-05 (early views): overflow 0, router 20,304 to 0 in 10 passes; @TOPROUTE@ | top-route-05, @TOPRUN@ |
-| SRAM cuts | at most 60% of tracks | 43.7, 41.7, 40.7 and 23.8% (`make check-top-cuts`) | top-grt-16 |
+| core clock at SS, top | 1066.6 ps, no negative slack | flow timing on the extracted wires, after the ECO: +39.0 ps; no sign-off run | top-route-06 |
+| hold at FF, top | no violation | flow timing: -12.2 ps on 23 scan inputs behind other tiles' gated clocks (+15.7 ps at global route on the worst of top-route-05's); no sign-off run | top-route-06 |
+| top routing | zero global-route overflow, zero router violations | on the signed-off tile's views: overflow 0, router 21,384 to 0 in 9 passes (53 min, 8 threads); 100 slew pins left | top-grt-19, top-route-06 |
+| SRAM cuts | at most 60% of tracks | 40.9, 40.4, 37.4 and 21.9% (`make check-top-cuts`) | top-grt-19 |
 | top clock tree | H-tree from the south-edge port to the eight tile clock pins | tile pins 304.8 ps at SS, spread 1.3 ps | top-cts-04 |
 | tile cells | about 26,000 | 25,822 after synthesis, 31,234 routed with 1,133 taps (`CACHE_ENTRIES` = 9) | tile-route-09 |
-| top cells, its own | about 16,000 | 31,766 after synthesis with one slice a stream; 50,011 after the tree and repair at global route, over the estimate (plan, Sizes) | top-route-05 |
+| top cells, its own | about 16,000 | 31,766 after synthesis with one slice a stream; 51,672 routed, 771 + 82 of them hold cells, over the estimate (plan, Sizes) | top-route-06 |
 | hit latency | at most 7 cycles | 6 | tile bench, every run with hits |
 | capsule interval, tile | at most 4.0 cycles | 4.000 | tile bench, workload |
 | capsule interval, worst tile at the top | at most 4.0 cycles | 4.000 | top bench, workload |
 | descriptor interval on a hit | at most 1.0 cycle | 1.000 | tile bench, workload |
-| SLVT share | at most 25% of cells | tile 4.6% | tile-route-09 |
+| SLVT share | at most 25% of cells | tile 4.58% (`make check-slvt`); top 0.3% after its ECO (the flow's report) | tile-route-09, top-route-06 |
 | channels between tiles | plain, at most 10 um | 9.920 um; the check fails on any cell between two tiles' facing edges | top-route-03 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | tile-signoff-05, `make coverage-top` |
-| scan shift | every chain flushed | tile: 4 chains, 5,481 flops; top: 42 chains, 56,921 flops, pass | tile-route-05, top-route-02 |
+| scan shift | every chain flushed | tile: 4 chains, 5,481 flops, pass (`make scan-shift-tile`); top: not run on a routed top since top-route-02 | tile-route-09 |
 | static IR drop, whole | 3% per rail at 1.25 x peak | every tile instance 0.765 to 1.049%, the top's own cells 1.299% and 1.307% (`make ir-instances`), on a top with router violations | top-ir-01 (top-route-04) |
-| routing layers | tile M1 to M5, top to M7 | tile routed on M2 to M5 (M6 power only), top on M2 to M7 | tile-route-09, top-route-05 |
+| routing layers | tile M1 to M5, top to M7 | tile routed on M2 to M5 (M6 power only), top on M2 to M7 | tile-route-09, top-route-06 |
 
 Figures before detailed routing rest on estimated wires. A run named in
 the table is in runs/runs.csv, and the runs that decided something have a
@@ -86,6 +92,11 @@ stands in `signoff/pending` with its figure):
   neighbouring cell's nets routed again (runs.csv, eco-hold-01). It is not
   in the flow. The ECO stage of the top swaps cells for setup and slew and
   leaves a hold miss for sign-off to report.
+- Slew at the top: 100 pins over the limit on top-route-06, the worst (up
+  to 471 ps against 320 ps) on tile 3's completion-entry outputs into their
+  slice, behind the BUFx4 that the flow puts beside each tile output. The
+  ECO swapped the drivers of the 27 nets over the limit to SLVT, 19 of them
+  those BUFx4, which was not enough; a larger buffer or a repeater needs a routing change.
 - The top's full sign-off on the final databases: DRC, LVS with every tile's
   and SRAM's supply joined, the macros check on the tile's abstract, port
   skew (174 ps against 53.3 ps in top-signoff-06), the `pclk` tree's slew
