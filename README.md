@@ -32,7 +32,9 @@ older run.
   (top-route-06): after its ECO, setup +39.0 ps at SS, hold -12.2 ps at FF
   on 23 scan inputs of the same kind, and 100 pins over the slew limit,
   tile 3's and tile 7's completion-entry outputs into their slices the
-  worst. No sign-off run has been made on it.
+  worst. Sign-off's slack and electrical checks alone on it (top-signoff-07)
+  find setup met at every corner, hold -12.2 ps at FF on 22 scan inputs and
+  96 pins over the slew limit at SS; no full sign-off run has been made.
 
 ## Targets and results
 
@@ -45,8 +47,8 @@ older run.
 | tile utilization | near-square at 62% on the routed tile | 61.43%, aspect 1.000 (`make check-tile-utilization`) | tile-route-09 |
 | tile power | | 7.07 mW | tile-signoff-05 |
 | static IR drop, tile | 0.8% of its 3% from its M6 pins | 0.363% VDD, 0.267% VSS | tile-signoff-05 |
-| core clock at SS, top | 1066.6 ps, no negative slack | flow timing on the extracted wires, after the ECO: +39.0 ps; no sign-off run | top-route-06 |
-| hold at FF, top | no violation | flow timing: -12.2 ps on 23 scan inputs behind other tiles' gated clocks (+15.7 ps at global route on the worst of top-route-05's); no sign-off run | top-route-06 |
+| core clock at SS, top | 1066.6 ps, no negative slack | sign-off's slack check alone: setup met at SS, TT and FF in both modes (+39.0 ps in the flow's timing) | top-signoff-07 on top-route-06 |
+| hold at FF, top | no violation | sign-off's slack check alone: -12.2 ps at FF on 22 of 21,724 endpoints, -5.8 ps at SS on one, all scan inputs | top-signoff-07 on top-route-06 |
 | top routing | zero global-route overflow, zero router violations | on the signed-off tile's views: overflow 0, router 21,384 to 0 in 9 passes (53 min, 8 threads); 100 slew pins left | top-grt-19, top-route-06 |
 | SRAM cuts | at most 60% of tracks | 40.9, 40.4, 37.4 and 21.9% (`make check-top-cuts`) | top-grt-19 |
 | top clock tree | H-tree from the south-edge port to the eight tile clock pins | tile pins 304.8 ps at SS, spread 1.3 ps | top-cts-04 |
@@ -92,7 +94,8 @@ stands in `signoff/pending` with its figure):
   neighbouring cell's nets routed again (runs.csv, eco-hold-01). It is not
   in the flow. The ECO stage of the top swaps cells for setup and slew and
   leaves a hold miss for sign-off to report.
-- Slew at the top: 100 pins over the limit on top-route-06, the worst (up
+- Slew at the top: 96 pins over the limit at SS on top-route-06
+  (top-signoff-07), the worst (up
   to 471 ps against 320 ps) on tile 3's completion-entry outputs into their
   slice, behind the BUFx4 that the flow puts beside each tile output. The
   ECO swapped the drivers of the 27 nets over the limit to SLVT, 19 of them
