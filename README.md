@@ -14,11 +14,11 @@ APB3 register port.
 ## Status
 
 The tile is **signed off** at the 62% outline; the top is **not signed
-off**. Figures come from the commit that carries this text, unless a row names an
-older run.
+off**. Figures come from the commit that carries this text, unless a row
+names an older run.
 
-- Tile. Die 89.37 um square (7,987 um2), built from an empty folder by the
-  committed flow (run record tile-route-09): routed to zero router
+- Tile. Die 89.37 um square (7,987 um2), built by the flow of this commit
+  from synthesis (run record tile-route-09): routed to zero router
   violations, mended by its ECO, 61.43% utilization at aspect 1.000.
   `signoff run signoff/scp_tile.toml -j 4 --record` gives SIGNOFF PASS,
   27 checks (run tile-signoff-05).
