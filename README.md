@@ -100,6 +100,11 @@ stands in `signoff/pending` with its figure):
   slice, behind the BUFx4 that the flow puts beside each tile output. The
   ECO swapped the drivers of the 27 nets over the limit to SLVT, 19 of them
   those BUFx4, which was not enough; a larger buffer or a repeater needs a routing change.
+- The top's routing at the tile pins: sign-off's routing check on
+  top-route-06 finds 4,592 M4 and 4,538 M5 end-of-line keep-out violations
+  between the top's wires at the tile pins and the tile's abstract, which
+  the router did not see, since it routes with the tile blocked whole on M4
+  and M5 (top-signoff-07).
 - The top's full sign-off on the final databases: DRC, LVS with every tile's
   and SRAM's supply joined, the macros check on the tile's abstract, port
   skew (174 ps against 53.3 ps in top-signoff-06), the `pclk` tree's slew
