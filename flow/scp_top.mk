@@ -37,7 +37,14 @@ TOP_PLACE_PAD_SITES := 0
 # Tie cells beside their loads, a buffer on every tile output, and at most
 # 150 um of wire between repeaters: in top-grt-13 the stream runs kept
 # unbuffered stretches of 180 to 320 um
-TOP_PLACE_REPAIR := SEPARATE_TIES=1 BUFFER_BLOCK_OUTPUTS=scp_tile REPAIR_MAX_WIRE_UM=150
+# The tile's tied outputs get repeaters at most 75 um apart (place_detail.tcl),
+# since repair_design leaves a constant net as it is.
+TOP_PLACE_REPAIR := SEPARATE_TIES=1 BUFFER_BLOCK_OUTPUTS=scp_tile REPAIR_MAX_WIRE_UM=150 TIED_REPEATER_UM=75
+# Electrical repair keeps each net to this many loads, as on the tile: on
+# top-route-06 a BUFx10 drove 79 loads and a BUFx5 56 over 50 to 60 um, and
+# read 384 and 357 ps of slew against 320 ps once the routed wires were
+# extracted (top-signoff-07).
+TOP_MAX_FANOUT := 24
 # Electrical repair after the tree and at global route keeps slews 20%
 # under the limit, for the routed wires, as on the tile (tile-route-09).
 TOP_REPAIR_SLEW_MARGIN := 20
@@ -69,7 +76,7 @@ top_env = $(common_env) DESIGN=scp_top LEVEL_DIR=$(TOP_DIR) \
 	TILE_COLUMN_PITCH_UM=$(TILE_COLUMN_PITCH_UM) SPINE_HEIGHT_UM=$(SPINE_HEIGHT_UM) \
 	SRAM_COLUMN_UM=$(SRAM_COLUMN_UM) SRAM_MOUTH_CLEARANCE_UM=$(SRAM_MOUTH_CLEARANCE_UM) MACRO_ROW_HALO_UM=2 \
 	M7_STRAP_PITCH_UM=$(TOP_M7_STRAP_PITCH_UM) MAX_ROUTING_LAYER=M7 PLACE_DENSITY=$(TOP_PLACE_DENSITY) PLACE_PAD_SITES=$(TOP_PLACE_PAD_SITES) PLACE_REACH_UM=$(TOP_PLACE_REACH_UM) $(TOP_PLACE_REPAIR) \
-	SCAN_CHAINS="$(TOP_SCAN_CHAINS)" SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) EDGE_SLICES=$(TOP_EDGE_SLICES) REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) \
+	SCAN_CHAINS="$(TOP_SCAN_CHAINS)" SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) EDGE_SLICES=$(TOP_EDGE_SLICES) REPAIR_SLEW_MARGIN=$(TOP_REPAIR_SLEW_MARGIN) MAX_FANOUT=$(TOP_MAX_FANOUT) \
 	SYNC_FIRST_STAGE='(\.meta(\[\d+\])?|\.stage1_n)_reg$$'
 
 # clock tree and routing
@@ -98,7 +105,14 @@ TOP_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.15 M4 0.2 M5 0.05 M6 0.0 M7 0.05
 # non-default rules are taken off before global routing: where overflow
 # remained, the router dropped them net by net and started its rounds again
 # after each.
-TOP_GRT_SETTINGS := GRT_ROUNDS=30 GRT_ALLOW_CONGESTION=1 GRT_REPAIR=1 GRT_REPAIR_DESIGN=1 GRT_HOLD_MARGIN_PS=5 DROP_CLOCK_NDR=1 DRT_END_ITER=64 \
+# The hold repair on the new routes keeps 25 ps: on top-route-06 the scan
+# links between the register tree and other quarters' gated branches went
+# from +10 ps (the first route's margin) to -19.9 ps on the new routes, and
+# from -1.9 ps after the second route (repaired to 5 ps) to -12.2 ps on the
+# extracted wires at FF (top-signoff-07), swings of 10 to 30 ps between
+# routes of the same cells.
+TOP_GRT_HOLD_MARGIN_PS := 25
+TOP_GRT_SETTINGS := GRT_ROUNDS=30 GRT_ALLOW_CONGESTION=1 GRT_REPAIR=1 GRT_REPAIR_DESIGN=1 GRT_HOLD_MARGIN_PS=$(TOP_GRT_HOLD_MARGIN_PS) DROP_CLOCK_NDR=1 DRT_END_ITER=64 \
 	DRT_BLOCKED_MASTER=scp_tile DRT_BLOCKED_LAYERS="M4 M5"
 MACRO_LEFS_scp_top = $(SRAM_LEF) $(TILE_VIEWS)/scp_tile.lef
 

@@ -9,11 +9,21 @@
 # the tile on M6 between the straps, and on M7 (plan, "Changes after the
 # first full pass", C2).
 #
+# A shape of the tile's that touches a pin is that pin's own wire. Blocked
+# up to the pin's edge, it stood as another net's metal in front of the
+# end of every top wire that met the pin, and sign-off's routing check read
+# 4,592 M4 and 4,538 M5 end-of-line keep-out violations there, at every pin
+# of every tile (top-signoff-07), which the tile's own layout does not
+# have. Such a shape is blocked only beyond a clearance round the pin,
+# larger than the keep-out's 0.048 um reach beyond a line end on M4 and M5
+# (technology LEF, LEF58_EOLKEEPOUT) and the 0.04 um end-of-line spacing.
+#
 # usage: abstract_lef.py RAW_LEF EXACT_LEF STRIP_UM OUT_LEF
 import re
 import sys
 
 raw_path, exact_path, strip, out_path = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4]
+PIN_CLEARANCE_UM = 0.06
 raw = open(raw_path).read()
 width, height = (float(v) for v in re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", raw).groups())
 
@@ -34,6 +44,15 @@ def rects_by_layer(text):
 
 def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def touch(a, b):
+    """a and b overlap or abut, on the same layer: one piece of metal."""
+    return a[0] <= b[2] + 1e-6 and b[0] <= a[2] + 1e-6 and a[1] <= b[3] + 1e-6 and b[1] <= a[3] + 1e-6
+
+
+def bloat(a, d):
+    return (a[0] - d, a[1] - d, a[2] + d, a[3] + d)
 
 
 def clip(a, b):
@@ -119,7 +138,8 @@ for n in range(1, 7):
         lines.append(f"     RECT {strip:g} 0 {width - strip:g} {height:g} ;")
     else:
         lines.append(f"     RECT 0 0 {width:g} {height - strip:g} ;")
-    # the tile's own shapes inside the strips, less the pins that they touch
+    # the tile's own shapes inside the strips, less the pins that they touch,
+    # and less a clearance round each pin on a shape that touches it
     kept = 0
     for area in strips[layer]:
         for rect in exact_obs.get(layer, []):
@@ -127,7 +147,10 @@ for n in range(1, 7):
                 continue
             pieces = [clip(rect, area)]
             for pin in pins[layer]:
-                pieces = [p for piece in pieces for p in subtract(piece, pin)]
+                cut = pin
+                if any(touch(piece, pin) for piece in pieces):
+                    cut = bloat(pin, PIN_CLEARANCE_UM)
+                pieces = [p for piece in pieces for p in subtract(piece, cut)]
             for p in pieces:
                 if p[2] - p[0] > 1e-6 and p[3] - p[1] > 1e-6:
                     lines.append(f"     RECT {p[0]:.4f} {p[1]:.4f} {p[2]:.4f} {p[3]:.4f} ;")

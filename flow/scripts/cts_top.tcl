@@ -196,6 +196,48 @@ foreach inst [$block getInsts] {
     incr mended
 }
 puts "cts_top: $mended cloned clock gates connected to their original's clock net"
+
+# A clone's gated net was not among the nets that the builder was given, so
+# it gets no tree: on top-route-06 the ICGx1 of a clone of the APB setup
+# gate drove its 20 registers straight, and their clock pins read 141.8 ps
+# of slew at TT against 60 ps (top-signoff-08). Each clock gate that drives
+# more than a few registers straight gets one BUFx12 at their centre.
+estimate_parasitics -placement
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sinks 0
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} {
+            continue
+        }
+        # a buffer, inverter or gate below it: the net has a tree
+        if {[regexp {^(BUF|INV|ICG|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+            set sinks -1
+            break
+        }
+        lassign [$iterm getAvgXY] - px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+        incr sinks
+    }
+    if {$sinks <= 4} {
+        continue
+    }
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx12_ASAP7_75t_L \
+        -location [list [expr {double($x) / $sinks / $dbu}] [expr {double($y) / $sinks / $dbu}]] \
+        -buffer_name gate_tree -net_name gate_tree
+    incr gate_buffers
+}
+puts "cts_top: $gate_buffers clock gates that drove their registers straight buffered"
 estimate_parasitics -placement
 
 # The builder leaves leaf wires of up to 200 um between scattered flops,
