@@ -163,7 +163,7 @@ $(TILE_DIR)/6_3_cts.odb: $(TILE_DIR)/6_2_restitch.odb flow/scripts/cts_repair.tc
 $(TILE_DIR)/7_1_repaired.odb: $(TILE_DIR)/6_3_cts.odb flow/scripts/route_global.tcl
 	$(call stage,7_1_grt,$(tile_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_global.tcl)
 
-$(TILE_DIR)/7_1_grt.odb: $(TILE_DIR)/7_1_repaired.odb flow/scripts/route_global_again.tcl
+$(TILE_DIR)/7_1_grt.odb: $(TILE_DIR)/7_1_repaired.odb flow/scripts/route_global_again.tcl flow/scripts/scan_links.tcl
 	$(call stage,7_1_grt_again,$(tile_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_global_again.tcl)
 
 $(TILE_DIR)/7_2_routed.odb: $(TILE_DIR)/7_1_grt.odb flow/scripts/route_detail.tcl

@@ -105,14 +105,20 @@ TOP_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.15 M4 0.2 M5 0.05 M6 0.0 M7 0.05
 # non-default rules are taken off before global routing: where overflow
 # remained, the router dropped them net by net and started its rounds again
 # after each.
-# The hold repair on the new routes keeps 25 ps: on top-route-06 the scan
-# links between the register tree and other quarters' gated branches went
-# from +10 ps (the first route's margin) to -19.9 ps on the new routes, and
-# from -1.9 ps after the second route (repaired to 5 ps) to -12.2 ps on the
-# extracted wires at FF (top-signoff-07), swings of 10 to 30 ps between
-# routes of the same cells.
-TOP_GRT_HOLD_MARGIN_PS := 25
-TOP_GRT_SETTINGS := GRT_ROUNDS=30 GRT_ALLOW_CONGESTION=1 GRT_REPAIR=1 GRT_REPAIR_DESIGN=1 GRT_HOLD_MARGIN_PS=$(TOP_GRT_HOLD_MARGIN_PS) DROP_CLOCK_NDR=1 DRT_END_ITER=64 \
+# The hold repair on the new routes keeps 10 ps, and 25 ps on registers
+# whose scan input comes from another clock leaf, a port or a tile
+# (scan_links.tcl, 1,414 registers): on top-route-06 such links between the
+# register tree and other quarters' gated branches went from +10 ps (the
+# first route's margin) to -19.9 ps on the new routes, and from -1.9 ps
+# after the second route (repaired to 5 ps) to -12.2 ps on the extracted
+# wires at FF (top-signoff-07), swings of 10 to 30 ps between routes of the
+# same cells. A margin of 25 ps on every register found 11,408 endpoints
+# under it, most of them links within one leaf at 15 to 25 ps, which the
+# extracted wires read there too (top-signoff-08), and its repair had not
+# ended after 20 minutes.
+TOP_GRT_HOLD_MARGIN_PS := 10
+TOP_GRT_CROSS_LEAF_HOLD_PS := 15
+TOP_GRT_SETTINGS := GRT_ROUNDS=30 GRT_ALLOW_CONGESTION=1 GRT_REPAIR=1 GRT_REPAIR_DESIGN=1 GRT_HOLD_MARGIN_PS=$(TOP_GRT_HOLD_MARGIN_PS) GRT_CROSS_LEAF_HOLD_PS=$(TOP_GRT_CROSS_LEAF_HOLD_PS) DROP_CLOCK_NDR=1 DRT_END_ITER=64 \
 	DRT_BLOCKED_MASTER=scp_tile DRT_BLOCKED_LAYERS="M4 M5"
 MACRO_LEFS_scp_top = $(SRAM_LEF) $(TILE_VIEWS)/scp_tile.lef
 
@@ -187,7 +193,7 @@ $(TOP_DIR)/6_3_cts.odb: $(TOP_DIR)/6_2_restitch.odb flow/scripts/cts_repair.tcl
 $(TOP_DIR)/7_1_repaired.odb: $(TOP_DIR)/6_3_cts.odb flow/scripts/route_global.tcl
 	$(call stage,7_1_grt,$(top_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_global.tcl)
 
-$(TOP_DIR)/7_1_grt.odb: $(TOP_DIR)/7_1_repaired.odb flow/scripts/route_global_again.tcl
+$(TOP_DIR)/7_1_grt.odb: $(TOP_DIR)/7_1_repaired.odb flow/scripts/route_global_again.tcl flow/scripts/scan_links.tcl
 	$(call stage,7_1_grt_again,$(top_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_global_again.tcl)
 
 $(TOP_DIR)/7_2_routed.odb: $(TOP_DIR)/7_1_grt.odb flow/scripts/route_detail.tcl flow/scripts/route_detail_procs.tcl

@@ -95,3 +95,6 @@ top-cts-07,2026-12-22,scp_top,cts,0.0,0.0,0.0,,,,"from top-place-22: 1,418 repai
 top-grt-19,2026-12-22,scp_top,global route,-6.7,-20.9,-1.9,0,,,"from top-cts-07, 30 rounds, repair at global route and a second route from scratch after 80 hold cells: overflow 0, 51,672 cells; SRAM cuts 40.9, 40.4, 37.4, 21.9%; stream runs at least +191.6 ps; worst congestion bin 91% (top-grt-19.rst)"
 top-route-06,2026-12-22,scp_top,detailed route,39.0,0.0,-12.2,0,0,8127,"detailed route of top-grt-19 on tile-route-09's views, 8 threads: 9 passes, 21,384, 3,608, 2,870, 244, 38, 17, 16, 16, 0 in 53 min, 24.0 GB; ECO: 154 cells to SLVT, setup -0.9 to +39.0 ps, hold -12.2 ps at FF on 23 scan inputs behind other tiles' gated clocks left open, 100 slew pins left (tile 3's completion entries into their slice the worst, 471 ps); final and GDS written; no sign-off run"
 top-signoff-07,2026-12-22,scp_top,sign-off,,,-12.2,,,,"signoff run --only slack,electrical,routing -j 5 on top-route-06 (own --out, not recorded): slack fails on hold alone (-12.2 ps at FF on 22 of 21,724 endpoints, -5.8 ps at SS on scan_in[37] to a tile 7 slice's SI, -2.4 ps at TT), setup met at every corner and mode, and the setup, output-setup and capacitance pending rows have nothing left under them; electrical fails on 96 slew pins at SS (0.471 ns worst); routing open under its pending row: 4,592 M4 and 4,538 M5 end-of-line keep-out violations between the top's wires at the tile pins and the tile's abstract, 5 of 7 items pass"
+top-signoff-08,2026-12-23,scp_top,sign-off,39.0,,-12.2,,0,8127,"signoff run -j 6 on top-route-06 (own --out, not recorded), 85 min: FAIL, 21 passed; drc and lvs failed only on their stale pending rows (the deck's 219,818 markers in 270 windows all lie in 17 rules that stock blocks break too; no short), clocks: port skew within its limit, clock slew 141.8 ps at TT on the 20 registers of a cloned APB setup gate that drove them straight; ir passes; levels wants the tile's own run on its GDS; routing, slack (hold -12.2 ps at FF) and electrical (96 slew pins) open as in top-signoff-07; macros open since the tile's abstract was rewritten during the run"
+top-signoff-09,2026-12-23,scp_top,sign-off,,,,,,,"signoff run --only routing -j 4 on top-route-06's DEF read into a scratch database with the tile abstract that clears its own metal round each pin (own --out, not recorded): routing 6 of 6 pass, the 9,130 end-of-line keep-out violations at the tile pins gone with no wire changed"
+scan-shift-top-01,2026-12-23,scp_top,scan shift,,,,,,,"make scan-shift-top on top-route-06's final database (own folder): 42 chains, 53,521 flops (9,673 of them the top's own), 1,467 shifts, PASS, about 25 minutes"

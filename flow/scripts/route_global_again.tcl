@@ -30,6 +30,23 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
 # cells legalized (tile-grt-08).
 if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
     estimate_parasitics -global_routing
+    # A level may give registers whose scan input comes from another clock
+    # leaf, a port or a block (scan_links.tcl) this much more hold margin, as
+    # clock uncertainty at their clock pins, which takes the place of the
+    # clock's own there.
+    if {[info exists ::env(GRT_CROSS_LEAF_HOLD_PS)] && ![info exists ::env(GRT_HOLD_PASS)]} {
+        set file [open $::env(SDC)]
+        set text [read $file]
+        close $file
+        if {![regexp {set_clock_uncertainty -hold (\S+) \[get_clocks clk\]} $text -> uncertainty]} {
+            error "route_global_again: no hold uncertainty for clk in $::env(SDC)"
+        }
+        source flow/scripts/scan_links.tcl
+        set pins [cross_leaf_scan_clock_pins]
+        set_clock_uncertainty -hold [expr {$uncertainty + $::env(GRT_CROSS_LEAF_HOLD_PS)}] [get_pins $pins]
+        puts "route_global_again: [llength $pins] registers with a scan input from another clock leaf, a port or a block\
+            get $::env(GRT_CROSS_LEAF_HOLD_PS) ps more hold margin"
+    }
     set hold [sta::worst_slack_cmd min]
     set hold_margin [expr {[info exists ::env(GRT_HOLD_MARGIN_PS)] ? $::env(GRT_HOLD_MARGIN_PS) : 0}]
     if {[info exists ::env(GRT_HOLD_PASS)]} {
