@@ -98,3 +98,4 @@ top-signoff-07,2026-12-22,scp_top,sign-off,,,-12.2,,,,"signoff run --only slack,
 top-signoff-08,2026-12-23,scp_top,sign-off,39.0,,-12.2,,0,8127,"signoff run -j 6 on top-route-06 (own --out, not recorded), 85 min: FAIL, 21 passed; drc and lvs failed only on their stale pending rows (the deck's 219,818 markers in 270 windows all lie in 17 rules that stock blocks break too; no short), clocks: port skew within its limit, clock slew 141.8 ps at TT on the 20 registers of a cloned APB setup gate that drove them straight; ir passes; levels wants the tile's own run on its GDS; routing, slack (hold -12.2 ps at FF) and electrical (96 slew pins) open as in top-signoff-07; macros open since the tile's abstract was rewritten during the run"
 top-signoff-09,2026-12-23,scp_top,sign-off,,,,,,,"signoff run --only routing -j 4 on top-route-06's DEF read into a scratch database with the tile abstract that clears its own metal round each pin (own --out, not recorded): routing 6 of 6 pass, the 9,130 end-of-line keep-out violations at the tile pins gone with no wire changed"
 scan-shift-top-01,2026-12-23,scp_top,scan shift,,,,,,,"make scan-shift-top on top-route-06's final database (own folder): 42 chains, 53,521 flops (9,673 of them the top's own), 1,467 shifts, PASS, about 25 minutes"
+tile-signoff-06,2026-12-23,scp_tile,sign-off,16.9,,1.7,,0,4639,"signoff run signoff/scp_tile.toml -j 4 --record on the tile of tile-route-09, whose flow files changed since only where the tile's stages do not reach them (the top's block outputs, clock gates and scan links): SIGNOFF PASS, 27 checks, the same figures as tile-signoff-05; about 14 minutes"
