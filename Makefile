@@ -7,7 +7,7 @@ SIGNOFF_JOBS ?= 8
 .DEFAULT_GOAL := test
 
 include flow/flow.mk
-include checks/own.mk checks/scan_shift.mk checks/levels.mk checks/cuts.mk checks/handoff.mk
+include checks/own.mk checks/scan_shift.mk checks/handoff.mk checks/levels.mk checks/cuts.mk
 -include model/model.mk
 
 # ------------------------------------------------------------ checks in CI

@@ -1,5 +1,6 @@
 # Hand-off views and reports for chip integration
 
+STA ?= sta
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_SESSIONS := func_SS func_FF shift_SS shift_FF

@@ -166,7 +166,7 @@ $(TILE_DIR)/7_1_repaired.odb: $(TILE_DIR)/6_3_cts.odb flow/scripts/route_global.
 $(TILE_DIR)/7_1_grt.odb: $(TILE_DIR)/7_1_repaired.odb flow/scripts/route_global_again.tcl flow/scripts/scan_links.tcl
 	$(call stage,7_1_grt_again,$(tile_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_global_again.tcl)
 
-$(TILE_DIR)/7_2_routed.odb: $(TILE_DIR)/7_1_grt.odb flow/scripts/route_detail.tcl
+$(TILE_DIR)/7_2_routed.odb: $(TILE_DIR)/7_1_grt.odb flow/scripts/route_detail.tcl flow/scripts/route_detail_procs.tcl
 	$(call stage,7_2_route,$(tile_routed_env) CLOCK_TREE_BUILT=1 INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/route_detail.tcl)
 
 $(TILE_DIR)/7_2_route.odb: $(TILE_DIR)/7_2_routed.odb flow/scripts/route_fill.tcl

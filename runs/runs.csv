@@ -99,3 +99,11 @@ top-signoff-08,2026-12-23,scp_top,sign-off,39.0,,-12.2,,0,8127,"signoff run -j 6
 top-signoff-09,2026-12-23,scp_top,sign-off,,,,,,,"signoff run --only routing -j 4 on top-route-06's DEF read into a scratch database with the tile abstract that clears its own metal round each pin (own --out, not recorded): routing 6 of 6 pass, the 9,130 end-of-line keep-out violations at the tile pins gone with no wire changed"
 scan-shift-top-01,2026-12-23,scp_top,scan shift,,,,,,,"make scan-shift-top on top-route-06's final database (own folder): 42 chains, 53,521 flops (9,673 of them the top's own), 1,467 shifts, PASS, about 25 minutes"
 tile-signoff-06,2026-12-23,scp_tile,sign-off,16.9,,1.7,,0,4639,"signoff run signoff/scp_tile.toml -j 4 --record on the tile of tile-route-09, whose flow files changed since only where the tile's stages do not reach them (the top's block outputs, clock gates and scan links): SIGNOFF PASS, 27 checks, the same figures as tile-signoff-05; about 14 minutes"
+top-place-23,2026-12-23,scp_top,place,0.0,0.0,,,,,"as top-place-22 with the tile abstract that clears its own metal round each pin, 188 repeaters at most 75 um apart on the tile's tied outputs and a fanout cap of 24, 8 threads: 43,428 cells, 57.4% (top-grt-20.rst)"
+top-cts-08,2026-12-23,scp_top,cts,0.0,0.0,0.0,,,,"from top-place-23, with a BUFx12 below the one cloned clock gate that drove its registers straight: 1,528 repair buffers, 3,953 hold buffers on 4,431 endpoints at +0.5% area (771 at +0.6% in top-cts-07, on about as many endpoints; the cause of the difference in cell choice not read), 51,114 cells (top-grt-20.rst)"
+top-grt-20,2026-12-23,scp_top,global route,-31.3,-49.8,-5.7,0,,,"from top-cts-08; hold repair on the new routes to 10 ps, and 25 ps on 1,414 registers with a scan input from another clock leaf, a port or a tile: 197 endpoints, 35 hold buffers; second route from scratch: overflow 0, 52,776 cells; worst setup -31.3 ps in the register block (address_q to acknowledge_read_data); SRAM cuts 41.4, 43.0, 37.5, 22.0% (make check-top-cuts); a margin of 25 ps on every register was tried first and stopped: 11,408 endpoints under it, its repair not ended after 20 minutes (top-grt-20.rst)"
+top-route-07,2026-12-23,scp_top,detailed route,27.6,0.0,-6.4,0,0,8141,"detailed route of top-grt-20, 8 threads: 21,556 to 0 in 9 passes, 52.5 min, 24.1 GB peak; ECO 202 cells to SLVT: setup -22.7 to +27.6 ps, hold -6.4 ps at FF left open, 27 to 15 slew pins (the worst 425.9 ps at g_merge[1] tile_data[374]_reg/D); whole top from the floorplan in about 1 h 50 min"
+top-signoff-10,2026-12-23,scp_top,sign-off,26.6,,-6.4,,0,8141,"signoff run signoff/scp_top.toml -j 11 --record on top-route-07, about 48 min: FAIL, 24 passed (drc, lvs, ir 0.820% VDD and 0.895% VSS, power 97.9 mW, levels among them); clocks failed on port skew (76.3 ps at SS against 53.3 ps, 6 registers) and clock slew (79.2 ps at TT, 3 pins); macros and routing failed only on stale pending rows; open: hold -6.4 ps at FF on 3 endpoints, 15 slew pins (top-route-07.rst)"
+scan-shift-top-02,2026-12-23,scp_top,scan shift,,,,,,,"make scan-shift-top on top-route-07: 42 chains, 53,521 flops, 1,467 shifts, PASS"
+top-ir-02,2026-12-23,scp_top,ir,,,,,,,"make ir-instances on top-signoff-10 and tile-signoff-06: every instance within 3% at 1.25 x workload power, tile 0 the worst at 1.232% VDD, the top's own cells 1.025% VDD and 1.119% VSS"
+flat-03,2026-12-23,scp_top,flat timing,-71.3,,-6.4,,,,"make flat-timing on top-signoff-10 and tile-signoff-06: func SS setup -71.3 ps (tile 0's miss_req_ns[3] to u_miss_arbiter.u_sram_gate ENA, round trip -54.3 ps), func FF hold -6.4 ps and -1.1 ps on scan_in[11] into tile 2; the top alone on the tile's view reads +26.6 ps setup"

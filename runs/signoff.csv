@@ -15,18 +15,19 @@ scp_tile,synth_cells,25822
 scp_tile,timed_endpoints,22812
 scp_tile,wire_length_um,221308
 scp_top,bench_capsule_interval_cycles,4
-scp_top,bench_workload_window_end_ns,9446.4
-scp_top,bench_workload_window_start_ns,8870.7
-scp_top,cell_area_um2,9371.7
-scp_top,core_area_um2,133366
+scp_top,bench_workload_window_end_ns,9443.2
+scp_top,bench_workload_window_start_ns,8869.7
+scp_top,cell_area_um2,8141.47
+scp_top,core_area_um2,132278
 scp_top,die_area_um2,135000
-scp_top,excepted_endpoints,369
-scp_top,exceptions,16
-scp_top,hold_slack_ns,-0.106883
+scp_top,excepted_endpoints,453
+scp_top,exceptions,18
+scp_top,hold_slack_ns,-0.00637
 scp_top,max_delays_ns,1.0666
+scp_top,multicycles,3
 scp_top,period_ns,1.0666
-scp_top,power_mw,102.881
-scp_top,setup_slack_ns,-0.372977
-scp_top,synth_cells,40748
-scp_top,timed_endpoints,60015
-scp_top,wire_length_um,1.37919e+06
+scp_top,power_mw,97.901
+scp_top,setup_slack_ns,0.026626
+scp_top,synth_cells,31754
+scp_top,timed_endpoints,46351
+scp_top,wire_length_um,1.24048e+06

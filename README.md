@@ -9,32 +9,30 @@ ASAP7 at 937.5 MHz as eight placements of a hardened command tile
 (`scp_tile`) and a top (`scp_top`) with four `fakeram_256x128` SRAMs and an
 APB3 register port.
 
-![The top at global route on the signed-off tile's views: routing demand over free tracks, worst bin 91%, run top-grt-19](runs/top-grt-19-congestion.png)
+![The routed top of top-route-07: eight tiles in two rows facing the spine, the SRAM groups east in the spine (make top-final-image)](runs/top-route-07.png)
 
 ## Status
 
 The tile is **signed off** at the 62% outline; the top is **not signed
-off**. Figures come from the commit that carries this text, unless a row
-names an older run.
+off**: its full sign-off on the final databases fails on five items, listed
+below and in `signoff/pending`. Figures come from the commit that carries
+this text, unless a row names an older run.
 
-- Tile. Die 89.37 um square (7,987 um2), built by the flow of this commit
-  from synthesis (run record tile-route-09): routed to zero router
-  violations, mended by its ECO, 61.43% utilization at aspect 1.000.
-  `signoff run signoff/scp_tile.toml -j 4 --record` gives SIGNOFF PASS,
-  27 checks (run tile-signoff-05).
-- Top. With one register slice a stream, the SRAM groups level with
-  columns 2 and 3 and the tile's abstract open on M6, a top built on the
-  tile's early views routed to zero router violations (top-route-05), the
-  first top to converge. On the extracted wires it reads -33.6 ps of hold at
-  FF on 66 scan links between registers behind different tiles' clock
-  gates, which the flow does not yet mend. On the signed-off tile's views,
-  the top of this commit routes to zero router violations in nine passes
-  (top-route-06): after its ECO, setup +39.0 ps at SS, hold -12.2 ps at FF
-  on 23 scan inputs of the same kind, and 100 pins over the slew limit,
-  tile 3's and tile 7's completion-entry outputs into their slices the
-  worst. Sign-off's slack and electrical checks alone on it (top-signoff-07)
-  find setup met at every corner, hold -12.2 ps at FF on 22 scan inputs and
-  96 pins over the slew limit at SS; no full sign-off run has been made.
+- Tile. Die 89.37 um square (7,987 um2), built by the committed flow from
+  synthesis (tile-route-09): routed to zero router violations, mended by
+  its ECO, 61.43% utilization at aspect 1.000. `signoff run
+  signoff/scp_tile.toml -j 4 --record` gives SIGNOFF PASS, 27 checks
+  (tile-signoff-05, and again tile-signoff-06).
+- Top. `make top-gds` on the signed-off tile's views builds the top from
+  the floorplan to GDS in about 1 h 50 min on eight threads: global route
+  with no overflow (top-grt-20), 21,556 router violations to 0 in nine
+  passes (top-route-07). Its full sign-off (top-signoff-10, about 48 min)
+  passes 24 checks, drc, lvs, ir, power and the tile's abstract among them,
+  and misses on hold (-6.4 ps at FF on 3 of 21,724 endpoints), slew (15
+  pins at SS), port-register skew (76.3 ps against 53.3 ps on 6 registers)
+  and clock slew (79.2 ps against 60 ps on 3 pins). Flat timing across the
+  tile boundaries reads a setup miss of -71.3 ps that the top alone does
+  not see (flat-03).
 
 ## Targets and results
 
@@ -47,23 +45,27 @@ names an older run.
 | tile utilization | near-square at 62% on the routed tile | 61.43%, aspect 1.000 (`make check-tile-utilization`) | tile-route-09 |
 | tile power | | 7.07 mW | tile-signoff-05 |
 | static IR drop, tile | 0.8% of its 3% from its M6 pins | 0.363% VDD, 0.267% VSS | tile-signoff-05 |
-| core clock at SS, top | 1066.6 ps, no negative slack | sign-off's slack check alone: setup met at SS, TT and FF in both modes (+39.0 ps in the flow's timing) | top-signoff-07 on top-route-06 |
-| hold at FF, top | no violation | sign-off's slack check alone: -12.2 ps at FF on 22 of 21,724 endpoints, -5.8 ps at SS on one, all scan inputs | top-signoff-07 on top-route-06 |
-| top routing | zero global-route overflow, zero router violations | on the signed-off tile's views: overflow 0, router 21,384 to 0 in 9 passes (53 min, 8 threads); 100 slew pins left | top-grt-19, top-route-06 |
-| SRAM cuts | at most 60% of tracks | 40.9, 40.4, 37.4 and 21.9% (`make check-top-cuts`) | top-grt-19 |
-| top clock tree | H-tree from the south-edge port to the eight tile clock pins | tile pins 304.8 ps at SS, spread 1.3 ps | top-cts-04 |
+| core clock at SS, top | 1066.6 ps, no negative slack | sign-off: +26.6 ps setup at SS, met at every corner and mode; flat timing across the tile boundaries: -71.3 ps (tile 0's miss_req_ns[3] to the miss arbiter's SRAM clock-gate enable) | top-signoff-10 on top-route-07, flat-03 |
+| hold at FF, top | no violation | sign-off: -6.4 ps at FF on 3 of 21,724 endpoints, -1.5 ps at TT on one (two scan links into register-block flops, one tile output into one); flat timing also -1.1 ps on scan_in[11] into tile 2 | top-signoff-10, flat-03 |
+| top routing | zero global-route overflow, zero router violations | overflow 0; router 21,556 to 0 in 9 passes (52.5 min, 8 threads); sign-off's routing rules and drc pass | top-grt-20, top-route-07, top-signoff-10 |
+| top electrical and clocks | slew, capacitance, fanout clean at SS; port-register skew and clock slew within sign-off's limits | 15 slew pins at SS (0.426 ns worst, completion merge 1's input registers); capacitance clean; port skew 76.3 ps against 53.3 ps on 6 of 3,999 registers; clock slew 79.2 ps against 60 ps on 3 pins | top-signoff-10 |
+| top DRC and LVS | the kit's deck clean beyond a stock block's rules; every supply joined | drc passes (270 windows drawn, markers only in the 17 stock rules); lvs passes | top-signoff-10 |
+| top power | | 97.9 mW at TT on the workload: 72.6 mW of it the eight tiles at 7.07 mW each and the four SRAMs at their assumed 4 mW each | top-signoff-10 |
+| static IR drop, top | 1.6% from the bumps | 0.820% VDD, 0.895% VSS | top-signoff-10 |
+| SRAM cuts | at most 60% of tracks | 41.4, 43.0, 37.5 and 22.0% (`make check-top-cuts`) | top-grt-20 |
+| top clock tree | H-tree from the south-edge port to the eight tile clock pins | mean arrival at the top's registers 590.2 ps at SS and 361.2 ps at FF (`clk`), 556.2 and 332.6 ps (`pclk`) | top-signoff-10 |
 | tile cells | about 26,000 | 25,822 after synthesis, 31,234 routed with 1,133 taps (`CACHE_ENTRIES` = 9) | tile-route-09 |
-| top cells, its own | about 16,000 | 31,766 after synthesis with one slice a stream; 51,672 routed, 771 + 82 of them hold cells, over the estimate (plan, Sizes) | top-route-06 |
+| top cells, its own | about 16,000 | 31,754 after synthesis with one slice a stream; 52,776 routed, 3,998 of them hold cells, over the estimate (plan, Sizes) | top-route-07 |
 | hit latency | at most 7 cycles | 6 | tile bench, every run with hits |
 | capsule interval, tile | at most 4.0 cycles | 4.000 | tile bench, workload |
 | capsule interval, worst tile at the top | at most 4.0 cycles | 4.000 | top bench, workload |
 | descriptor interval on a hit | at most 1.0 cycle | 1.000 | tile bench, workload |
-| SLVT share | at most 25% of cells | tile 4.58% (`make check-slvt`); top 0.3% after its ECO (the flow's report) | tile-route-09, top-route-06 |
-| channels between tiles | plain, at most 10 um | 9.920 um; the check fails on any cell between two tiles' facing edges | top-route-03 |
+| SLVT share | at most 25% of cells | tile 4.58%, top 0.41%, cluster 3.83% (`make check-slvt`) | tile-route-09, top-route-07 |
+| channels between tiles | plain, at most 10 um | no cell in any channel; 10.710 um wide, over the target since the tile shrank to 89.37 um at the same column pitch (`make check-top-channels` fails on the width) | top-route-07 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | tile-signoff-05, `make coverage-top` |
-| scan shift | every chain flushed | tile: 4 chains, 5,481 flops, pass (`make scan-shift-tile`); top: not run on a routed top since top-route-02 | tile-route-09 |
-| static IR drop, whole | 3% per rail at 1.25 x peak | every tile instance 0.765 to 1.049%, the top's own cells 1.299% and 1.307% (`make ir-instances`), on a top with router violations | top-ir-01 (top-route-04) |
-| routing layers | tile M1 to M5, top to M7 | tile routed on M2 to M5 (M6 power only), top on M2 to M7 | tile-route-09, top-route-06 |
+| scan shift | every chain flushed | tile: 4 chains, 5,481 flops, pass (`make scan-shift-tile`); top: 42 chains, 53,521 flops, pass (`make scan-shift-top`) | tile-route-09, scan-shift-top-02 on top-route-07 |
+| static IR drop, whole | 3% per rail at 1.25 x peak | every tile instance 0.952 to 1.232% VDD and 0.788 to 1.072% VSS, the top's own cells 1.025% and 1.119% (`make ir-instances`) | top-ir-02 on top-signoff-10 |
+| routing layers | tile M1 to M5, top to M7 | tile routed on M2 to M5 (M6 power only), top on M2 to M7 | tile-route-09, top-route-07 |
 
 Figures before detailed routing rest on estimated wires. A run named in
 the table is in runs/runs.csv, and the runs that decided something have a
@@ -77,46 +79,48 @@ clocking, budgets and RTL freeze (doc/plan.rst), the design review table
 both levels, both self-checking testbenches with full line and branch
 coverage, the tile's sign-off at the 62% outline (every check of `signoff
 run` passes on the layout that the committed flow builds, run
-tile-signoff-05), and the project's own checks with their failing cases:
+tile-signoff-05 and tile-signoff-06), and the project's own checks with their failing cases:
 scan shift of every chain, four-state reset behaviour, tile utilization and
 aspect, channels and SLVT share.
+
+Closed on the top as well: global and detailed routing to zero overflow and
+zero router violations, DRC and LVS, the tile's abstract as sign-off reads
+it, static IR drop at the top's 1.6% and for every instance at 3%, scan
+shift of every chain, the SRAM cuts and the SLVT share (top-signoff-10 and
+the own checks on top-route-07).
 
 Open, in the order they are next (each miss of the top's last sign-off
 stands in `signoff/pending` with its figure):
 
-- The top's hold on the routed wires. Global routing reads the scan links
-  between registers behind different tiles' clock gates 49 to 68 ps better
-  than the extracted wires do (+15.7 ps against -33.6 ps on the worst), too
-  much to cover with a margin. A hold ECO on the routed database (delay
-  cells, incremental global route, detailed route in the same session)
-  routed a tile's one new cell clean, but on the top the router stopped at a
-  scan input left with no access point (DRT-1231), also with every
-  neighbouring cell's nets routed again (runs.csv, eco-hold-01). It is not
-  in the flow. The ECO stage of the top swaps cells for setup and slew and
-  leaves a hold miss for sign-off to report.
-- Slew at the top: 96 pins over the limit at SS on top-route-06
-  (top-signoff-07), the worst (up
-  to 471 ps against 320 ps) on tile 3's completion-entry outputs into their
-  slice, behind the BUFx4 that the flow puts beside each tile output. The
-  ECO swapped the drivers of the 27 nets over the limit to SLVT, 19 of them
-  those BUFx4, which was not enough; a larger buffer or a repeater needs a routing change.
-- The top's routing at the tile pins: sign-off's routing check on
-  top-route-06 finds 4,592 M4 and 4,538 M5 end-of-line keep-out violations
-  between the top's wires at the tile pins and the tile's abstract, which
-  the router did not see, since it routes with the tile blocked whole on M4
-  and M5 (top-signoff-07).
-- The top's full sign-off on the final databases: DRC, LVS with every tile's
-  and SRAM's supply joined, the macros check on the tile's abstract, port
-  skew (174 ps against 53.3 ps in top-signoff-06), the `pclk` tree's slew
-  (129.7 ps against 60 ps), and flat timing across every tile boundary.
-  None has run on a top routed to convergence.
-- Scan shift simulation of every chain on the final top, and the IR table on
-  the final top.
+- Flat timing across the tile boundaries (flat-03): -71.3 ps of setup at SS
+  from tile 0's `miss_req_ns[3]` register to the miss arbiter's SRAM
+  clock-gate enable, a path across the die, where the top alone on the
+  tile's timing view reads +26.6 ps. In the flat timing the tile's first
+  clock buffer takes 75.0 ps behind the top's branch buffer, against about
+  25 ps for the next ones; the view was written with no driver on the
+  tile's clock pin. The view or the top's budget for that path has to
+  carry the real clock input of the tile.
+- Hold on the routed top: -6.4 ps at FF on 3 endpoints (top-signoff-10),
+  down from -12.2 ps on 22 (top-signoff-07) since the global route's hold
+  repair gives 25 ps to the 1,414 registers whose scan input crosses clock
+  leaves. What is left needs a hold ECO that routes on the finished
+  database; one was tried (runs.csv, eco-hold-01) and is not in the flow.
+- Slew: 15 pins at SS, the completion merge 1's input registers and the
+  AO21 gates that drive them, over the limit only after the second global
+  route, which comes after the electrical repair. The tied tile outputs
+  (96 pins on top-route-06) are mended by repeaters.
+- Clocks: port-register skew 76.3 ps against 53.3 ps on 6 of 3,999
+  registers, `u_regs.address_q[10]_reg` the latest behind a long-wire
+  buffer of the register tree; clock slew 79.2 ps against 60 ps on 3
+  pins of one register-tree leaf. top-route-06 passed port skew; the
+  register tree changed with the new placement.
+- Channels between tiles: 10.710 um wide against 10 um since the tile
+  shrank to 89.37 um at the column pitch of 100.08 um. A pitch of
+  99.36 um (2,760 M3 and 2,070 M5 tracks) gives 9.99 um; not yet built.
 - The tile's hold slack at FF is +1.7 ps on an internal path, within the few
   picoseconds by which flat timing can read worse than the tile alone.
-- The top is about twice its cell estimate; the register slices and repair
-  hold most of the difference.
-
+- The top is about twice its cell estimate; the register slices, repair and
+  hold cells hold most of the difference.
 After a core reset, the top's `stc_ready` is high again at the third edge,
 but can be low while the register slices are full, until the seventh edge.
 The specification states this bound, and the top bench checks it.
