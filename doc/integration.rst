@@ -12,9 +12,48 @@ from the bump array above it, through its own M8 and M9 meshes.
 These notes are for the chip team that places the cluster and connects it.
 The ports, formats and registers are in the Mannikin-SCP interface
 specification, and the derivation of the sizes and budgets is in the
-Mannikin-SCP implementation plan. The cluster is not yet signed off. A figure
-that is not final names the run it comes from, and a figure whose final run
-has not been made is marked *pending*.
+Mannikin-SCP implementation plan. A figure names the run it comes from, and
+a figure whose run has not been made is marked *pending*.
+
+The cluster is not yet signed off. The tile is signed off (tile-signoff-05
+and tile-signoff-06 on tile-route-09). The final top, top-route-07, is built
+by the flow on that tile. Its sign-off run top-signoff-10 meets setup in both
+modes at every corner, +26.6 ps at SS, with each tile timed by its Liberty
+view, and passes routing, the macros, DRC, LVS and static IR drop on every
+item; it marked the routing and macro checks as failed only because the
+sign-off configuration still listed misses under them that no longer
+occurred, and those entries have since been removed. DRC ran on 270 of the die's 1,350 windows, and its 221,466 markers
+all lie in 17 rules that stock blocks break too. The table below gives the
+misses of top-signoff-10, and those of the hand-off's flat timing, which
+links every tile's netlist and SPEF into the top. The channels between tile
+columns are also over their target (see The tile abstract).
+
+==========  ======  ========================================  ==========================================
+check       corner  result on top-route-07                    where
+==========  ======  ========================================  ==========================================
+hold        FF      -6.4 ps on 3 of 21,724 endpoints          two scan links from tile 3's and tile 4's
+                                                              completion slices into register-block
+                                                              flops (``u_regs.event_q[2][3]_reg/SI``,
+                                                              ``u_regs.address_q[10]_reg/SI``), and
+                                                              tile 6's ``evt_completion_error`` into
+                                                              ``u_regs.event_q[5][6]_reg/D``
+hold        TT      -1.5 ps on one endpoint                   ``u_regs.event_q[2][3]_reg/SI``
+slew        SS      15 pins over 320 ps, worst 426 ps         mostly the input registers of completion
+                                                              merge 1 (``tile_data``) and the AO21
+                                                              gates that drive them
+port skew   SS      ``clk`` 76.3 ps against 53.3 ps, on 6 of  ``u_regs.address_q[10]_reg`` the worst
+                    3,999 port registers
+port skew   TT, FF  62.9 ps on 4 and 55.6 ps on 1 register    the same register
+clock slew  TT      79.2 ps against 60 ps, on 3 of 9,673      ``u_regs.event_q[3][3]_reg/CLK`` the
+                    clock pins                                worst
+flat setup  SS      -71.3 ps on 10 endpoints                  tile 0's miss request (``miss_req_ns``)
+                                                              into the enable of the miss arbiter's
+                                                              SRAM clock gate, and -54.3 ps on its
+                                                              round trip back into tile 0
+                                                              (``miss_req_group``)
+flat hold   FF      -6.4 ps on 3 endpoints                    the worst as in sign-off, and
+                                                              ``scan_in[11]`` into tile 2 at -1.1 ps
+==========  ======  ========================================  ==========================================
 
 Ports
 -----
@@ -44,15 +83,17 @@ south  test                     ``test_mode``, ``scan_en``, ``scan_in[43:0]``, `
 
 On each side edge the pins are grouped by tile, level with the tile's row:
 tiles 0 to 3 from the bottom, tiles 7 to 4 from the top, and on the west edge
-the completion egress in the middle, level with the spine. On the routed top
-of top-route-04, for example, tile 0's 135 capsule pins lie between y = 2.0
+the completion egress in the middle, level with the spine. On the final top
+(top-route-07), for example, tile 0's 135 capsule pins lie between y = 2.0
 and 31.3 um on the west edge, the 260 completion-egress pins between 121.3
 and 178.2 um, and tile 0's 164 descriptor and storage-completion pins between
-2.0 and 38.5 um on the east edge. The APB pins lie within 4.5 um of the
-north edge's centre, above the channel between columns 1 and 2. ``clk`` is at
-the centre of the south edge (x = 225 um), with reset, test and the top's own
-scan pins within 10 um either side of it, and each tile's eight scan pins
-below its column.
+2.0 and 38.5 um on the east edge. The 83 APB pins, ``pclk`` and ``presetn``
+among them, lie between x = 220.5 and 229.5 um on the north edge, above the
+channel between columns 1 and 2. ``clk`` is at the centre of the south edge
+(x = 225.0 um), with ``rst_n`` at 215.0 um, ``test_mode`` at 235.0 um and
+``scan_en`` and the top's own scan pins between them, and each tile's eight
+scan pins below its column. Positions are pin centres in the routed
+database.
 
 Clocks
 ------
@@ -70,19 +111,18 @@ In scan shift both clocks run at 10 ns. Uncertainty is 32 ps for setup and
 The port budgets count from the mean arrival of the clock at the top's
 registers, not from the clock pin. The constraints name the register whose
 arrival is nearest that mean as the reference pin of every input and output
-delay. On top-route-04, ``clk`` reaches the registers 713.6 ps after the
-pin on average at SS and 444.1 ps at FF, and ``pclk`` 552.6 ps and 327.9 ps.
-For example, a capsule bit must be stable at its pin no later than 480 ps
-after the ``clk`` edge at those registers, which at SS is 1193.6 ps after the
-edge at the ``clk`` pin. A chip whose registers at the cluster's pins see the
-clock at that mean arrival can spend the whole budget on its own logic and
-wire. The final top's arrivals are *pending* (timing of the final top's
-hand-off).
+delay. On the final top (hand-off timing of top-route-07), ``clk`` reaches
+the registers 590.0 ps after the pin on average at SS and 361.1 ps at FF,
+and ``pclk`` 556.2 ps and 332.6 ps. For example, a capsule bit must be
+stable at its pin no later than 480 ps after the ``clk`` edge at those
+registers, which at SS is 1070.0 ps after the edge at the ``clk`` pin. A chip
+whose registers at the cluster's pins see the clock at that mean arrival can
+spend the whole budget on its own logic and wire.
 
 The top's H-tree brings the eight tile clock pins to equal wire lengths from
 the root, and the top's register tree is balanced to the tiles' own insertion
-delay, on average 284.3 ps at SS and 166.2 ps at FF from the tile's clock pin
-(tile-eco-01).
+delay, on average 281.0 ps at SS and 163.6 ps at FF from the tile's clock pin
+(hand-off timing of tile-route-09).
 
 The SDCs take the mean arrival from a procedure of the sign-off tools
 (``at_mean_arrival``), which they source from the tools' installation. The
@@ -128,9 +168,6 @@ match a new command's tag and credits cannot be told apart.
 storage-completion stream has one register slice, which takes up to two
 completions in that time. After that a tile's ``stc_ready`` is low only while
 its slice is full, and from the seventh such edge on it is low only in reset.
-The routed top of top-route-04 was built before the streams were cut to one
-slice each. There tiles 0, 1, 4 and 5 hold up to four completions and keep
-``stc_ready`` low only in reset from the eighth edge.
 
 In scan test ``test_mode`` = 1 bypasses both synchronizers, so the tester
 drives the resets directly.
@@ -158,29 +195,29 @@ pins                                     clock     flops  inverts  run
 tile k (0 to 7), chain c (0 to 2)
 ``scan_in[4k+3]``, ``scan_out[4k+3]``    ``clk``   1,368  no       tile-route-09
 tile k, chain 3
-``scan_in[32]``, ``scan_out[32]``        ``clk``   1,447  yes      top-route-03
-``scan_in[33]``, ``scan_out[33]``        ``clk``   1,441  yes      top-route-03
-``scan_in[34]``, ``scan_out[34]``        ``clk``   1,444  no       top-route-03
-``scan_in[35]``, ``scan_out[35]``        ``clk``   1,441  yes      top-route-03
-``scan_in[36]``, ``scan_out[36]``        ``clk``   1,445  yes      top-route-03
-``scan_in[37]``, ``scan_out[37]``        ``clk``   1,442  no       top-route-03
-``scan_in[38]``, ``scan_out[38]``        ``clk``   1,441  yes      top-route-03
-``scan_in[39]``, ``scan_out[39]``        ``clk``   1,443  yes      top-route-03
-``scan_in[40]``, ``scan_out[40]``        ``clk``   1,439  yes      top-route-03
-``scan_in[41]``, ``scan_out[41]``        ``pclk``  90     no       top-route-03
+``scan_in[32]``, ``scan_out[32]``        ``clk``   1,063  yes      top-route-07
+``scan_in[33]``, ``scan_out[33]``        ``clk``   1,063  yes      top-route-07
+``scan_in[34]``, ``scan_out[34]``        ``clk``   1,073  yes      top-route-07
+``scan_in[35]``, ``scan_out[35]``        ``clk``   1,063  yes      top-route-07
+``scan_in[36]``, ``scan_out[36]``        ``clk``   1,063  yes      top-route-07
+``scan_in[37]``, ``scan_out[37]``        ``clk``   1,065  yes      top-route-07
+``scan_in[38]``, ``scan_out[38]``        ``clk``   1,071  yes      top-route-07
+``scan_in[39]``, ``scan_out[39]``        ``clk``   1,063  yes      top-route-07
+``scan_in[40]``, ``scan_out[40]``        ``clk``   1,059  yes      top-route-07
+``scan_in[41]``, ``scan_out[41]``        ``pclk``  90     no       top-route-07
 ``scan_in[43:42]``, ``scan_out[43:42]``  none      spare           ``scan_out`` driven 0
 =======================================  ========  =====  =======  =====================
 
 The counts and polarities come from the scan shift simulation (``make
 scan-shift-tile`` and ``make scan-shift-top``), which shifts a pattern
 through every chain of the netlist written from the database. The tile's
-chains are those of the signed-off tile. The top's chains are laid anew at
-each placement. The routed tops so far had 12,983 ``clk`` flops, and
-top-route-04 was stitched to chains of 1,435 to 1,451 flops but has not been
-through the simulation. With one register slice a stream the top has 9,583
-``clk`` flops, about 1,065 a chain (interface specification, Top), and the
-final top's counts and polarities are *pending* (scan shift simulation of the
-final top).
+chains are those of the signed-off tile, and the run on the top finds the
+same four chains in each of the eight tiles. The top's own chains are laid
+anew at each placement, so their counts hold for the final top only. On that
+top (scan-shift-top-02) all 42 chains, 53,521 flops, shifted 96 bits each
+and matched. The top has 9,673 scan flops of its own: 9,583 on ``clk`` in
+nine chains of 1,059 to 1,073 flops, every one inverting, and the 90
+``pclk`` flops in chain 41, which does not invert.
 
 =============  =====  ======================================================================
 pin            value  use
@@ -218,43 +255,58 @@ the top plus the tile's own drop, scaled by 1.25) is the IR table of the
 hand-off, which ``make handoff`` copies from ``make ir-instances``. Its rows
 are also in the hand-off excerpt among the run records.
 
-================================  ======================  =============================
-figure                            value                   run
-================================  ======================  =============================
-tile's own drop, workload power   0.363% VDD, 0.267% VSS  tile-signoff-05 (tile-route-09)
-tile instances in the top, x1.25  1.82% to 2.23%          top-signoff-06 (top-route-03)
-top's own cells, x1.25            3.022% VDD, 2.575% VSS  top-signoff-06 (top-route-03)
-top's drop, denser meshes, x1     1.039% VDD, 1.045% VSS  top-ir-01 (top-route-04)
-tile instances, denser, x1.25     0.765% to 1.049%        top-ir-01 (top-route-04)
-top's own cells, denser, x1.25    1.299% VDD, 1.307% VSS  top-ir-01 (top-route-04)
-every instance of the final top   *pending*               sign-off of the final top
-================================  ======================  =============================
+================================  ================  ================  =======================================
+figure                            VDD               VSS               run
+================================  ================  ================  =======================================
+tile's own drop, workload power   0.363%            0.267%            tile-signoff-05 and -06 (tile-route-09)
+top's drop, workload power        0.820%            0.895%            top-signoff-10 (top-route-07)
+tile instances in the top, x1.25  0.952% to 1.232%  0.788% to 1.072%  ``make ir-instances`` on top-signoff-10
+top's own cells, x1.25            1.025%            1.119%            ``make ir-instances`` on top-signoff-10
+================================  ================  ================  =======================================
 
-The top's own cells of top-route-03 were over the limit on VDD. The top has
-since been given denser M8 and M9 meshes; on top-route-04, a top that the
-router left with violations, sign-off's ir check alone passed with them
-(top-ir-01), and the IR table was within 3% for every instance. Every IR figure is an estimate, since it rests on the
+On the final top every instance is within 3% on both rails. The worst is
+tile 0 on VDD at 1.232%, where 4.36 mV of the drop is the top's, at the
+tile's M6 pins, and 2.54 mV the tile's own. The worst nodes of the top's own
+cells lie in the spine beside tile 4, at (107.5, 204.4) um on VDD and
+(111.9, 204.7) um on VSS. The M8 and M9 meshes were made denser after the top
+of top-route-03, whose own cells reached 3.022% on VDD at 1.25 times peak
+power (top-signoff-06). Every IR figure is an estimate, since it rests on the
 SRAMs' assumed power (see SRAM models).
 
 The tile abstract
 -----------------
 
 The tile is an 89.37 um square (a core of 323 rows, 87.21 um square),
-signed off in run tile-signoff-05 on the layout of tile-route-09. The
-hand-off excerpt among the run records is still that of the 90.16 um tile
-of tile-eco-01; the hand-off of the 89.37 um tile waits for a signed-off
-top (*pending*).
+signed off in runs tile-signoff-05 and tile-signoff-06 (SIGNOFF PASS, 27
+checks) on the layout of tile-route-09. The hand-off excerpt among the run
+records is written from that tile and the final top of top-route-07.
+
+The tiles stand in two rows of four at a column pitch of 100.08 um, so the
+channels between columns are 10.710 um wide on top-route-07, over the 10 um
+target. The project's channel check (``make check-top-channels``) fails on
+the width of all six channels and passes on their content, since no cell of
+any kind lies in a channel. A column pitch of 99.36 um, a whole number of
+M3 and M5 tracks (2,760 and 2,070), would give channels of 9.99 um. That top
+has not been built.
 
 The abstract blocks M1 to M5 over the whole tile, except a strip of 1.08 um
 along each pin edge on that edge's pin layer: M4 on the west and east edges,
-and M5 on the north edge. Within a strip only the pins and the tile's own
-shapes are blocked, so the top reaches every pin from outside the tile. On M6
-the tile carries only its supply straps, pairs of 0.288 um VDD and VSS straps
-every 5.4 um, which are its supply pins, and M6 is otherwise open. The top's
-M7 straps land on them. So the top routes over the tiles on M6, between the
-straps, and on M7. The abstract of tile-eco-01 in the present hand-off excerpt
-still blocks M6 whole, since it was written before this change; that of
-tile-route-09 does not.
+and M5 on the north edge. Within a strip only the tile's own shapes are
+blocked, so the top reaches every pin from outside the tile. A shape of the
+tile that touches a pin is that pin's own wire, and it is blocked only
+beyond a clearance of 0.06 um round the pin, so a top wire that ends on a pin
+meets no false obstruction within the end-of-line keep-out of M4 and M5.
+Sign-off's routing check read 9,130 end-of-line keep-out markers at the tile
+pins before this clearance (top-signoff-08) and none with it (top-signoff-09
+and top-signoff-10). On M6 the tile carries only its supply straps, pairs of
+0.288 um VDD and VSS straps every 5.4 um, which are its supply pins, and M6
+is otherwise open. The top's M7 straps land on them. So the top routes over
+the tiles on M6, between the straps, and on M7.
+
+The top's detailed router still sees each tile blocked whole on M4 and M5,
+and so reaches every tile pin from outside the tile. The abstract is restored
+in the database after routing, so the routed database, sign-off and the
+hand-off all see the abstract described above.
 
 =====  ==========================================================================  =====
 edge   pins                                                                        layer
@@ -315,9 +367,10 @@ A level's SPEF is sign-off's extraction when sign-off's database is that
 level's final database. Otherwise the hand-off extracts the final database
 itself, with the same rules and via resistances. The rules have one process
 corner, so the three corners' files hold one extraction, as in sign-off. The
-IR table is taken only from a sign-off of the databases handed off. The top
-of top-route-04 has no sign-off yet, so its SPEF is extracted in the hand-off
-and its IR table is *pending* (sign-off of the final top). The top's timing
+IR table is taken only from a sign-off of the databases handed off. The
+present hand-off takes both levels' SPEFs and the IR table from sign-off,
+since the tile of tile-route-09 and the top of top-route-07 are the databases
+of their sign-off runs (tile-signoff-06 and top-signoff-10). The top's timing
 alone rests on the tile's Liberty view, an abstract, and is therefore an
 estimate, while the flat timing links the tile's own netlist and SPEF.
 

@@ -107,3 +107,5 @@ top-signoff-10,2026-12-23,scp_top,sign-off,26.6,,-6.4,,0,8141,"signoff run signo
 scan-shift-top-02,2026-12-23,scp_top,scan shift,,,,,,,"make scan-shift-top on top-route-07: 42 chains, 53,521 flops, 1,467 shifts, PASS"
 top-ir-02,2026-12-23,scp_top,ir,,,,,,,"make ir-instances on top-signoff-10 and tile-signoff-06: every instance within 3% at 1.25 x workload power, tile 0 the worst at 1.232% VDD, the top's own cells 1.025% VDD and 1.119% VSS"
 flat-03,2026-12-23,scp_top,flat timing,-71.3,,-6.4,,,,"make flat-timing on top-signoff-10 and tile-signoff-06: func SS setup -71.3 ps (tile 0's miss_req_ns[3] to u_miss_arbiter.u_sram_gate ENA, round trip -54.3 ps), func FF hold -6.4 ps and -1.1 ps on scan_in[11] into tile 2; the top alone on the tile's view reads +26.6 ps setup"
+handoff-02,2026-12-23,both,hand-off,,,,,,,"make handoff on tile-route-09 (tile-signoff-06) and top-route-07 (top-signoff-10): every view and report built, SPEFs from sign-off's extraction; level timing as sign-off; flat timing func SS setup -71.3 ps, func and shift FF hold -6.4 ps, shift SS passes; IR table every instance within 3%; make handoff-excerpt rewrote the excerpt"
+tile-release-01,2026-12-23,scp_tile,sign-off,16.9,,1.7,,0,4639,"signoff run signoff/scp_tile.toml -j 4 --release (own --out) on tile-route-09: SIGNOFF PASS, 28 checks, the release bars included"
