@@ -33,6 +33,11 @@ this text, unless a row names an older run.
   and clock slew (79.2 ps against 60 ps on 3 pins). Flat timing across the
   tile boundaries reads a setup miss of -71.3 ps that the top alone does
   not see (flat-03).
+- Hand-off and release. `make handoff` builds every view and report of
+  both levels from these databases (handoff-02; excerpt in
+  runs/handoff-excerpt.rst). The tile passes `signoff run --release`
+  (tile-release-01). Release 1.0 is not cut, since the top's sign-off is
+  no pass.
 
 ## Targets and results
 
@@ -154,8 +159,9 @@ prints each step's output, its time and a pass and fail count. In a clean
 clone with an empty HOME, an earlier arrangement of four lanes passed all
 17 steps in 28.7 minutes, with the top's detailed router running beside it;
 the top's mutants (1,275 s on five cores) were the longest lane, and the
-top's bench and coverage took about 860 s each. The five-lane arrangement,
-which gives the mutants eight cores, has not been timed.
+top's bench and coverage took about 860 s each. In the five-lane
+arrangement, which gives the mutants eight cores, the CI run on the last
+commit landed before this one passed in 805 s.
 Build results go to `build/`.
 
 ## Layout of the repository
