@@ -8,16 +8,18 @@ TOP_FILES = $(call design_files,$(TOP_JSON))
 TOP_DIE_WIDTH_UM := 450
 TOP_DIE_HEIGHT_UM := 300
 TOP_CORE_MARGIN_UM := 1.08
-# The column pitch is a whole number of M3 and M5 tracks (2,780 of 36 nm,
-# 2,085 of 48 nm), as is the first column's place (macros_top.py), so every
+# The column pitch is a whole number of M3 and M5 tracks (2,760 of 36 nm,
+# 2,070 of 48 nm), as is the first column's place (macros_top.py), so every
 # tile stands on both layers' tracks as it did at its own level; it leaves
-# channels of 9.92 um between the 90.16 um tiles. At 97.968 um (7.808 um
+# channels of 9.99 um between the 89.37 um tiles. The pitch of 100.08 um
+# had left 9.92 um channels between the 90.16 um tiles, and 10.71 um, over
+# the plan's 10 um, once the tile shrank (top-route-07). At 97.968 um (7.808 um
 # channels) the channels' pin zones, where about 300 nets meet the tile
 # pins, overflowed on the vertical layers at any adjustment tried
 # (top-grt-06). At 100.128 um, off the M3 tracks in x, the detailed router
 # found no access point for the corner pin cap_data[0] of the tiles in
 # column 0 (DRT-0073, top-build-03).
-TILE_COLUMN_PITCH_UM := 100.08
+TILE_COLUMN_PITCH_UM := 99.36
 SPINE_HEIGHT_UM := 114
 # SRAM groups: a logic column of 20 um between the two macros of a group,
 # and each group at least this far from the channel mouths either side of
@@ -118,7 +120,7 @@ TOP_ROUTE_ADJUSTMENTS := M2 0.5 M3 0.15 M4 0.2 M5 0.05 M6 0.0 M7 0.05
 # ended after 20 minutes.
 TOP_GRT_HOLD_MARGIN_PS := 10
 TOP_GRT_CROSS_LEAF_HOLD_PS := 15
-TOP_GRT_SETTINGS := GRT_ROUNDS=30 GRT_ALLOW_CONGESTION=1 GRT_REPAIR=1 GRT_REPAIR_DESIGN=1 GRT_HOLD_MARGIN_PS=$(TOP_GRT_HOLD_MARGIN_PS) GRT_CROSS_LEAF_HOLD_PS=$(TOP_GRT_CROSS_LEAF_HOLD_PS) DROP_CLOCK_NDR=1 DRT_END_ITER=64 \
+TOP_GRT_SETTINGS := GRT_ROUNDS=30 GRT_ALLOW_CONGESTION=1 GRT_REPAIR=1 GRT_REPAIR_DESIGN=1 GRT_FINAL_REPAIR_DESIGN=1 GRT_HOLD_MARGIN_PS=$(TOP_GRT_HOLD_MARGIN_PS) GRT_CROSS_LEAF_HOLD_PS=$(TOP_GRT_CROSS_LEAF_HOLD_PS) DROP_CLOCK_NDR=1 DRT_END_ITER=64 \
 	DRT_BLOCKED_MASTER=scp_tile DRT_BLOCKED_LAYERS="M4 M5"
 MACRO_LEFS_scp_top = $(SRAM_LEF) $(TILE_VIEWS)/scp_tile.lef
 
@@ -129,9 +131,18 @@ MACRO_LEFS_scp_top = $(SRAM_LEF) $(TILE_VIEWS)/scp_tile.lef
 # different tiles' gated clocks, +15.7 ps at global route).
 TOP_ECO_SETUP_MARGIN_PS := 25
 
+# The tile's register latencies that the top's tree balances to, at the
+# middle of the earliest and the latest: the tile's tree stage gives 287.1 ps
+# at SS, near the 281.0 ps that the routed tile's registers see on average
+# (hand-off timing of tile-route-09). On the routed tile's extracted wires
+# the middle is 248.3 ps, since one register there comes early (204.8 ps):
+# balanced to that, the tile's registers would stand some 33 ps after the
+# top's on average.
+TILE_LATENCY_REPORT ?= $(TILE_DIR)/reports/6_cts.latency.txt
+
 top_routed_env = $(top_env) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="$(SRAM_LIB) $(TILE_VIEWS)/scp_tile_FF.lib" \
 	HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) HOLD_MAX_BUFFER_PERCENT=40 HOLD_DELAY_CELLS=1 ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" $(TOP_GRT_SETTINGS) \
-	TILE_LATENCY_REPORT=$(TILE_DIR)/reports/6_cts.latency.txt
+	TILE_LATENCY_REPORT=$(TILE_LATENCY_REPORT)
 
 .PHONY: top-synth top-floorplan top-pins top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds
 top-synth: $(TOP_DIR)/1_synth.v

@@ -23,6 +23,14 @@ if {[info exists ::env(EARLY_VIEW)]} {
     set_cut_resistance
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    # The extraction reaches the timer only through a SPEF: without this
+    # read, the views carried pin capacitances alone (the clock pin 2.3 fF
+    # against 8.4 fF extracted, the tile's clock insertion 221 ps against
+    # 269 ps at SS), and flat timing read the tile 0 miss-request path
+    # 98 ps worse than the top on the views (flat-03).
+    set spef $level/scp_tile_$corner.view.spef
+    write_spef $spef
+    read_spef $spef
     read_sdc $::env(SDC)
 }
 set view $level/scp_tile_$corner.lib

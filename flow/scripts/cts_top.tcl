@@ -106,9 +106,15 @@ clock_net clk_spine
 clock_buffer clk_trunk_port $clock_cell $root_x [expr {$port_y + 2.0}] [$port_net getName] clk_trunk
 clock_buffer clk_trunk_spine $clock_cell $root_x [expr {$spine_low + 2.0}] clk_trunk clk_spine
 
-# H-tree: root, quarter points, and one branch buffer for each pair of tiles
+# H-tree: root, quarter points, one branch buffer for each pair of tiles,
+# and a buffer beside each tile's clock pin. With the branch buffer driving
+# both tiles' pins 50 um away, the clock reached a tile's first buffer at
+# 104 ps of slew at SS and took 44 ps there against 23 ps in the tile's own
+# timing, which the tile's view, written with a sharp clock edge, leaves
+# out (flat-03).
 clock_net clk_htree
 clock_buffer clk_htree_root $clock_cell $root_x $spine_y clk_spine clk_htree
+set tile_buffers {}
 foreach side {west east} x [list $west_x $east_x] row_pair {{0 1} {2 3}} {
     clock_net clk_quarter_$side
     clock_buffer clk_quarter_$side $clock_cell $x $spine_y clk_htree clk_quarter_$side
@@ -117,7 +123,12 @@ foreach side {west east} x [list $west_x $east_x] row_pair {{0 1} {2 3}} {
         clock_net $branch
         clock_buffer $branch $clock_cell $x [expr {$spine_y + $offset}] clk_quarter_$side $branch
         foreach column $row_pair {
-            [[lindex $tiles_in_row $column 0] findITerm clk] connect [$block findNet $branch]
+            lassign [lindex $tiles_in_row $column] tile pin_x
+            set name clk_tile_[expr {$column + ($row eq "north" ? 4 : 0)}]
+            clock_net $name
+            clock_buffer $name $clock_cell $pin_x [expr {$spine_y + $offset}] $branch $name
+            [$tile findITerm clk] connect [$block findNet $name]
+            lappend tile_buffers $name
         }
     }
 }
@@ -151,7 +162,7 @@ foreach iterm [$port_net getITerms] {
 # Legalize the hand-placed buffers, then fix them, so that later stages
 # keep the tree as built.
 set hand_buffers [lmap name [concat {clk_trunk_port clk_trunk_spine clk_htree_root clk_quarter_west clk_quarter_east
-    clk_branch_west_south clk_branch_west_north clk_branch_east_south clk_branch_east_north} $taps] {
+    clk_branch_west_south clk_branch_west_north clk_branch_east_south clk_branch_east_north} $tile_buffers $taps] {
     $block findInst $name
 }]
 detailed_placement

@@ -8,6 +8,53 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 set_wire_rc -clock -layer M5
 
+# Each cell's master, to find what a repair added or resized
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Legalizes the cells that a repair added or resized, with every other cell
+# held in place, and returns their count.
+proc legalize_changed {masters} {
+    set locked {}
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr changed
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    if {$changed} {
+        detailed_placement {*}[expr {[info exists ::env(PLACE_REACH_UM)] ? [list -max_displacement [list $::env(PLACE_REACH_UM) $::env(PLACE_REACH_UM)]] : {}}]
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "route_global_again: $changed new or resized cells legalized, [llength $locked] others held in place"
+    return $changed
+}
+
+# The next route runs in a session of its own: a second global_route in
+# one session started from 5% more usage than the first and ended with 121
+# overflow (tile-grt-08).
+proc route_again {pass} {
+    set held $::level/7_1_held.odb
+    write_db $held
+    set ::env(INPUT_DB) $held
+    set ::env(GRT_HOLD_PASS) $pass
+    puts [exec [info nameofexecutable] -no_splash -exit $::script 2>@1]
+    file delete $held
+    exit 0
+}
+set script [info script]
+
 # Without repair the first route stands: its guides are in the database.
 # On the tile at its 62% outline, 30 rounds left 12 overflow at the capsule
 # pins' corner after hold repair, one track each in eight cells.
@@ -24,7 +71,7 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
 # routed tile read two scan links at -3.9 and -1.1 ps (tile-route-08).
 #
 # The hold cells go in with every other cell locked, and the design is then
-# routed again from scratch, once, in a session of its own. An incremental route of the new cells' nets
+# routed again from scratch in a session of its own. An incremental route of the new cells' nets
 # ended congested and left no routes to extract, both with the whole tile
 # legalized (cells moved up to 37.6 um) and with only the 42 new or resized
 # cells legalized (tile-grt-08).
@@ -43,47 +90,35 @@ if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
         }
         source flow/scripts/scan_links.tcl
         set pins [cross_leaf_scan_clock_pins]
-        set_clock_uncertainty -hold [expr {$uncertainty + $::env(GRT_CROSS_LEAF_HOLD_PS)}] [get_pins $pins]
+        set_clock_uncertainty -hold [expr {$uncertainty + $::env(GRT_CROSS_LEAF_HOLD_PS)}] $pins
         puts "route_global_again: [llength $pins] registers with a scan input from another clock leaf, a port or a block\
             get $::env(GRT_CROSS_LEAF_HOLD_PS) ps more hold margin"
     }
     set hold [sta::worst_slack_cmd min]
     set hold_margin [expr {[info exists ::env(GRT_HOLD_MARGIN_PS)] ? $::env(GRT_HOLD_MARGIN_PS) : 0}]
-    if {[info exists ::env(GRT_HOLD_PASS)]} {
-        puts "route_global_again: hold [sta::format_time $hold 1] ps on the second route, after hold repair"
-    } elseif {[sta::time_sta_ui $hold] < $hold_margin} {
+    set pass [expr {[info exists ::env(GRT_HOLD_PASS)] ? $::env(GRT_HOLD_PASS) : 1}]
+    if {$pass > 1} {
+        puts "route_global_again: hold [sta::format_time $hold 1] ps on route $pass, after hold repair"
+    }
+    if {$pass == 1 && [sta::time_sta_ui $hold] < $hold_margin} {
         puts "route_global_again: hold [sta::format_time $hold 1] ps on the new routes, repaired to a margin of $hold_margin ps"
-        set masters [dict create]
-        foreach inst [[ord::get_db_block] getInsts] {
-            dict set masters [$inst getName] [[$inst getMaster] getName]
-        }
+        set masters [cell_masters]
         repair_timing -hold -hold_margin $hold_margin
-        set locked {}
-        set changed 0
-        foreach inst [[ord::get_db_block] getInsts] {
-            set name [$inst getName]
-            if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-                incr changed
-            } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
+        legalize_changed $masters
+        route_again 2
+    }
+    # A level may repair slew once more on the routes that follow hold
+    # repair (or on these routes, where hold needed none). On top-route-07, 15 pins of completion merge 1's input
+    # registers read up to 0.426 ns against 0.320 ns at sign-off: their
+    # drivers had met the limit on the first routes, before the repair's
+    # cells were legalized and everything was routed again.
+    if {$pass <= 2 && [info exists ::env(GRT_FINAL_REPAIR_DESIGN)] && $::env(GRT_FINAL_REPAIR_DESIGN)} {
+        set masters [cell_masters]
+        set wire_cap [expr {[info exists ::env(REPAIR_MAX_WIRE_UM)] ? [list -max_wire_length $::env(REPAIR_MAX_WIRE_UM)] : {}}]
+        repair_design_free {*}$wire_cap
+        if {[legalize_changed $masters]} {
+            route_again 3
         }
-        detailed_placement {*}[expr {[info exists ::env(PLACE_REACH_UM)] ? [list -max_displacement [list $::env(PLACE_REACH_UM) $::env(PLACE_REACH_UM)]] : {}}]
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
-        puts "route_global_again: $changed new or resized cells legalized, [llength $locked] others held in place"
-        # The second route runs in a session of its own: a second
-        # global_route in this session started from 5% more usage than the
-        # first and ended with 121 overflow (tile-grt-08).
-        set held $level/7_1_held.odb
-        write_db $held
-        set ::env(INPUT_DB) $held
-        set ::env(GRT_HOLD_PASS) 2
-        puts [exec [info nameofexecutable] -no_splash -exit [info script] 2>@1]
-        file delete $held
-        exit 0
     }
 }
 

@@ -1,7 +1,8 @@
 # Scan links for the hold repair at global route (route_global_again.tcl)
 
 # Registers whose scan input comes from a register on another clock leaf,
-# from a port or from a hardened block: their clock pins, for a hold margin
+# from a port or from a hardened block: their clock pins (the timer's pin
+# objects), for a hold margin
 # of their own. On top-route-06 every hold miss on the extracted wires was
 # such a link, between the register tree and another quarter's gated
 # branch, and global routing had read them 10 to 30 ps better.
@@ -51,7 +52,15 @@ proc cross_leaf_scan_clock_pins {} {
                 continue
             }
         }
-        lappend pins "[$inst getName]/CLK"
+        # The timer's pin itself, not its name: a list of names with escaped
+        # brackets reached get_pins escaped twice, and on top-route-07 the
+        # margin missed every register of a tile's slices (STA-0363).
+        set name "[$inst getName]/CLK"
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            error "scan_links: the timer has no pin $name"
+        }
+        lappend pins $pin
     }
     return $pins
 }
