@@ -109,3 +109,13 @@ top-ir-02,2026-12-23,scp_top,ir,,,,,,,"make ir-instances on top-signoff-10 and t
 flat-03,2026-12-23,scp_top,flat timing,-71.3,,-6.4,,,,"make flat-timing on top-signoff-10 and tile-signoff-06: func SS setup -71.3 ps (tile 0's miss_req_ns[3] to u_miss_arbiter.u_sram_gate ENA, round trip -54.3 ps), func FF hold -6.4 ps and -1.1 ps on scan_in[11] into tile 2; the top alone on the tile's view reads +26.6 ps setup"
 handoff-02,2026-12-23,both,hand-off,,,,,,,"make handoff on tile-route-09 (tile-signoff-06) and top-route-07 (top-signoff-10): every view and report built, SPEFs from sign-off's extraction; level timing as sign-off; flat timing func SS setup -71.3 ps, func and shift FF hold -6.4 ps, shift SS passes; IR table every instance within 3%; make handoff-excerpt rewrote the excerpt"
 tile-release-01,2026-12-23,scp_tile,sign-off,16.9,,1.7,,0,4639,"signoff run signoff/scp_tile.toml -j 4 --release (own --out) on tile-route-09: SIGNOFF PASS, 28 checks, the release bars included"
+tile-views-02,2026-12-23,scp_tile,views,,,,,,,"make tile-abstract on tile-route-09 with the extraction read back as SPEF: clock pin 8.37 fF (2.32 before), clock arc 215.6 ps at SS (166.1 before); the clock pin to miss_req_ns[3] reads 542 ps on sign-off's SPEF and 419 ps without wires, the old view's basis"
+top-place-24,2026-12-23,scp_top,place,0.0,0.0,,,,6803,"column pitch 99.36 um, tile views with extracted wires, 8 threads: 43,507 cells, 57.4% (top-grt-21.rst)"
+top-cts-09,2026-12-23,scp_top,cts,-38.8,-68.6,0.0,,,7898,"a BUFx12 beside each tile's clock pin: tile pins within 1.6 ps at SS; 1,565 repair buffers, 3,418 hold buffers (3,953 in top-cts-08); setup -38.8 ps at scan_out[40] (top-grt-21.rst)"
+top-grt-21,2026-12-23,scp_top,global route,-20.9,-141.7,5.4,0,,8290,"cross-leaf hold margin on the timer's pins (1,434 registers), slew repaired on the second route (42 nets, 360 buffers), third route from scratch: overflow 0, 53,526 cells; SRAM cuts 41.5/39.7/37.3/21.9% (top-grt-21.rst)"
+top-route-08,2026-12-23,scp_top,detailed route,-53.7,-53.7,-32.3,0,0,8290,"detailed route of top-grt-21, 8 threads: 12 passes, 21,596, 3,416, 2,983, 619, 445, 245, 143, 69, 48, 45, 1, 1, 0 in 49.5 min at 23.9 GB; ECO 380 SLVT swaps, setup -68.8 to -53.7 ps (scan_out[40]), slew 4 to 0 pins; floorplan to GDS 2 h 5 min (top-route-08.rst)"
+top-signoff-11,2026-12-23,scp_top,sign-off,-53.6,,-32.5,,0,8290,"signoff run signoff/scp_top.toml -j 10 --record on top-route-08, 45 min: FAIL, 26 passed incl. drc, lvs, ir (0.848% VDD, 0.897% VSS), power 98.5 mW; slack: output setup -53.6 ps at SS (scan_out[40]), hold -32.5 ps SS, -17.7 TT on 2, -13.8 FF on 24; clocks open: port skew 166.3 ps, clock slew 62.9 ps; electrical failed only on its stale slew row (top-route-08.rst)"
+scan-shift-top-03,2026-12-23,scp_top,scan shift,,,,,,,"make scan-shift-top on top-route-08: 42 chains, 53,521 flops, 1,467 shifts, PASS"
+top-ir-03,2026-12-23,scp_top,ir,,,,,,,"make ir-instances on top-signoff-11 and tile-signoff-06: every instance within 3% at 1.25 x workload power, tile 0 the worst at 1.206% VDD, the top's own cells 1.059% VDD and 1.121% VSS"
+flat-04,2026-12-23,scp_top,flat timing,-76.0,,-53.3,,,,"make flat-timing on top-signoff-11 and tile-signoff-06: func SS setup -76.0 ps (u_regs.write_data_q[14] to scan_out[40]), hold -53.3 ps SS and -23.1 ps FF (scan_in[37] to g_merge[1] tile_data[491] SI), FF hold -13.5 and -14.1 ps from tile 2's and tile 6's completion outputs into their slices; every tile boundary meets setup by 35.5 ps or more at SS (tile 0's miss path -71.3 ps in flat-03); shift as func"
+handoff-03,2026-12-23,both,hand-off,,,,,,,"make handoff on tile-route-09 (tile-signoff-06) and top-route-08 (top-signoff-11): every view and report built, SPEFs from sign-off's extraction; level timing of the top func SS setup -56.8 ps, hold -29.7 ps, FF hold -13.8 ps; flat timing as flat-04; IR table every instance within 3%; make handoff-excerpt rewrote the excerpt"

@@ -9,32 +9,36 @@ ASAP7 at 937.5 MHz as eight placements of a hardened command tile
 (`scp_tile`) and a top (`scp_top`) with four `fakeram_256x128` SRAMs and an
 APB3 register port.
 
-![The routed top of top-route-07: eight tiles in two rows facing the spine, the SRAM groups east in the spine (make top-final-image)](runs/top-route-07.png)
+![The routed top of top-route-08: eight tiles in two rows facing the spine, the SRAM groups east in the spine (make top-final-image)](runs/top-route-08.png)
 
 ## Status
 
 The tile is **signed off** at the 62% outline; the top is **not signed
-off**: its full sign-off on the final databases fails on five items, listed
-below and in `signoff/pending`. Figures come from the commit that carries
-this text, unless a row names an older run.
+off**: its full sign-off on the final databases fails on slack and clocks,
+listed below and in `signoff/pending`. Figures come from the commit that
+carries this text, unless a row names an older run.
 
 - Tile. Die 89.37 um square (7,987 um2), built by the committed flow from
   synthesis (tile-route-09): routed to zero router violations, mended by
   its ECO, 61.43% utilization at aspect 1.000. `signoff run
   signoff/scp_tile.toml -j 4 --record` gives SIGNOFF PASS, 27 checks
-  (tile-signoff-05, and again tile-signoff-06).
+  (tile-signoff-05, and again tile-signoff-06). Its timing views now carry
+  the routed tile's extracted wires (tile-views-02); the layout is
+  unchanged.
 - Top. `make top-gds` on the signed-off tile's views builds the top from
-  the floorplan to GDS in about 1 h 50 min on eight threads: global route
-  with no overflow (top-grt-20), 21,556 router violations to 0 in nine
-  passes (top-route-07). Its full sign-off (top-signoff-10, about 48 min)
-  passes 24 checks, drc, lvs, ir, power and the tile's abstract among them,
-  and misses on hold (-6.4 ps at FF on 3 of 21,724 endpoints), slew (15
-  pins at SS), port-register skew (76.3 ps against 53.3 ps on 6 registers)
-  and clock slew (79.2 ps against 60 ps on 3 pins). Flat timing across the
-  tile boundaries reads a setup miss of -71.3 ps that the top alone does
-  not see (flat-03).
+  the floorplan to GDS in about 2 h 5 min on eight threads: global route
+  with no overflow (top-grt-21), 21,596 router violations to 0 in twelve
+  passes (top-route-08). Its full sign-off (top-signoff-11, about 45 min)
+  passes 26 checks, drc, lvs, ir, power, routing and the tile's abstract
+  among them, and no pin is over the slew limit. It misses on slack
+  (output setup -53.6 ps at SS on scan_out[40]; hold -32.5 ps at SS on 2
+  endpoints and -13.8 ps at FF on 24), port-register skew (166.3 ps
+  against 53.3 ps on 7 registers) and clock slew (62.9 ps against 60 ps
+  on 3 pins). These misses lie on one branch of the clock-gate tree (see
+  What is open). Flat timing across the tile boundaries meets setup at
+  every tile (flat-04).
 - Hand-off and release. `make handoff` builds every view and report of
-  both levels from these databases (handoff-02; excerpt in
+  both levels from these databases (handoff-03; excerpt in
   runs/handoff-excerpt.rst). The tile passes `signoff run --release`
   (tile-release-01). Release 1.0 is not cut, since the top's sign-off is
   no pass.
@@ -50,27 +54,27 @@ this text, unless a row names an older run.
 | tile utilization | near-square at 62% on the routed tile | 61.43%, aspect 1.000 (`make check-tile-utilization`) | tile-route-09 |
 | tile power | | 7.07 mW | tile-signoff-05 |
 | static IR drop, tile | 0.8% of its 3% from its M6 pins | 0.363% VDD, 0.267% VSS | tile-signoff-05 |
-| core clock at SS, top | 1066.6 ps, no negative slack | sign-off: +26.6 ps setup at SS, met at every corner and mode; flat timing across the tile boundaries: -71.3 ps (tile 0's miss_req_ns[3] to the miss arbiter's SRAM clock-gate enable) | top-signoff-10 on top-route-07, flat-03 |
-| hold at FF, top | no violation | sign-off: -6.4 ps at FF on 3 of 21,724 endpoints, -1.5 ps at TT on one (two scan links into register-block flops, one tile output into one); flat timing also -1.1 ps on scan_in[11] into tile 2 | top-signoff-10, flat-03 |
-| top routing | zero global-route overflow, zero router violations | overflow 0; router 21,556 to 0 in 9 passes (52.5 min, 8 threads); sign-off's routing rules and drc pass | top-grt-20, top-route-07, top-signoff-10 |
-| top electrical and clocks | slew, capacitance, fanout clean at SS; port-register skew and clock slew within sign-off's limits | 15 slew pins at SS (0.426 ns worst, completion merge 1's input registers); capacitance clean; port skew 76.3 ps against 53.3 ps on 6 of 3,999 registers; clock slew 79.2 ps against 60 ps on 3 pins | top-signoff-10 |
-| top DRC and LVS | the kit's deck clean beyond a stock block's rules; every supply joined | drc passes (270 windows drawn, markers only in the 17 stock rules); lvs passes | top-signoff-10 |
-| top power | | 97.9 mW at TT on the workload: 72.6 mW of it the eight tiles at 7.07 mW each and the four SRAMs at their assumed 4 mW each | top-signoff-10 |
-| static IR drop, top | 1.6% from the bumps | 0.820% VDD, 0.895% VSS | top-signoff-10 |
-| SRAM cuts | at most 60% of tracks | 41.4, 43.0, 37.5 and 22.0% (`make check-top-cuts`) | top-grt-20 |
-| top clock tree | H-tree from the south-edge port to the eight tile clock pins | mean arrival at the top's registers 590.2 ps at SS and 361.2 ps at FF (`clk`), 556.2 and 332.6 ps (`pclk`) | top-signoff-10 |
+| core clock at SS, top | 1066.6 ps, no negative slack | sign-off: -53.6 ps at SS on one output (u_regs.write_data_q[14] to scan_out[40]), +38.9 ps at TT, +91.7 ps at FF, shift met at every corner; flat timing: -76.0 ps on the same path, every tile boundary met by 35.5 ps or more | top-signoff-11 on top-route-08, flat-04 |
+| hold, top | no violation | sign-off: -32.5 ps at SS and -17.7 ps at TT on 2 endpoints (scan_in[37] into a merge register's scan input the worst), -13.8 ps at FF on 24 (scan links into register-block and merge flops); flat timing also -14.1 ps at FF from tile 6's completion outputs into their slice | top-signoff-11, flat-04 |
+| top routing | zero global-route overflow, zero router violations | overflow 0; router 21,596 to 0 in 12 passes (49.5 min, 8 threads); sign-off's routing rules and drc pass | top-grt-21, top-route-08, top-signoff-11 |
+| top electrical and clocks | slew, capacitance, fanout clean at SS; port-register skew and clock slew within sign-off's limits | slew, capacitance and fanout clean; port skew 166.3 ps against 53.3 ps on 7 of 4,001 registers (u_regs.write_data_q[14]); clock slew 62.9 ps against 60 ps on 3 pins | top-signoff-11 |
+| top DRC and LVS | the kit's deck clean beyond a stock block's rules; every supply joined | drc passes (270 windows drawn, markers only in the 17 stock rules); lvs passes | top-signoff-11 |
+| top power | | 98.5 mW at TT on the workload: 72.6 mW of it the eight tiles at 7.07 mW each and the four SRAMs at their assumed 4 mW each | top-signoff-11 |
+| static IR drop, top | 1.6% from the bumps | 0.848% VDD, 0.897% VSS | top-signoff-11 |
+| SRAM cuts | at most 60% of tracks | 41.5, 39.7, 37.3 and 21.9% (`make check-top-cuts`) | top-grt-21 |
+| top clock tree | H-tree from the south-edge port to the eight tile clock pins | tile pins within 1.6 ps of each other at SS (tree stage); mean arrival at the top's registers 599 ps at SS (sign-off's port-skew figure) | top-cts-09, top-signoff-11 |
 | tile cells | about 26,000 | 25,822 after synthesis, 31,234 routed with 1,133 taps (`CACHE_ENTRIES` = 9) | tile-route-09 |
-| top cells, its own | about 16,000 | 31,754 after synthesis with one slice a stream; 52,776 routed, 3,998 of them hold cells, over the estimate (plan, Sizes) | top-route-07 |
+| top cells, its own | about 16,000 | 31,754 after synthesis with one slice a stream; 53,526 routed, over the estimate (plan, Sizes) | top-route-08 |
 | hit latency | at most 7 cycles | 6 | tile bench, every run with hits |
 | capsule interval, tile | at most 4.0 cycles | 4.000 | tile bench, workload |
 | capsule interval, worst tile at the top | at most 4.0 cycles | 4.000 | top bench, workload |
 | descriptor interval on a hit | at most 1.0 cycle | 1.000 | tile bench, workload |
-| SLVT share | at most 25% of cells | tile 4.58%, top 0.41%, cluster 3.83% (`make check-slvt`) | tile-route-09, top-route-07 |
-| channels between tiles | plain, at most 10 um | no cell in any channel; 10.710 um wide, over the target since the tile shrank to 89.37 um at the same column pitch (`make check-top-channels` fails on the width) | top-route-07 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | tile-signoff-05, `make coverage-top` |
-| scan shift | every chain flushed | tile: 4 chains, 5,481 flops, pass (`make scan-shift-tile`); top: 42 chains, 53,521 flops, pass (`make scan-shift-top`) | tile-route-09, scan-shift-top-02 on top-route-07 |
-| static IR drop, whole | 3% per rail at 1.25 x peak | every tile instance 0.952 to 1.232% VDD and 0.788 to 1.072% VSS, the top's own cells 1.025% and 1.119% (`make ir-instances`) | top-ir-02 on top-signoff-10 |
-| routing layers | tile M1 to M5, top to M7 | tile routed on M2 to M5 (M6 power only), top on M2 to M7 | tile-route-09, top-route-07 |
+| SLVT share | at most 25% of cells | tile 4.58%, top 0.85%, cluster 3.91% (`make check-slvt`) | tile-route-09, top-route-08 |
+| channels between tiles | plain, at most 10 um | 9.990 um wide, no cell in any channel (`make check-top-channels`) | top-route-08 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | tile-signoff-05, top-signoff-11 |
+| scan shift | every chain flushed | tile: 4 chains, 5,481 flops, pass (`make scan-shift-tile`); top: 42 chains, 53,521 flops, pass (`make scan-shift-top`) | tile-route-09, scan-shift-top-03 on top-route-08 |
+| static IR drop, whole | 3% per rail at 1.25 x peak | every tile instance 0.916 to 1.206% VDD and 0.732 to 1.041% VSS, the top's own cells 1.059% and 1.121% (`make ir-instances`) | top-ir-03 on top-signoff-11 |
+| routing layers | tile M1 to M5, top to M7 | tile routed on M2 to M5 (M6 power only), top on M2 to M7 | tile-route-09, top-route-08 |
 
 Figures before detailed routing rest on estimated wires. A run named in
 the table is in runs/runs.csv, and the runs that decided something have a
@@ -90,38 +94,39 @@ aspect, channels and SLVT share.
 
 Closed on the top as well: global and detailed routing to zero overflow and
 zero router violations, DRC and LVS, the tile's abstract as sign-off reads
-it, static IR drop at the top's 1.6% and for every instance at 3%, scan
-shift of every chain, the SRAM cuts and the SLVT share (top-signoff-10 and
-the own checks on top-route-07).
+it, static IR drop at the top's 1.6% and for every instance at 3%, slew,
+capacitance and fanout, scan shift of every chain, the SRAM cuts, the
+channels and the SLVT share (top-signoff-11 and the own checks on
+top-route-08), and setup across every tile boundary in the flat timing
+(flat-04).
 
 Open, in the order they are next (each miss of the top's last sign-off
 stands in `signoff/pending` with its figure):
 
-- Flat timing across the tile boundaries (flat-03): -71.3 ps of setup at SS
-  from tile 0's `miss_req_ns[3]` register to the miss arbiter's SRAM
-  clock-gate enable, a path across the die, where the top alone on the
-  tile's timing view reads +26.6 ps. In the flat timing the tile's first
-  clock buffer takes 75.0 ps behind the top's branch buffer, against about
-  25 ps for the next ones; the view was written with no driver on the
-  tile's clock pin. The view or the top's budget for that path has to
-  carry the real clock input of the tile.
-- Hold on the routed top: -6.4 ps at FF on 3 endpoints (top-signoff-10),
-  down from -12.2 ps on 22 (top-signoff-07) since the global route's hold
-  repair gives 25 ps to the 1,414 registers whose scan input crosses clock
-  leaves. What is left needs a hold ECO that routes on the finished
-  database; one was tried (runs.csv, eco-hold-01) and is not in the flow.
-- Slew: 15 pins at SS, the completion merge 1's input registers and the
-  AO21 gates that drive them, over the limit only after the second global
-  route, which comes after the electrical repair. The tied tile outputs
-  (96 pins on top-route-06) are mended by repeaters.
-- Clocks: port-register skew 76.3 ps against 53.3 ps on 6 of 3,999
-  registers, `u_regs.address_q[10]_reg` the latest behind a long-wire
-  buffer of the register tree; clock slew 79.2 ps against 60 ps on 3
-  pins of one register-tree leaf. top-route-06 passed port skew; the
-  register tree changed with the new placement.
-- Channels between tiles: 10.710 um wide against 10 um since the tile
-  shrank to 89.37 um at the column pitch of 100.08 um. A pitch of
-  99.36 um (2,760 M3 and 2,070 M5 tracks) gives 9.99 um; not yet built.
+- One late branch of the top's clock-gate tree (top-route-08.rst). The
+  register block's capture gate has registers at both north corners of
+  the die; the tree builder clones the gate there, and each clone takes
+  its clock from the original's leaf net. The clone at the north-east
+  corner hangs 266 um from that net's buffer behind five long-wire
+  buffers, 166 ps after the mean arrival. This one branch gives the
+  output-setup miss (the scan chain ending there, scan_out[40], -53.6 ps),
+  the port skew (166.3 ps), and the hold misses of the registers behind it
+  (-32.5 ps at SS). The tree stage already reports the branch (11 groups
+  late by up to 101 ps, top-cts-09). The clones need their clock from a
+  tree leaf near them, or their registers a place nearer the gate. On
+  top-route-07, built by the previous commit's flow, that branch was
+  milder: setup +26.6 ps, hold -6.4 ps at FF on 3 endpoints, port skew
+  76.3 ps (top-signoff-10).
+- Hold at the tile outputs in the flat timing: -14.1 ps at FF from tile 6's
+  completion outputs into their slice, which the top on the tile's views
+  does not see. A view's arc holds the tile's late delay: at FF, into
+  10 fF, tile 2's clock pin to `cqe_data[116]` is 239.6 ps late and
+  208.3 ps early alone, and the view gives the late figures, which the
+  top's 5% early derate lowers by only about 11 ps. Writing the view with
+  the derates at 1.0 gave the same figures. The top needs an early view of
+  the tile or a hold margin at the tile outputs.
+- Clock slew: 62.9 ps against 60 ps on 3 pins at TT (79.2 ps on
+  top-route-07).
 - The tile's hold slack at FF is +1.7 ps on an internal path, within the few
   picoseconds by which flat timing can read worse than the tile alone.
 - The top is about twice its cell estimate; the register slices, repair and
