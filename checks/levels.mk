@@ -103,3 +103,15 @@ ir-instances-fails:
 		echo "IR check passed a tile whose supply pin sits 25 mV low"; exit 1; fi
 	@grep -F "FAIL  g_tile[5].u_tile VDD" $(IR_DIR)/cases/tile_landing_low.log
 	@echo "IR check rejected the low supply pin"
+
+# Early and late arrival at the tile's outputs, one corner a session, which
+# the early derate of the tile's view arcs in the top's SDC rests on
+TILE_ARRIVALS_DIR ?= build/tile_arrivals
+.PHONY: tile-output-arrivals
+tile-output-arrivals: $(foreach c,SS TT FF,$(TILE_ARRIVALS_DIR)/$(c).txt)
+	@grep -h "lowest ratio" $^
+
+$(TILE_ARRIVALS_DIR)/%.txt: $(TILE_DIR)/scp_tile_%.lib flow/scripts/output_arrivals.tcl
+	@mkdir -p $(TILE_ARRIVALS_DIR)
+	$(tile_env) FLOW_LIBS="$(call corner_libs,$*)" CORNER=$* INPUT_DB=$(TILE_DIR)/final.odb OUTPUT=$@ \
+		$(OPENROAD) -no_splash -exit flow/scripts/output_arrivals.tcl > $(TILE_ARRIVALS_DIR)/$*.log 2>&1

@@ -21,6 +21,20 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
+# The tile's timing view holds one arc for each output, its latest, with the
+# tile's own late derate in it; flat timing, with the tile's netlist, takes
+# the early arrival from the early clock and cell delays. Over the routed
+# tile's 208 timed outputs, the early arrival is 0.808 to 0.885 of the late
+# at SS, 0.822 to 0.885 at TT and 0.834 to 0.885 at FF (lowest on
+# miss_req_valid at every corner), where the uniform early derate would give
+# 0.95: the top then read hold into its completion slices up to 14 ps better
+# than flat timing (flat-04). The view's arcs take the lowest ratio as their
+# early derate. Flat timing has no such cell and skips the line.
+set tile_views [get_lib_cells -quiet */scp_tile]
+if {[llength $tile_views]} {
+    set_timing_derate -early -cell_delay 0.80 $tile_views
+}
+
 # Shift holds scan_en high, so every flop takes SI and every clock gate is
 # open. test_mode high bypasses the reset synchronizers, so the tester
 # drives the resets directly.

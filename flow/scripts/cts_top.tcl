@@ -192,20 +192,117 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf BUFx12_ASAP7_75t_L \
 # The tree builder clones clock gates whose registers lie far apart, and
 # leaves a clone's clock pin unconnected when the gate hangs straight on the
 # clock port (pclk: two clones of the APB setup gate in the trial top after
-# the stream slices were held at their pins). Such a clone takes the clock
-# net of the gate it was cloned from, so that its registers share that
-# gate's leaf.
+# the stream slices were held at their pins). On pclk, such a clone takes
+# the clock net of the gate it was cloned from.
+# On clk, a clone takes the nearest net of the register trees of the
+# column that it stands in, at any level, and the balancing below delays it
+# to its target. The register block's APB capture gate (column 2) has
+# registers beside the write-data and address pins at both north corners of
+# the die, and the builder placed a clone at each corner on column 2's own
+# tree: the north-east clone's 22 registers got the clock 166 ps after the
+# port registers' mean, behind 266 um of wire and five long-wire buffers,
+# and set the sign-off's port skew, output setup and scan hold misses
+# (top-signoff-11). The nearest leaf of a gate tree stood 74 um from the
+# north-east clone and 147 um from the north-west one.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc nets_below {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend nets {*}[nets_below [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $nets
+}
+
+# The register tap above a clock net through the tree's buffers, or ""
+proc tap_above {net} {
+    while {[set driver [clock_driver $net]] ne "" && [$driver getName] ni $::taps} {
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [expr {$driver eq "" ? "" : [$driver getName]}]
+}
+
+# Take away a tree buffer that drives nothing, and those above it that then
+# drive nothing
+proc input_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        incr count [$iterm isInputSignal]
+    }
+    return $count
+}
+proc drop_unloaded {net} {
+    while {$net ne "NULL" && [input_count $net] == 0} {
+        set driver [clock_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver getName] in $::taps} {
+            return
+        }
+        set above [[$driver findITerm A] getNet]
+        puts "cts_top: [$driver getName] drives nothing and is removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $above
+    }
+}
+
 set mended 0
+set moved 0
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} {
+    if {![string match ICG* [[$inst getMaster] getName]] || ![regexp {^clone_\d+_(.*)$} [$inst getName] -> original]} {
         continue
     }
-    if {![regexp {^clone_\d+_(.*)$} [$inst getName] -> original] || [set source [$block findInst $original]] eq "NULL"} {
-        error "cts_top: clock gate [$inst getName] has no clock and is no clone of a gate"
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+        if {[set source [$block findInst $original]] eq "NULL"} {
+            error "cts_top: clock gate [$inst getName] has no clock and its original $original is gone"
+        }
+        set clock_net [[$source findITerm CLK] getNet]
+        [$inst findITerm CLK] connect $clock_net
+        incr mended
     }
-    [$inst findITerm CLK] connect [[$source findITerm CLK] getNet]
-    incr mended
+    set tap [tap_above $clock_net]
+    if {![regexp {^clk_gate_tap_(\d)$} $tap -> tree_column]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set column [expr {($x >= $west_x * $dbu) + ($x >= $root_x * $dbu) + ($x >= $east_x * $dbu)}]
+    if {$column == $tree_column} {
+        continue
+    }
+    set nearest ""
+    foreach leaf [concat {*}[lmap kind {gate flop} {nets_below [[[$block findInst clk_${kind}_tap_$column] findITerm Y] getNet]}]] {
+        lassign [[clock_driver $leaf] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        error "cts_top: the register trees of column $column have no net for [$inst getName]"
+    }
+    [$inst findITerm CLK] disconnect
+    drop_unloaded $clock_net
+    [$inst findITerm CLK] connect $nearest
+    incr moved
+    puts [format "cts_top: %s at (%.1f, %.1f) moved from column %d's gate tree to net %s of column %d's trees, %.1f um away" \
+        [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $tree_column [$nearest getName] $column \
+        [expr {double($nearest_distance) / $dbu}]]
 }
+puts "cts_top: $moved cloned clock gates moved to the register trees of their column"
 puts "cts_top: $mended cloned clock gates connected to their original's clock net"
 
 # A clone's gated net was not among the nets that the builder was given, so
@@ -317,15 +414,6 @@ proc tile_target {tile_latency} {
     return [expr {[mean [lmap pin [tile_pins] {clock_arrival $pin slow}]] + $tile_latency}]
 }
 
-proc clock_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
 # The first clock gate and the register tap above a clock net. The pclk
 # tree has no tap and is named after its clock instead.
 proc tree_above {net} {
@@ -381,11 +469,20 @@ proc group_latencies {groups} {
     }]
 }
 
-# Delay the given loads by one buffer placed at the first of them. A
-# group of flops on one leaf gets a BUFx12: a BUFx4 driving a whole leaf
-# slewed the APB request register's clock to 130 ps at TT (top-signoff-06).
+# Delay the given loads by one buffer placed at their centre. A group of
+# flops on one leaf gets a BUFx12: a BUFx4 driving a whole leaf slewed the
+# APB request register's clock to 130 ps at TT (top-signoff-06). Placed at
+# the first load, the pclk leaf's buffers stood beside the APB response
+# registers and drove the reset synchronizers 75 um away, at 62.9 ps of
+# slew at TT against 60 ps (top-signoff-11).
 proc delay_loads {loads} {
-    lassign [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] - x y
+    set x 0
+    set y 0
+    foreach load $loads {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] - load_x load_y
+        set x [expr {$x + double($load_x) / [llength $loads]}]
+        set y [expr {$y + double($load_y) / [llength $loads]}]
+    }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     if {[llength $loads] > 1} {
         set net [list -net [get_nets -of_objects [lindex $loads 0]]]
