@@ -16,43 +16,35 @@ Mannikin-SCP implementation plan. A figure names the run it comes from, and
 a figure whose run has not been made is marked *pending*.
 
 The cluster is not yet signed off. The tile is signed off (tile-signoff-05
-and tile-signoff-06 on tile-route-09). The final top, top-route-08, is built
-by the flow on that tile. Its sign-off run top-signoff-11 passes 26 checks,
-routing, the macros, DRC, LVS, static IR drop and the electrical limits among
-them, with each tile timed by its Liberty view. DRC ran on 270 of the die's
-1,350 windows, and its 220,971 markers all lie in 17 rules that stock blocks
-break too. The table below gives the misses of top-signoff-11, and those of
-the hand-off's flat timing, which links every tile's netlist and SPEF into
-the top. All but the last come from one late branch of the top's clock-gate
-tree: clones of the register block's capture gate at the die's north
-corners take their clock from the gate's own leaf, 266 um away through
-five long-wire buffers (see Clocks).
+and tile-signoff-06 on tile-route-09, and tile-signoff-07 on a tile rebuilt
+from a clean checkout). The final top, top-route-09, is built by the flow on
+the tile of tile-route-09. Its sign-off run top-signoff-12 passes 26 checks,
+setup at every corner in both modes, routing, the macros, DRC, LVS, static
+IR drop and clock slew among them, with each tile timed by its Liberty view.
+DRC ran on 270 of the die's 1,350 windows, and its markers all lie in 17
+rules that stock blocks break too. The table below gives the misses of
+top-signoff-12, and those of the hand-off's flat timing, which links every
+tile's netlist and SPEF into the top. Every tile boundary meets setup and
+hold there, in both modes at SS and FF (flat-05).
 
 ===========  ======  ========================================  ==========================================
-check        corner  result on top-route-08                    where
+check        corner  result on top-route-09                    where
 ===========  ======  ========================================  ==========================================
-setup        SS      -53.6 ps on 1 of 1,382 output endpoints   ``u_regs.write_data_q[14]_reg`` to
-                                                               ``scan_out[40]``, the end of a top chain
-                                                               at the die's north-east corner; +38.9 ps
-                                                               at TT, +91.7 ps at FF
-hold         SS, TT  -32.5 ps and -17.7 ps on 2 of 21,724      ``scan_in[37]`` into
-                     endpoints                                 ``g_merge[1].u_merge.tile_data[491]_reg``
-                                                               and a register-block flop
-hold         FF      -13.8 ps on 24 endpoints                  scan links into register-block and merge
-                                                               flops, ``u_regs.write_data_q[1]_reg/SI``
-                                                               the worst
-port skew    SS      ``clk`` 166.3 ps against 53.3 ps, on 7    ``u_regs.write_data_q[14]_reg``, 0.765 ns
-                     of 4,001 port registers                   against a mean of 0.599 ns
-port skew    TT, FF  135.2 ps on 4 and 116.9 ps on 2           the same register
-                     registers
-clock slew   TT      62.9 ps against 60 ps, on 3 of 9,673      ``u_apb.u_core_reset_sync.meta_reg/CLK``
-                     clock pins                                the worst
-flat setup   SS      -76.0 ps                                  the same output path; every tile
-                                                               boundary meets setup by 35.5 ps or more
-flat hold    SS, FF  -53.3 ps and -23.1 ps                     ``scan_in[37]``, as in sign-off
-flat hold    FF      -14.1 ps and -13.5 ps                     tile 6's and tile 2's completion outputs
-                                                               into their register slices (see The tile
-                                                               abstract)
+hold         SS, TT  -40.7 ps on 1 and -31.0 ps on 2 of        ``scan_in[37]`` into
+                     21,724 endpoints                          ``g_merge[1].u_merge.tile_data[491]_reg``
+                                                               through two long-wire buffers
+hold         FF      -27.5 ps on 103 endpoints                 the same path the worst; scan links and
+                                                               tile outputs into merge and register-block
+                                                               flops
+port skew    SS      ``clk`` 94.0 ps against 53.3 ps, on 5     ``u_regs.address_q[11]_reg``, 0.694 ns
+                     of 4,001 port registers                   against a mean of 0.600 ns
+port skew    TT, FF  74.5 ps on 3 and 63.7 ps on 1 register    the same register
+slew         SS      5 pins over 0.32 ns, 0.382 ns the worst   repair buffers into the completion merges
+capacitance  SS      1 pin, 29.9 fF against 23.0 fF            the gate enable of tile 6's completion
+                                                               slice
+flat setup   SS      +7.8 ps                                   every tile boundary met by 27.9 ps or more
+flat hold    SS, FF  -62.8 ps and -38.7 ps                     ``scan_in[37]``, as in sign-off; every
+                                                               tile boundary met by 19.2 ps or more at FF
 ===========  ======  ========================================  ==========================================
 
 Ports
@@ -84,7 +76,7 @@ south  test                     ``test_mode``, ``scan_en``, ``scan_in[43:0]``, `
 On each side edge the pins are grouped by tile, level with the tile's row:
 tiles 0 to 3 from the bottom, tiles 7 to 4 from the top, and on the west edge
 the completion egress in the middle, level with the spine. On the final top
-(top-route-08), for example, tile 0's 135 capsule pins lie between y = 2.0
+(top-route-09), for example, tile 0's 135 capsule pins lie between y = 2.0
 and 31.3 um on the west edge, the 260 completion-egress pins between 121.3
 and 178.2 um, and tile 0's 164 descriptor and storage-completion pins between
 2.0 and 38.5 um on the east edge. The 83 APB pins, ``pclk`` and ``presetn``
@@ -111,11 +103,11 @@ In scan shift both clocks run at 10 ns. Uncertainty is 32 ps for setup and
 The port budgets count from the mean arrival of the clock at the top's
 registers, not from the clock pin. The constraints name the register whose
 arrival is nearest that mean as the reference pin of every input and output
-delay. On the final top (hand-off timing of top-route-08), ``clk`` reaches
-the registers 598.7 ps after the pin on average at SS and 365.7 ps at FF,
-and ``pclk`` 581.4 ps and 342.2 ps. For example, a capsule bit must be
+delay. On the final top (sign-off's figures in top-signoff-12), ``clk``
+reaches the registers 599.9 ps after the pin on average at SS and 366.6 ps
+at FF, and ``pclk`` 557.7 ps and 329.4 ps. For example, a capsule bit must be
 stable at its pin no later than 480 ps after the ``clk`` edge at those
-registers, which at SS is 1078.7 ps after the edge at the ``clk`` pin. A chip
+registers, which at SS is 1079.9 ps after the edge at the ``clk`` pin. A chip
 whose registers at the cluster's pins see the clock at that mean arrival can
 spend the whole budget on its own logic and wire.
 
@@ -126,17 +118,19 @@ tile's views give its insertion delay (see The tile abstract). The top's
 register tree is balanced to the tiles' own insertion
 delay, on average 281.0 ps at SS and 163.6 ps at FF from the tile's clock pin
 (hand-off timing of tile-route-09); the tree stage balances to 287.1 ps, the
-middle of the tile's register latencies in its own tree stage. On top-route-08
-the tile pins lie within 1.6 ps of each other at SS (top-cts-09).
+middle of the tile's register latencies in its own tree stage. On top-route-09
+the tile pins lie within 1.6 ps of each other at SS (top-cts-10).
 
-One branch of the top's register tree comes late. The register block's
-capture gate stands in the spine, and its registers reach both north corners
-of the die. The tree builder clones the gate there, and each clone takes its
-clock from the gate's own leaf net: the clone at the north-east corner
-(434, 290 um) hangs 266 um from that net's tree buffer, behind five
-long-wire buffers, and its registers see the clock 166 ps after the mean at
-SS. The port skew, the output-setup miss on ``scan_out[40]`` and the hold
-misses of the table above come from it.
+The register block's APB capture gate stands in the spine, and its
+registers stand beside the write-data and address pins, some at the die's
+north corners. The tree builder clones the gate there. Each clone takes its
+clock from the nearest net of the register trees of the tile column it
+stands in, and is balanced with the other register groups; on top-route-08
+the clones hung on the spine gate's own tree, 266 um away behind five
+long-wire buffers, and their registers saw the clock 166 ps after the mean
+at SS. The port skew left on top-route-09 (94.0 ps) lies in the original
+gate's own group: 18 registers on one leaf from x = 145 to 329 um, the
+farthest 92 um from the gate.
 
 The SDCs take the mean arrival from a procedure of the sign-off tools
 (``at_mean_arrival``), which they source from the tools' installation. The
@@ -209,16 +203,16 @@ pins                                     clock     flops  inverts  run
 tile k (0 to 7), chain c (0 to 2)
 ``scan_in[4k+3]``, ``scan_out[4k+3]``    ``clk``   1,368  no       tile-route-09
 tile k, chain 3
-``scan_in[32]``, ``scan_out[32]``        ``clk``   1,063  yes      top-route-08
-``scan_in[33]``, ``scan_out[33]``        ``clk``   1,063  yes      top-route-08
-``scan_in[34]``, ``scan_out[34]``        ``clk``   1,073  yes      top-route-08
-``scan_in[35]``, ``scan_out[35]``        ``clk``   1,063  yes      top-route-08
-``scan_in[36]``, ``scan_out[36]``        ``clk``   1,064  no       top-route-08
-``scan_in[37]``, ``scan_out[37]``        ``clk``   1,064  no       top-route-08
-``scan_in[38]``, ``scan_out[38]``        ``clk``   1,071  yes      top-route-08
-``scan_in[39]``, ``scan_out[39]``        ``clk``   1,063  yes      top-route-08
-``scan_in[40]``, ``scan_out[40]``        ``clk``   1,059  yes      top-route-08
-``scan_in[41]``, ``scan_out[41]``        ``pclk``  90     no       top-route-08
+``scan_in[32]``, ``scan_out[32]``        ``clk``   1,063  yes      top-route-09
+``scan_in[33]``, ``scan_out[33]``        ``clk``   1,063  yes      top-route-09
+``scan_in[34]``, ``scan_out[34]``        ``clk``   1,073  yes      top-route-09
+``scan_in[35]``, ``scan_out[35]``        ``clk``   1,063  yes      top-route-09
+``scan_in[36]``, ``scan_out[36]``        ``clk``   1,064  no       top-route-09
+``scan_in[37]``, ``scan_out[37]``        ``clk``   1,064  no       top-route-09
+``scan_in[38]``, ``scan_out[38]``        ``clk``   1,071  yes      top-route-09
+``scan_in[39]``, ``scan_out[39]``        ``clk``   1,063  yes      top-route-09
+``scan_in[40]``, ``scan_out[40]``        ``clk``   1,059  yes      top-route-09
+``scan_in[41]``, ``scan_out[41]``        ``pclk``  90     no       top-route-09
 ``scan_in[43:42]``, ``scan_out[43:42]``  none      spare           ``scan_out`` driven 0
 =======================================  ========  =====  =======  =====================
 
@@ -228,7 +222,7 @@ through every chain of the netlist written from the database. The tile's
 chains are those of the signed-off tile, and the run on the top finds the
 same four chains in each of the eight tiles. The top's own chains are laid
 anew at each placement, so their counts hold for the final top only. On that
-top (scan-shift-top-03) all 42 chains, 53,521 flops, shifted 96 bits each
+top (scan-shift-top-04) all 42 chains, 53,521 flops, shifted 96 bits each
 and matched. The top has 9,673 scan flops of its own: 9,583 on ``clk`` in
 nine chains of 1,059 to 1,073 flops, all but chains 36 and 37 inverting, and
 the 90 ``pclk`` flops in chain 41, which does not invert.
@@ -273,16 +267,16 @@ are also in the hand-off excerpt among the run records.
 figure                            VDD               VSS               run
 ================================  ================  ================  =======================================
 tile's own drop, workload power   0.363%            0.267%            tile-signoff-05 and -06 (tile-route-09)
-top's drop, workload power        0.848%            0.897%            top-signoff-11 (top-route-08)
-tile instances in the top, x1.25  0.916% to 1.206%  0.732% to 1.041%  ``make ir-instances`` on top-signoff-11
-top's own cells, x1.25            1.059%            1.121%            ``make ir-instances`` on top-signoff-11
+top's drop, workload power        0.844%            0.874%            top-signoff-12 (top-route-09)
+tile instances in the top, x1.25  0.916% to 1.206%  0.732% to 1.041%  ``make ir-instances`` on top-signoff-12
+top's own cells, x1.25            1.056%            1.092%            ``make ir-instances`` on top-signoff-12
 ================================  ================  ================  =======================================
 
-On the final top every instance is within 3% on both rails (top-ir-03). The
+On the final top every instance is within 3% on both rails (top-ir-04). The
 worst is tile 0 on VDD at 1.206%, where 4.21 mV of the drop is the top's, at
 the tile's M6 pins, and 2.54 mV the tile's own. The worst nodes of the top's
-own cells lie in the spine beside tile 4, at (107.2, 204.4) um on VDD and
-(111.5, 204.7) um on VSS. The M8 and M9 meshes were made denser after the top
+own cells lie in the spine, at (111.2, 204.4) um beside tile 4 on VDD and
+(267.4, 177.1) um on VSS. The M8 and M9 meshes were made denser after the top
 of top-route-03, whose own cells reached 3.022% on VDD at 1.25 times peak
 power (top-signoff-06). Every IR figure is an estimate, since it rests on the
 SRAMs' assumed power (see SRAM models).
@@ -293,12 +287,12 @@ The tile abstract
 The tile is an 89.37 um square (a core of 323 rows, 87.21 um square),
 signed off in runs tile-signoff-05 and tile-signoff-06 (SIGNOFF PASS, 27
 checks) on the layout of tile-route-09. The hand-off excerpt among the run
-records is written from that tile and the final top of top-route-08.
+records is written from that tile and the final top of top-route-09.
 
 The tiles stand in two rows of four at a column pitch of 99.36 um, a whole
 number of M3 and M5 tracks (2,760 and 2,070), so the channels between
 columns are 9.990 um wide, within the 10 um target, and no cell of any kind
-lies in a channel (``make check-top-channels`` on top-route-08). The pitch
+lies in a channel (``make check-top-channels`` on top-route-09). The pitch
 of 100.08 um had left 10.710 um channels once the tile shrank to 89.37 um
 (top-route-07).
 
@@ -311,7 +305,7 @@ beyond a clearance of 0.06 um round the pin, so a top wire that ends on a pin
 meets no false obstruction within the end-of-line keep-out of M4 and M5.
 Sign-off's routing check read 9,130 end-of-line keep-out markers at the tile
 pins before this clearance (top-signoff-08) and none with it (top-signoff-09
-to top-signoff-11). On M6 the tile carries only its supply straps, pairs of
+to top-signoff-12). On M6 the tile carries only its supply straps, pairs of
 0.288 um VDD and VSS straps every 5.4 um, which are its supply pins, and M6
 is otherwise open. The top's M7 straps land on them. So the top routes over
 the tiles on M6, between the straps, and on M7.
@@ -344,19 +338,24 @@ extracted wires, from pin capacitances alone: the clock pin read 2.3 fF
 against 8.4 fF, and the flat timing read a miss-request path of tile 0
 98 ps worse than the top did on those views (flat-03). With the wires,
 every tile boundary meets setup in the flat timing of top-route-08
-(flat-04).
+(flat-04), and setup and hold in that of top-route-09 (flat-05).
 
 A view's arc holds one delay, the tile's late one. At FF, into 10 fF, tile
 alone on its extracted wires reads 239.6 ps late and 208.3 ps early from
-the clock pin to ``cqe_data[116]``; the FF view gives 229.0 to 240.4 ps over
-its load range, the late figures, and the top's early derate of 5% takes
-them down by only about 11 ps. So the top on the views reads hold at the tile
-outputs better than the flat timing does, which finds -13.5 and -14.1 ps at
-FF from tile 2's and tile 6's completion outputs into their slices, misses
-that the top's sign-off does not see. A view written with the session's
-derates set to 1.0 gave the same figures, so the command that writes the
-views does not take its delays from those derates; an early view of its
-own, or a hold margin at the tile outputs, is still to be built. The top's
+the clock pin to ``cqe_data[116]``, and the top's uniform early derate of
+5% took the view's figure down by only about 11 ps: the top on the views
+read hold at the tile outputs up to 14 ps better than the flat timing
+(-14.1 ps at FF from tile 6's completion outputs into their slice, flat-04).
+Writing the view with the session's derates at 1.0 gave the same figures.
+``make tile-output-arrivals`` now reads the early and late arrival at each
+of the tile's 208 timed outputs, one corner a session: early over late is
+0.808 to 0.885 at SS, 0.822 to 0.885 at TT and 0.834 to 0.885 at FF, lowest
+on ``miss_req_valid`` (tile-arrivals-01). The top's functional and shift
+SDCs give the view's arcs an early derate of 0.80, below the lowest ratio,
+in place of 0.95; flat timing, which has the tile's netlist, skips that
+line. A chip that times the cluster on the tile's views needs the same
+derate. With it, every tile output meets hold into its slice in the flat
+timing by 19.2 ps or more at FF (flat-05). The top's
 shift-mode timing through the tiles is likewise read from the flat timing,
 which links the tile's netlist and SPEF.
 
@@ -402,8 +401,8 @@ itself, with the same rules and via resistances. The rules have one process
 corner, so the three corners' files hold one extraction, as in sign-off. The
 IR table is taken only from a sign-off of the databases handed off. The
 present hand-off takes both levels' SPEFs and the IR table from sign-off,
-since the tile of tile-route-09 and the top of top-route-08 are the databases
-of their sign-off runs (tile-signoff-06 and top-signoff-11). The top's timing
+since the tile of tile-route-09 and the top of top-route-09 are the databases
+of their sign-off runs (tile-signoff-06 and top-signoff-12). The top's timing
 alone rests on the tile's Liberty view, an abstract, and is therefore an
 estimate, while the flat timing links the tile's own netlist and SPEF.
 

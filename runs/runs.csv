@@ -119,3 +119,13 @@ scan-shift-top-03,2026-12-23,scp_top,scan shift,,,,,,,"make scan-shift-top on to
 top-ir-03,2026-12-23,scp_top,ir,,,,,,,"make ir-instances on top-signoff-11 and tile-signoff-06: every instance within 3% at 1.25 x workload power, tile 0 the worst at 1.206% VDD, the top's own cells 1.059% VDD and 1.121% VSS"
 flat-04,2026-12-23,scp_top,flat timing,-76.0,,-53.3,,,,"make flat-timing on top-signoff-11 and tile-signoff-06: func SS setup -76.0 ps (u_regs.write_data_q[14] to scan_out[40]), hold -53.3 ps SS and -23.1 ps FF (scan_in[37] to g_merge[1] tile_data[491] SI), FF hold -13.5 and -14.1 ps from tile 2's and tile 6's completion outputs into their slices; every tile boundary meets setup by 35.5 ps or more at SS (tile 0's miss path -71.3 ps in flat-03); shift as func"
 handoff-03,2026-12-23,both,hand-off,,,,,,,"make handoff on tile-route-09 (tile-signoff-06) and top-route-08 (top-signoff-11): every view and report built, SPEFs from sign-off's extraction; level timing of the top func SS setup -56.8 ps, hold -29.7 ps, FF hold -13.8 ps; flat timing as flat-04; IR table every instance within 3%; make handoff-excerpt rewrote the excerpt"
+tile-arrivals-01,2026-12-23,scp_tile,views,,,,,,,"make tile-output-arrivals on tile-route-09, one corner a session: early over late arrival at the 208 timed outputs 0.808 to 0.885 at SS, 0.822 to 0.885 at TT, 0.834 to 0.885 at FF, lowest on miss_req_valid at each; the top's SDCs take 0.80 as the early derate of the view's arcs"
+tile-signoff-07,2026-12-23,scp_tile,sign-off,16.1,,2.3,,0,4639,"make signoff-tile in a clean clone of b9eb9a9 with an empty build folder (nice 10, beside the top's build): the tile rebuilt from its RTL and SIGNOFF PASS, 27 checks; same cells and area as tile-signoff-06, wire 221,364 um against 221,308 um, setup +16.1 ps, hold +2.3 ps; about 70 minutes"
+top-place-25,2026-12-23,scp_top,place,0.0,0.0,,,,6803,"flow of b9eb9a9 (the SDC's early derate on the tile's arcs): 43,507 cells, 57.4%, as top-place-24 (top-route-09.rst)"
+top-cts-10,2026-12-23,scp_top,cts,0.0,0.0,0.0,,,7934,"each clone of a clock gate on its own column's register trees: the two clones of the register block's capture gate moved 74 and 100 um from a tree net, no clone among the late groups (the latest 20.8 ps over its target, 101 ps in top-cts-09); 1,565 repair buffers, 1,011 hold buffers (3,418 in top-cts-09); 50,979 cells (top-route-09.rst)"
+top-grt-22,2026-12-23,scp_top,global route,-49.0,-141.5,-5.8,0,,8349,"flow of b9eb9a9: overflow 0, 54,164 cells; setup -49.0 ps from tile 0's miss_req_ns[3] to the miss arbiter's SRAM gate enable and -42.4 ps from u_regs.address_q[3] to acknowledge_read_data[27]; hold -5.8 ps after the third route (top-route-09.rst)"
+top-route-09,2026-12-23,scp_top,detailed route,25.3,0.0,-42.2,0,0,8349,"detailed route of top-grt-22, 8 threads: 28 passes, 21,676, 4,004, 3,233, 595, 278, 158, 96, 59, 59, 16, 11, 11, 5, 5, 5, 5, 4, 4, 4, 4, 4, 2, 1, 1, 1, 1, 1, 0 in 62 min at 24.4 GB; ECO 168 SLVT swaps, setup -43.8 to +25.3 ps, hold -42.2 ps and 5 slew, 1 capacitance pins left (top-route-09.rst)"
+top-signoff-12,2026-12-23,scp_top,sign-off,25.3,,-40.7,,0,8349,"signoff run signoff/scp_top.toml -j 10 --record on top-route-09, about 50 min: FAIL, 26 passed incl. setup and output setup at every corner and mode, drc, lvs, ir (0.844% VDD, 0.874% VSS), power 98.7 mW, clock slew (53.4 ps); hold -40.7 ps SS on 1, -31.0 TT on 2, -27.5 FF on 103 (scan_in[37] the worst); port skew 94.0 ps on 5 registers (u_regs.address_q[11]); slew 5 pins, capacitance 1 pin; stale pending rows for output setup and clock slew (top-route-09.rst)"
+scan-shift-top-04,2026-12-23,scp_top,scan shift,,,,,,,"make scan-shift-top on top-route-09: 42 chains, 53,521 flops, 1,467 shifts, PASS"
+top-ir-04,2026-12-23,scp_top,ir,,,,,,,"make ir-instances on top-signoff-12 and tile-signoff-06: every instance within 3% at 1.25 x workload power, tile 0 the worst at 1.206% VDD, the top's own cells 1.056% VDD and 1.092% VSS"
+flat-05,2026-12-23,scp_top,flat timing,7.8,,-62.8,,,,"make flat-timing on top-signoff-12 and tile-signoff-06: every tile boundary meets setup and hold in func and shift at SS and FF (tile outputs' hold at FF 19.2 ps or more, -14.1 ps in flat-04; round trip setup at SS 27.9 ps or more); the top alone: setup +7.8 ps at SS, hold -62.8 ps SS and -38.7 ps FF on scan_in[37] into g_merge[1] tile_data[491] SI"
