@@ -129,3 +129,4 @@ top-signoff-12,2026-12-23,scp_top,sign-off,25.3,,-40.7,,0,8349,"signoff run sign
 scan-shift-top-04,2026-12-23,scp_top,scan shift,,,,,,,"make scan-shift-top on top-route-09: 42 chains, 53,521 flops, 1,467 shifts, PASS"
 top-ir-04,2026-12-23,scp_top,ir,,,,,,,"make ir-instances on top-signoff-12 and tile-signoff-06: every instance within 3% at 1.25 x workload power, tile 0 the worst at 1.206% VDD, the top's own cells 1.056% VDD and 1.092% VSS"
 flat-05,2026-12-23,scp_top,flat timing,7.8,,-62.8,,,,"make flat-timing on top-signoff-12 and tile-signoff-06: every tile boundary meets setup and hold in func and shift at SS and FF (tile outputs' hold at FF 19.2 ps or more, -14.1 ps in flat-04; round trip setup at SS 27.9 ps or more); the top alone: setup +7.8 ps at SS, hold -62.8 ps SS and -38.7 ps FF on scan_in[37] into g_merge[1] tile_data[491] SI"
+handoff-04,2026-12-23,both,hand-off,,,,,,,"make handoff on tile-route-09 (tile-signoff-06) and top-route-09 (top-signoff-12): every view and report built, SPEFs from sign-off's extraction; level timing of the top func SS setup +25.3 ps, hold -40.9 ps, FF hold -27.6 ps on 104 endpoints; flat timing as flat-05; IR table every instance within 3%; make handoff-excerpt rewrote the excerpt"
