@@ -39,8 +39,8 @@ R5    high      The tile outline was sized on netlist area: the   Outline from a
                 tree, repair and taps add 8 to 24%, so the        its tree built and been repaired: about           repair); the utilization check on the
                 routed tile would be at 67 to 77%.                7,700 um2, 88 by 88 um.                           routed tile
 R6    medium    Two of four SRAMs could not face the arbiter:     Two facing groups, each an MY macro, a logic      top global route with no overflow
-                stacked pairs need 168 um, and side by side the   column of about 20 um and an R0 macro.            (top-grt-19) and detailed route to zero
-                outer macro's pins face the inner's back.                                                           violations (top-route-06)
+                stacked pairs need 168 um, and side by side the   column of about 20 um and an R0 macro.            (top-grt-22) and detailed route to zero
+                outer macro's pins face the inner's back.                                                           violations (top-route-09)
 R7    medium    Tile clock pins were not equidistant from the     H-tree with branches at the spine's quarter       top clock tree report; flat timing
                 root: 109 um to inner columns and 201 um to       points, every branch 354 um.
                 outer ones, about 50 ps of skew at SS.
@@ -119,7 +119,9 @@ A2    medium    The first outline sized from 62% sat on the       A core of 323 
 
 Where the coverings stand: for A2, the tile at the new outline is signed
 off (tile-signoff-05 on tile-route-09, 61.43% by the utilization check,
-whose too-large outline case fails at 54.34%). For A1, the global route of
-the top on that tile's views has no overflow with every SRAM cut at 40.9% of
-its tracks or less (top-grt-19), and the top routes to zero router
-violations (top-route-06); its drc, lvs and macros checks have not run on it.
+whose too-large outline case fails at 54.34%; rebuilt from a clean
+checkout, tile-signoff-07). For A1, the global route of the final top on
+that tile's views has no overflow with every SRAM cut at 41.5% of its
+tracks or less (top-grt-22), and the top routes to zero router violations
+(top-route-09), with sign-off's drc, lvs, macros and routing checks passing
+on it (top-signoff-12).

@@ -130,3 +130,4 @@ scan-shift-top-04,2026-12-23,scp_top,scan shift,,,,,,,"make scan-shift-top on to
 top-ir-04,2026-12-23,scp_top,ir,,,,,,,"make ir-instances on top-signoff-12 and tile-signoff-06: every instance within 3% at 1.25 x workload power, tile 0 the worst at 1.206% VDD, the top's own cells 1.056% VDD and 1.092% VSS"
 flat-05,2026-12-23,scp_top,flat timing,7.8,,-62.8,,,,"make flat-timing on top-signoff-12 and tile-signoff-06: every tile boundary meets setup and hold in func and shift at SS and FF (tile outputs' hold at FF 19.2 ps or more, -14.1 ps in flat-04; round trip setup at SS 27.9 ps or more); the top alone: setup +7.8 ps at SS, hold -62.8 ps SS and -38.7 ps FF on scan_in[37] into g_merge[1] tile_data[491] SI"
 handoff-04,2026-12-23,both,hand-off,,,,,,,"make handoff on tile-route-09 (tile-signoff-06) and top-route-09 (top-signoff-12): every view and report built, SPEFs from sign-off's extraction; level timing of the top func SS setup +25.3 ps, hold -40.9 ps, FF hold -27.6 ps on 104 endpoints; flat timing as flat-05; IR table every instance within 3%; make handoff-excerpt rewrote the excerpt"
+eco-hold-02,2026-12-23,scp_top,eco,,,4.2,,,8371,"flow/scripts/eco_hold.tcl on a copy of top-route-09's 7_3_eco.odb, 4 threads, margin 5 ps, then final.tcl: repair_design on the extraction (73 buffers, 7 resized, wire-load estimates for the changed nets, EST-0027) and 161 hold cells; 241 cells and 3,090 nets rerouted, 8,595 router violations after pass 0, 0 after pass 30 (about 110 min, 24.2 GB); signoff run --only slack,electrical,clocks in its own folder, not a sign-off: slack passes at every corner and mode (setup +11.1 ps, hold +19.3 ps SS, +10.6 TT, +4.2 FF in func), port skew unchanged (94.3 ps); electrical worse: 21 slew pins at SS (0.541 ns) and 4 capacitance pins (5 and 1 before); not in the flow (top-route-09.rst)"

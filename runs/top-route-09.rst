@@ -86,3 +86,29 @@ cluster 3.81%; ``make check-top-channels`` 9.990 um and no cell in any
 channel; ``make check-top-cuts`` 41.5, 41.1, 37.3 and 21.9%.
 
 .. image:: top-route-09.png
+
+Trial: hold and electrical ECO on the routed top (eco-hold-02)
+--------------------------------------------------------------
+
+``flow/scripts/eco_hold.tcl``, not a stage of the flow, on a copy of this
+top's ``7_3_eco.odb`` with the top's routed settings, four threads and a
+5 ps hold margin, then ``final.tcl``. On the extracted wires it ran
+``repair_design`` (73 buffers, 7 cells resized; the changed nets were timed
+on wire-load estimates, EST-0027) and put in 161 hold cells. With every
+other cell locked, 241 cells were new or resized; the wires of the 3,090
+nets on them and on the cells beside them were taken off and routed again:
+8,595 router violations after the first pass, 218 after the fourth, 62
+after the eighth and ninth, one from pass 13 to 29 and none after pass 30 (about 110 minutes
+with the extraction, 24.2 GB). An earlier copy running beside it on four
+threads was stopped by the kernel for memory.
+
+``signoff run`` with ``--only slack,electrical,clocks`` and a folder of its
+own (not a sign-off): every slack item passes, setup +11.1 ps and hold
++19.3 ps at SS, +10.6 ps at TT and +4.2 ps at FF in the functional mode;
+port skew is unchanged (94.3 ps). The electrical
+limits got worse: 21 slew pins at SS (``_36645_/A`` 0.541 ns) and 4
+capacitance pins, against 5 and 1 before. The rerouted nets of the repair
+buffers into the completion merges came out longer than the repair had
+estimated. So the ECO mends hold on the routed wires, but its electrical
+repair needs the routed wires' parasitics on the changed nets, or a second
+round on the new extraction, before it goes into the flow.

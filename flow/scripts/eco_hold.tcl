@@ -1,0 +1,169 @@
+# Hold and electrical ECO on the routed, filled and swapped top. Hold and
+# slew are read on the wires' extraction, with the test pins free as in the
+# stages after the tree, so that shift paths count. Repair then works on the
+# routed database with every other cell locked, and only the nets that it
+# touches are routed again:
+#   remove the fillers, global_route -start_incremental, repair_design,
+#   repair_timing -hold to the margin, detailed_placement with the unchanged
+#   cells locked, the wires of every net on a new or resized cell or on a
+#   cell beside one destroyed, global_route -end_incremental, detailed_route;
+# then the level's own filler stage (route_fill.tcl).
+#
+# The extraction reads hold 40 to 70 ps worse than global routing on a few
+# long links from scan ports and across clock leaves: on top-route-09,
+# -42.2 ps at SS from scan_in[37], where global routing had read -5.8 ps
+# for the whole top, and 5 slew and 1 capacitance pins over their limits
+# after the setup ECO's swaps (top-signoff-12).
+#
+# Not yet a stage of the top's flow. It was run on top-route-09's
+# 7_3_eco.odb with the top's routed settings, four threads and
+# HOLD_ECO_MARGIN_PS = 5, in a level folder of its own, then final.tcl
+# (run eco-hold-02).
+source flow/scripts/open.tcl
+read_libraries
+read_db $::env(INPUT_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+set reports $level/reports
+set eco_dir $level/hold_eco
+file mkdir $eco_dir/reports
+
+# Extraction runs in a session of its own: in this one it rewrites every
+# net's wire encoding, and the router then saw breaks in untouched nets'
+# wires (checkConnectivity, then a segmentation fault) and laid out
+# 1.36 million violations on the tile.
+set spef $eco_dir/7_3_hold.spef
+set script $eco_dir/7_3_extract.tcl
+set file [open $script w]
+puts $file {source flow/scripts/open.tcl}
+puts $file [list read_db $::env(INPUT_DB)]
+puts $file {set_cut_resistance}
+puts $file {define_process_corner -ext_model_index 0 X}
+puts $file [list extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+puts $file [list write_spef $spef]
+close $file
+puts [exec [info nameofexecutable] -no_splash -exit $script 2>@1]
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+set ::clock_tree_built 1
+set ::test_pins_free 1
+if {[info exists ::env(PORT_MARGIN_PS)]} {
+    set ::port_margin_ps $::env(PORT_MARGIN_PS)
+}
+read_sdc $::env(SDC)
+
+set margin $::env(HOLD_ECO_MARGIN_PS)
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+report_checks -path_delay min -group_path_count 20 -format end > $reports/7_3_hold.before.txt
+puts [format "eco_hold: before, hold %.1f ps, setup %.1f ps, margin %s ps" $hold $setup $margin]
+
+remove_fillers
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS)} {
+    unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+}
+# Slew and capacitance first, with the level's slew margin for the routed
+# wires, then hold, whose delay cells must not be undone by buffering.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 150
+set buffer_cap [expr {[info exists ::env(HOLD_MAX_BUFFER_PERCENT)] ? $::env(HOLD_MAX_BUFFER_PERCENT) : 20}]
+repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_cap
+set_dont_use $::env(DONT_USE)
+
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set reach [expr {[info exists ::env(PLACE_REACH_UM)] ? [list -max_displacement [list $::env(PLACE_REACH_UM) $::env(PLACE_REACH_UM)]] : {}}]
+detailed_placement {*}$reach
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Every net on a new or resized cell loses its wires and is routed again,
+# and so does every net on a cell beside one, within a micron across and a
+# row above and below: on top-route-05 the router stopped at a neighbour's
+# scan input with no access point left (DRT-1231), whose net had kept its
+# wires.
+set dbu [$block getDbUnitsPerMicron]
+set reach_x $dbu
+set reach_y [expr {[[lindex [$block getRows] 0] getSite] ne "NULL" ? [[[lindex [$block getRows] 0] getSite] getHeight] : $dbu}]
+set boxes {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+        [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+}
+set neighbours {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+    foreach near $boxes {
+        lassign $near a0 b0 a1 b1
+        if {$x1 > $a0 && $x0 < $a1 && $y1 > $b0 && $y0 < $b1} {
+            lappend neighbours $inst
+            break
+        }
+    }
+}
+set nets [dict create]
+foreach inst [concat $changed $neighbours] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/7_congestion_hold_eco.rpt
+global_connect
+puts "eco_hold: [llength $changed] cells new or resized, [llength $neighbours] cells beside them, [dict size $nets] nets to route again"
+
+# Detailed route in this session, from the incremental global route, with
+# the level's own blockages for the router and its abstract restored after
+# (route_detail_procs.tcl). In a session of its own, from the database, the
+# router laid out every net's tracks afresh.
+set placed $eco_dir/7_3_hold_placed.odb
+write_db $placed
+source flow/scripts/route_detail_procs.tcl
+set added_blockages [block_master_for_router]
+set passes [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
+detailed_route -output_drc $reports/7_3_hold.drc.rpt -droute_end_iter $passes -verbose 1
+if {[llength $added_blockages]} {
+    restore_abstract $eco_dir $placed
+} else {
+    write_db $eco_dir/7_2_routed.odb
+}
+
+# Fill by the level's own stage, in a session of its own.
+set ::env(LEVEL_DIR) $eco_dir
+set ::env(INPUT_DB) $eco_dir/7_2_routed.odb
+puts [exec [info nameofexecutable] -no_splash -exit flow/scripts/route_fill.tcl 2>@1]
+file rename -force $eco_dir/7_2_route.odb $level/7_3_hold.odb

@@ -112,11 +112,13 @@ stands in `signoff/pending` with its figure):
   after the mean arrival; global routing read the whole top at -5.8 ps,
   and the extracted wires read up to 36 ps worse. The flow repairs hold
   only up to global route. A hold and electrical ECO on the routed
-  database (repair on the extraction, delay cells with every other cell
-  locked, their nets and their neighbours' routed again) is being tried
-  (eco-hold-02): 241 cells, 3,090 nets rerouted, 8,595 router violations
-  after the first pass on four threads, not converged when this was
-  written, and not in the flow.
+  database (flow/scripts/eco_hold.tcl: repair on the extraction, delay
+  cells with every other cell locked, their nets and their neighbours'
+  routed again) was tried on a copy (eco-hold-02): 161 hold cells, 3,090
+  nets rerouted to zero router violations in 30 passes, and sign-off's
+  slack items then all pass (hold +4.2 ps at FF, setup +11.1 ps at SS).
+  Its electrical repair made slew worse (21 pins), since the changed nets
+  were timed on wire-load estimates; it is not yet a stage of the flow.
 - Port-register skew: 94.0 ps against 53.3 ps on 5 registers at SS
   (166.3 ps on top-route-08). The clones of the register block's capture
   gate now take their clock from their own column's trees, which removed
@@ -127,7 +129,8 @@ stands in `signoff/pending` with its figure):
 - Slew on 5 pins (0.382 ns) and capacitance on one pin after routing, on
   repair buffers into the completion merges and on the gate enable of
   tile 6's completion slice: the flow's slew repair ends at global route.
-  The ECO of the item above includes repair_design.
+  The ECO of the item above includes repair_design, which needs the
+  routed wires' parasitics on the nets it changes.
 - The tile's hold slack at FF is +1.7 ps on an internal path, within the few
   picoseconds by which flat timing can read worse than the tile alone.
 - The top is about twice its cell estimate; the register slices, repair and
@@ -168,8 +171,10 @@ clone with an empty HOME, an earlier arrangement of four lanes passed all
 17 steps in 28.7 minutes, with the top's detailed router running beside it;
 the top's mutants (1,275 s on five cores) were the longest lane, and the
 top's bench and coverage took about 860 s each. In the five-lane
-arrangement, which gives the mutants eight cores, the CI run on the last
-commit landed before this one passed in 805 s.
+arrangement, which gives the mutants eight cores, `.ci/run` in a clean
+clone of commit a1db805 with an empty HOME passed all 17 steps in about
+13.5 minutes, with a routed ECO of the top running beside it on four
+threads.
 Build results go to `build/`.
 
 ## Layout of the repository
