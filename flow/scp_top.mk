@@ -144,7 +144,7 @@ top_routed_env = $(top_env) FAST_LIBS="$(FAST_FLOW_LIBS)" FAST_MACRO_LIBS="$(SRA
 	HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) HOLD_MAX_BUFFER_PERCENT=40 HOLD_DELAY_CELLS=1 ROUTE_ADJUSTMENTS="$(TOP_ROUTE_ADJUSTMENTS)" $(TOP_GRT_SETTINGS) \
 	TILE_LATENCY_REPORT=$(TILE_LATENCY_REPORT)
 
-.PHONY: top-synth top-floorplan top-pins top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds
+.PHONY: top-synth top-floorplan top-pins top-pdn top-place top-cts top-grt top-route top-eco top-hold top-final top-gds
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_4_scan.odb
 top-pins: $(TOP_DIR)/3_pins.odb
@@ -217,7 +217,29 @@ $(TOP_DIR)/7_3_eco.odb: $(TOP_DIR)/7_2_route.odb flow/scripts/eco.tcl flow/scrip
 	$(call stage,7_3_eco,$(top_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/eco.tcl && \
 		$(top_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/eco_apply.tcl)
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/7_3_eco.odb flow/scripts/final.tcl
+# Hold and electrical ECO on the routed top (eco_hold.tcl), in two rounds,
+# each on an extraction of the round before: the extracted wires read hold
+# 35 to 70 ps worse than global routing on a few long links from scan ports
+# and across clock leaves (-40.7 ps at SS on top-route-09, -5.8 ps at global
+# route), and 5 slew and 1 capacitance pins over their limits after routing
+# (top-signoff-12). The second round repairs what the first one's new wires
+# break, and leaves the database as it is if nothing is over.
+# The rounds run alone, so they take twelve threads (the trial round took
+# about 110 min on four).
+TOP_HOLD_ECO_MARGIN_PS := 5
+TOP_HOLD_ECO_THREADS := 12
+top_hold_eco_env = $(top_routed_env) THREADS=$(TOP_HOLD_ECO_THREADS) HOLD_ECO_MARGIN_PS=$(TOP_HOLD_ECO_MARGIN_PS)
+
+.PHONY: top-hold
+top-hold: $(TOP_DIR)/7_3_hold.odb
+
+$(TOP_DIR)/7_3_hold1.odb: $(TOP_DIR)/7_3_eco.odb flow/scripts/eco_hold.tcl flow/scripts/route_detail_procs.tcl flow/scripts/route_fill.tcl
+	$(call stage,7_3_hold1,$(top_hold_eco_env) HOLD_ECO_ROUND=1 INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) -no_splash -exit flow/scripts/eco_hold.tcl)
+
+$(TOP_DIR)/7_3_hold.odb: $(TOP_DIR)/7_3_hold1.odb flow/scripts/eco_hold.tcl
+	$(call stage,7_3_hold2,$(top_hold_eco_env) HOLD_ECO_ROUND=2 INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) -no_splash -exit flow/scripts/eco_hold.tcl)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/7_3_hold.odb flow/scripts/final.tcl
 	$(call stage,8_final,$(top_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/final.tcl)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TILE_DIR)/final.gds flow/scripts/gds.py

@@ -159,6 +159,106 @@ foreach iterm [$port_net getITerms] {
     }
 }
 
+# Clock gates whose registers lie far apart are split by location before
+# the tree is built: the registers, taken from west to east, join the first
+# part that they leave at most split_part_um wide and high, and each part but the
+# one nearest the gate gets its own copy of the gate at the part's centre,
+# on the same enable and test enable. On clk a copy hangs on the gate tap of
+# the tile column it stands in. The balancing below then delays each part as
+# a group of its own. The register block's APB capture gate has 45 registers
+# across 445 um of the die (the APB setup gate on pclk likewise); the tree
+# builder cloned it at the two north corners and left 18 registers from
+# x = 145 to 329 um on the original's leaf, and the one 92 um from the gate
+# got the clock 94 ps after the port registers' mean at SS, against a port
+# skew limit of 53.3 ps (top-signoff-12).
+set split_span_um 120.0
+set split_part_um 60.0
+proc split_parts {iterms part_dbu} {
+    set parts {}
+    foreach iterm [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $iterms] {
+        lassign [$iterm getAvgXY] - x y
+        set placed 0
+        for {set k 0} {$k < [llength $parts]} {incr k} {
+            lassign [lindex $parts $k] x0 y0 x1 y1 members
+            set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+            set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+            if {$x1 - $x0 <= $part_dbu && $y1 - $y0 <= $part_dbu} {
+                lset parts $k [list $x0 $y0 $x1 $y1 [lappend members $iterm]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend parts [list $x $y $x $y [list $iterm]]
+        }
+    }
+    return [lmap part $parts {lindex $part 4}]
+}
+set split_gates 0
+set split_copies 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [set gated [[$inst findITerm GCLK] getNet]] eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    if {![llength $loads]} {
+        continue
+    }
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= $split_span_um * $dbu} {
+        continue
+    }
+    lassign [$inst getLocation] gate_x gate_y
+    set parts {}
+    foreach part [split_parts $loads [expr {$split_part_um * $dbu}]] {
+        set x [expr {[tcl::mathop::+ {*}[lmap iterm $part {lindex [$iterm getAvgXY] 1}]] / double([llength $part])}]
+        set y [expr {[tcl::mathop::+ {*}[lmap iterm $part {lindex [$iterm getAvgXY] 2}]] / double([llength $part])}]
+        lappend parts [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $x $y $part]
+    }
+    set parts [lsort -real -index 0 $parts]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set count 0
+    foreach part [lrange $parts 1 end] {
+        lassign $part - x y iterms
+        incr count
+        set name "[$inst getName]_part$count"
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        $copy setLocation [expr {round($x)}] [expr {round($y)}]
+        $copy setPlacementStatus PLACED
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND} && [[$iterm getMTerm] getName] ni {CLK GCLK}} {
+                [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+            }
+        }
+        set copy_clock $clock_net
+        if {[regexp {^clk_gates_\d$} [$clock_net getName]]} {
+            set column [expr {($x >= $west_x * $dbu) + ($x >= $root_x * $dbu) + ($x >= $east_x * $dbu)}]
+            set copy_clock [$block findNet clk_gates_$column]
+        }
+        [$copy findITerm CLK] connect $copy_clock
+        set copy_gated [odb::dbNet_create $block "${name}_gclk"]
+        $copy_gated setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_gated
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $copy_gated
+        }
+        puts [format "cts_top: %s at (%.1f, %.1f) on %s drives %d registers" $name [expr {$x / $dbu}] [expr {$y / $dbu}] \
+            [$copy_clock getName] [llength $iterms]]
+    }
+    puts [format "cts_top: %s keeps %d of its %d registers" [$inst getName] [llength [lindex $parts 0 3]] [llength $loads]]
+    incr split_gates
+    incr split_copies $count
+}
+puts "cts_top: $split_gates clock gates spanning more than $split_span_um um split into $split_copies more parts"
+
 # Legalize the hand-placed buffers, then fix them, so that later stages
 # keep the tree as built.
 set hand_buffers [lmap name [concat {clk_trunk_port clk_trunk_spine clk_htree_root clk_quarter_west clk_quarter_east

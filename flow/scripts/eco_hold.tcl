@@ -1,24 +1,27 @@
-# Hold and electrical ECO on the routed, filled and swapped top. Hold and
-# slew are read on the wires' extraction, with the test pins free as in the
-# stages after the tree, so that shift paths count. Repair then works on the
-# routed database with every other cell locked, and only the nets that it
-# touches are routed again:
+# Hold and electrical ECO on the routed, filled and swapped top, one round a
+# session (HOLD_ECO_ROUND). Hold and slew are read on the wires' extraction,
+# with the test pins free as in the stages after the tree, so that shift
+# paths count. Repair then works on the routed database with every other
+# cell locked, and only the nets that it touches are routed again:
 #   remove the fillers, global_route -start_incremental, repair_design,
 #   repair_timing -hold to the margin, detailed_placement with the unchanged
 #   cells locked, the wires of every net on a new or resized cell or on a
 #   cell beside one destroyed, global_route -end_incremental, detailed_route;
-# then the level's own filler stage (route_fill.tcl).
+# then the level's own filler stage (route_fill.tcl). A round that finds
+# nothing to repair writes its input database unchanged.
 #
-# The extraction reads hold 40 to 70 ps worse than global routing on a few
+# The extraction reads hold 35 to 70 ps worse than global routing on a few
 # long links from scan ports and across clock leaves: on top-route-09,
 # -42.2 ps at SS from scan_in[37], where global routing had read -5.8 ps
 # for the whole top, and 5 slew and 1 capacitance pins over their limits
 # after the setup ECO's swaps (top-signoff-12).
 #
-# Not yet a stage of the top's flow. It was run on top-route-09's
-# 7_3_eco.odb with the top's routed settings, four threads and
-# HOLD_ECO_MARGIN_PS = 5, in a level folder of its own, then final.tcl
-# (run eco-hold-02).
+# One round on a copy of top-route-09 (eco-hold-02) met every sign-off slack
+# item but left 21 slew pins: the delay cells were freed before
+# repair_design, which then drove 100 um wires with HB1xp67 delay cells
+# (0.54 ns of slew), and the nets that a round adds have no parasitics in
+# its session (EST-0027). Delay cells are now freed for hold repair alone,
+# and a second round repairs on the first round's extracted wires.
 source flow/scripts/open.tcl
 read_libraries
 read_db $::env(INPUT_DB)
@@ -26,14 +29,15 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set block [ord::get_db_block]
 set reports $level/reports
-set eco_dir $level/hold_eco
+set round $::env(HOLD_ECO_ROUND)
+set eco_dir $level/hold_eco$round
 file mkdir $eco_dir/reports
 
 # Extraction runs in a session of its own: in this one it rewrites every
 # net's wire encoding, and the router then saw breaks in untouched nets'
 # wires (checkConnectivity, then a segmentation fault) and laid out
 # 1.36 million violations on the tile.
-set spef $eco_dir/7_3_hold.spef
+set spef $eco_dir/7_3_hold$round.spef
 set script $eco_dir/7_3_extract.tcl
 set file [open $script w]
 puts $file {source flow/scripts/open.tcl}
@@ -57,8 +61,9 @@ read_sdc $::env(SDC)
 set margin $::env(HOLD_ECO_MARGIN_PS)
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-report_checks -path_delay min -group_path_count 20 -format end > $reports/7_3_hold.before.txt
-puts [format "eco_hold: before, hold %.1f ps, setup %.1f ps, margin %s ps" $hold $setup $margin]
+report_checks -path_delay min -group_path_count 20 -format end > $reports/7_3_hold$round.before.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/7_3_hold$round.electrical.txt
+puts [format "eco_hold: round %s, before, hold %.1f ps, setup %.1f ps, margin %s ps" $round $hold $setup $margin]
 
 remove_fillers
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
@@ -71,12 +76,91 @@ set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# Slew and capacitance first, with the level's slew margin for the routed
+# wires, then hold, whose delay cells must not be undone by buffering. The
+# delay cells are freed for hold repair only.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 150
+
+# repair_design plans its buffers on its own wire estimates, so it leaves
+# a net alone that only the extracted wires put over: on top-route-09 a
+# BUFx3 drove 107 um of routed wire (48 fF) to 0.38 ns at its load, and an
+# AOI21x1 a 47 um detour of 29.5 fF, both untouched by it. Each net with a
+# pin over 90% of the slew limit, or over a capacitance limit, at the slow
+# corner on the extraction gets a BUFx4 repeater midway between its driver
+# and the centre of its loads.
+proc pin_place {pin} {
+    if {[$pin is_top_level_port]} {
+        set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+        return [list [$box xCenter] [$box yCenter]]
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    return [list $x $y]
+}
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+set dbu [$block getDbUnitsPerMicron]
+set slew_limit 320
+set_max_transition [expr {0.9 * $slew_limit}] [current_design]
+report_check_types -max_slew -max_capacitance -violators -scene slow > $eco_dir/7_3_hold$round.near_limits.txt
+set_max_transition $slew_limit [current_design]
+set file [open $eco_dir/7_3_hold$round.near_limits.txt]
+set repeated [dict create]
+set near {}
+foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_pins -quiet [escaped $name]]
+    }
+    if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+    }
+    if {![llength $pin]} {
+        error "eco_hold: pin $name of the limit report not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [get_full_name $net] ni [lmap other $near {get_full_name $other}]} {
+        lappend near $net
+    }
+}
+close $file
+# Every net is taken from the report before any repeater goes in, since a
+# repeater moves the loads to a new net.
+foreach net $near {
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        puts "eco_hold: [get_full_name $net] is a clock net, left to the tree"
+        continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    lappend drivers {*}[get_ports -quiet -of_objects $net -filter "direction == input"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    lappend loads {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1 || ![llength $loads]} {
+        error "eco_hold: net [get_full_name $net] has [llength $drivers] drivers and [llength $loads] loads"
+    }
+    lassign [pin_place [lindex $drivers 0]] x0 y0
+    set x1 0.0
+    set y1 0.0
+    foreach load $loads {
+        lassign [pin_place $load] x y
+        set x1 [expr {$x1 + double($x) / [llength $loads]}]
+        set y1 [expr {$y1 + double($y) / [llength $loads]}]
+    }
+    set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+    set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+    insert_buffer -net $net -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+        -buffer_name eco_repeater -net_name eco_repeater
+    dict set repeated [get_full_name $net] 1
+    puts [format "eco_hold: repeater on %s at (%.1f, %.1f), %d loads" [get_full_name $net] $x $y [llength $loads]]
+}
+puts "eco_hold: round $round, [dict size $repeated] nets near or over a limit on the extracted wires repeated"
+
 if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS)} {
     unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 }
-# Slew and capacitance first, with the level's slew margin for the routed
-# wires, then hold, whose delay cells must not be undone by buffering.
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 150
 set buffer_cap [expr {[info exists ::env(HOLD_MAX_BUFFER_PERCENT)] ? $::env(HOLD_MAX_BUFFER_PERCENT) : 20}]
 repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_cap
 set_dont_use $::env(DONT_USE)
@@ -91,6 +175,11 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+}
+if {![llength $changed]} {
+    puts "eco_hold: round $round, nothing to repair, database unchanged"
+    file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
+    exit
 }
 set reach [expr {[info exists ::env(PLACE_REACH_UM)] ? [list -max_displacement [list $::env(PLACE_REACH_UM) $::env(PLACE_REACH_UM)]] : {}}]
 detailed_placement {*}$reach
@@ -142,20 +231,20 @@ dict for {name net} $nets {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -congestion_report_file $reports/7_congestion_hold_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/7_congestion_hold$round.rpt
 global_connect
-puts "eco_hold: [llength $changed] cells new or resized, [llength $neighbours] cells beside them, [dict size $nets] nets to route again"
+puts "eco_hold: round $round, [llength $changed] cells new or resized, [llength $neighbours] cells beside them, [dict size $nets] nets to route again"
 
 # Detailed route in this session, from the incremental global route, with
 # the level's own blockages for the router and its abstract restored after
 # (route_detail_procs.tcl). In a session of its own, from the database, the
 # router laid out every net's tracks afresh.
-set placed $eco_dir/7_3_hold_placed.odb
+set placed $eco_dir/7_3_hold${round}_placed.odb
 write_db $placed
 source flow/scripts/route_detail_procs.tcl
 set added_blockages [block_master_for_router]
 set passes [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
-detailed_route -output_drc $reports/7_3_hold.drc.rpt -droute_end_iter $passes -verbose 1
+detailed_route -output_drc $reports/7_3_hold$round.drc.rpt -droute_end_iter $passes -verbose 1
 if {[llength $added_blockages]} {
     restore_abstract $eco_dir $placed
 } else {
@@ -166,4 +255,4 @@ if {[llength $added_blockages]} {
 set ::env(LEVEL_DIR) $eco_dir
 set ::env(INPUT_DB) $eco_dir/7_2_routed.odb
 puts [exec [info nameofexecutable] -no_splash -exit flow/scripts/route_fill.tcl 2>@1]
-file rename -force $eco_dir/7_2_route.odb $level/7_3_hold.odb
+file rename -force $eco_dir/7_2_route.odb $::env(OUTPUT_DB)
