@@ -131,3 +131,6 @@ top-ir-04,2026-12-23,scp_top,ir,,,,,,,"make ir-instances on top-signoff-12 and t
 flat-05,2026-12-23,scp_top,flat timing,7.8,,-62.8,,,,"make flat-timing on top-signoff-12 and tile-signoff-06: every tile boundary meets setup and hold in func and shift at SS and FF (tile outputs' hold at FF 19.2 ps or more, -14.1 ps in flat-04; round trip setup at SS 27.9 ps or more); the top alone: setup +7.8 ps at SS, hold -62.8 ps SS and -38.7 ps FF on scan_in[37] into g_merge[1] tile_data[491] SI"
 handoff-04,2026-12-23,both,hand-off,,,,,,,"make handoff on tile-route-09 (tile-signoff-06) and top-route-09 (top-signoff-12): every view and report built, SPEFs from sign-off's extraction; level timing of the top func SS setup +25.3 ps, hold -40.9 ps, FF hold -27.6 ps on 104 endpoints; flat timing as flat-05; IR table every instance within 3%; make handoff-excerpt rewrote the excerpt"
 eco-hold-02,2026-12-23,scp_top,eco,,,4.2,,,8371,"flow/scripts/eco_hold.tcl on a copy of top-route-09's 7_3_eco.odb, 4 threads, margin 5 ps, then final.tcl: repair_design on the extraction (73 buffers, 7 resized, wire-load estimates for the changed nets, EST-0027) and 161 hold cells; 241 cells and 3,090 nets rerouted, 8,595 router violations after pass 0, 0 after pass 30 (about 110 min, 24.2 GB); signoff run --only slack,electrical,clocks in its own folder, not a sign-off: slack passes at every corner and mode (setup +11.1 ps, hold +19.3 ps SS, +10.6 TT, +4.2 FF in func), port skew unchanged (94.3 ps); electrical worse: 21 slew pins at SS (0.541 ns) and 4 capacitance pins (5 and 1 before); not in the flow (top-route-09.rst)"
+top-cts-11,2026-12-23,scp_top,cts,0.0,0.0,0.0,,,7910,"flow of 93c5e06: the capture gate and the APB setup gate (45 registers over 445 um each) split into parts of at most 60 um before the tree, 4 copies each; no clone by the builder; clk registers behind gates 560.5 to 607.2 ps at SS (mean 576.5 ps); 383 delay buffers ahead of register groups; 3,581 hold buffers (1,011 in top-cts-10); 50,757 cells (top-route-10.rst)"
+top-grt-23,2026-12-23,scp_top,global route,-9.9,-56.3,-4.2,0,,8304,"flow of 93c5e06: overflow 0 after the third route, 53,657 cells, setup -9.9 ps and hold -4.2 ps (-49.0 and -5.8 ps in top-grt-22) (top-route-10.rst)"
+top-route-10,2026-12-23,scp_top,detailed route,26.6,0.0,-17.7,0,,8304,"detailed route of top-grt-23, 8 threads: 22,410 to 0 in 16 passes (76 min, 24.5 GB); setup ECO 120 SLVT swaps, setup +26.6 ps, hold -17.7 ps, 4 slew pins left; hold ECO round 1 (12 threads): 79 repair buffers, 6 midway repeaters, 38 hold cells, 2,128 nets rerouted, stopped at DRT-1231 in pass 2, then on a retry after taking off 4 nets' wires stuck at 974 violations with passes of 0 s, stopped; no sign-off (top-route-10.rst)"

@@ -88,12 +88,12 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 150
 # pin over 90% of the slew limit, or over a capacitance limit, at the slow
 # corner on the extraction gets a BUFx4 repeater midway between its driver
 # and the centre of its loads.
-proc pin_place {pin} {
-    if {[$pin is_top_level_port]} {
-        set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+proc term_place {term} {
+    if {[catch {$term getAvgXY} place]} {
+        set box [$term getBBox]
         return [list [$box xCenter] [$box yCenter]]
     }
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    lassign $place - x y
     return [list $x $y]
 }
 proc escaped {name} {
@@ -115,13 +115,16 @@ foreach line [split [read $file] "\n"] {
     if {![llength $pin]} {
         set pin [get_pins -quiet [escaped $name]]
     }
-    if {![llength $pin]} {
-        set pin [get_ports -quiet $name]
-    }
-    if {![llength $pin]} {
+    if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[set bterm [$block findBTerm $name]] ne "NULL" && [$bterm getNet] ne "NULL"} {
+        set net [get_nets -quiet [[$bterm getNet] getName]]
+        if {![llength $net]} {
+            set net [get_nets -quiet [escaped [[$bterm getNet] getName]]]
+        }
+    } else {
         error "eco_hold: pin $name of the limit report not found"
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] && [get_full_name $net] ni [lmap other $near {get_full_name $other}]} {
         lappend near $net
     }
@@ -134,18 +137,31 @@ foreach net $near {
         puts "eco_hold: [get_full_name $net] is a clock net, left to the tree"
         continue
     }
-    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-    lappend drivers {*}[get_ports -quiet -of_objects $net -filter "direction == input"]
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    lappend loads {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
+    set db_net [sta::sta_to_db_net $net]
+    set drivers {}
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach bterm [$db_net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend drivers $bterm
+        } else {
+            lappend loads $bterm
+        }
+    }
     if {[llength $drivers] != 1 || ![llength $loads]} {
         error "eco_hold: net [get_full_name $net] has [llength $drivers] drivers and [llength $loads] loads"
     }
-    lassign [pin_place [lindex $drivers 0]] x0 y0
+    lassign [term_place [lindex $drivers 0]] x0 y0
     set x1 0.0
     set y1 0.0
     foreach load $loads {
-        lassign [pin_place $load] x y
+        lassign [term_place $load] x y
         set x1 [expr {$x1 + double($x) / [llength $loads]}]
         set y1 [expr {$y1 + double($y) / [llength $loads]}]
     }
@@ -244,7 +260,47 @@ write_db $placed
 source flow/scripts/route_detail_procs.tcl
 set added_blockages [block_master_for_router]
 set passes [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
-detailed_route -output_drc $reports/7_3_hold$round.drc.rpt -droute_end_iter $passes -verbose 1
+# The router can stop at a pin that has no access point left (DRT-1231) on
+# a net that kept its wires: on top-route-10 the scan enable of a register
+# next to the new cells, in the third pass. The wires of every net on that
+# cell are taken off too, and the route runs again from the guides, at most
+# four times. The pin is read from the stage's log, where the router's
+# message stands.
+set log $level/logs/7_3_hold$round.log
+set seen {}
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/7_3_hold$round.drc.rpt -droute_end_iter $passes -verbose 1} message]} {
+        break
+    }
+    if {$attempt >= 4 || ![string match *DRT-1231* $message] || ![file exists $log]} {
+        error "eco_hold: detailed route stopped: $message"
+    }
+    set file [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    set cleared 0
+    foreach {- pin} $pins {
+        if {$pin in $seen} {
+            continue
+        }
+        lappend seen $pin
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco_hold: no cell for the pin $pin of DRT-1231"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+        puts "eco_hold: round $round, attempt $attempt stopped at $pin without access point, wires of $cleared nets taken off"
+    }
+    if {!$cleared} {
+        error "eco_hold: detailed route stopped at DRT-1231 with no new pin to clear: $message"
+    }
+}
 if {[llength $added_blockages]} {
     restore_abstract $eco_dir $placed
 } else {

@@ -16,8 +16,11 @@ APB3 register port.
 The tile is **signed off** at the 62% outline; the top is **not signed
 off**: its full sign-off on the final databases fails on hold, port-register
 skew and six electrical pins, listed below and in `signoff/pending`.
-Figures come from the commit that carries this text and the flow of commit
-b9eb9a9, unless a row names an older run.
+Figures of the top come from top-route-09 and its sign-off, built by the
+flow of commit b9eb9a9, unless a row names another run. The flow has since
+changed for the top's port skew and its routed hold and electrical
+repair (commit 93c5e06 and the ECO script's fixes after it); the top
+rebuilt by it (top-route-10) has reached the setup ECO and not yet sign-off.
 
 - Tile. Die 89.37 um square (7,987 um2), built by the committed flow from
   synthesis (tile-route-09): routed to zero router violations, mended by
@@ -38,6 +41,16 @@ b9eb9a9, unless a row names an older run.
   port-register skew (94.0 ps against 53.3 ps on 5 registers), 5 slew pins
   and one capacitance pin. Flat timing meets setup and hold across every
   tile boundary in both modes at SS and FF (flat-05).
+- Top on the present flow (top-route-10, record runs/top-route-10.rst).
+  The register block's capture gate and the APB setup gate, whose
+  registers spread over 445 um, are split by location before the tree:
+  at the tree stage the clk registers behind gates lie within 46.7 ps of
+  each other at SS (top-cts-11). Global route: overflow 0, setup -9.9 ps,
+  hold -4.2 ps (top-grt-23). Detailed route: 22,410 router violations to
+  0 in 16 passes. The setup ECO left setup at +26.6 ps, hold at -17.7 ps
+  and 4 slew pins on the extracted wires. The routed hold and electrical
+  ECO, now the stages 7_3_hold1 and 7_3_hold2, is the next step: see
+  the open items.
 - Hand-off and release. `make handoff` builds every view and report of
   both levels from these databases (handoff-04; excerpt in
   runs/handoff-excerpt.rst). The tile passes `signoff run --release`
@@ -107,30 +120,35 @@ stands in `signoff/pending` with its figure):
 
 - Hold on the routed top: -40.7 ps at SS on scan_in[37] into
   g_merge[1].u_merge.tile_data[491]_reg/SI, and -27.5 ps at FF on 103
-  endpoints (top-route-09.rst). The scan input runs through an input
-  buffer and two long-wire buffers to a register whose clock comes 147 ps
-  after the mean arrival; global routing read the whole top at -5.8 ps,
-  and the extracted wires read up to 36 ps worse. The flow repairs hold
-  only up to global route. A hold and electrical ECO on the routed
-  database (flow/scripts/eco_hold.tcl: repair on the extraction, delay
-  cells with every other cell locked, their nets and their neighbours'
-  routed again) was tried on a copy (eco-hold-02): 161 hold cells, 3,090
-  nets rerouted to zero router violations in 30 passes, and sign-off's
-  slack items then all pass (hold +4.2 ps at FF, setup +11.1 ps at SS).
-  Its electrical repair made slew worse (21 pins), since the changed nets
-  were timed on wire-load estimates; it is not yet a stage of the flow.
-- Port-register skew: 94.0 ps against 53.3 ps on 5 registers at SS
-  (166.3 ps on top-route-08). The clones of the register block's capture
-  gate now take their clock from their own column's trees, which removed
-  the late branch of top-route-08; what is left is the gate's own group,
-  18 registers on one leaf from x = 145 to 329 um, whose farthest register
-  is 92 um from the gate. That leaf needs splitting by location, or the
-  group a tighter placement.
-- Slew on 5 pins (0.382 ns) and capacitance on one pin after routing, on
-  repair buffers into the completion merges and on the gate enable of
-  tile 6's completion slice: the flow's slew repair ends at global route.
-  The ECO of the item above includes repair_design, which needs the
-  routed wires' parasitics on the nets it changes.
+  endpoints, on top-route-09 (top-route-09.rst). The scan input runs
+  through an input buffer and two long-wire buffers to a register whose
+  clock comes 147 ps after the mean arrival; global routing read the
+  whole top at -5.8 ps, and the extracted wires read up to 36 ps worse.
+  The routed hold and electrical ECO is now two stages of the top's flow
+  (`make top-hold`). Tried on a copy of top-route-09 (eco-hold-02), one
+  round met every sign-off slack item (hold +4.2 ps at FF, setup
+  +11.1 ps at SS). On top-route-10 its first round found hold at
+  -17.8 ps and put in 79 repair buffers, 6 midway repeaters and 38 hold
+  cells, and its router stopped in the third pass at a register's scan
+  enable with no access point left (DRT-1231). The stage now takes the
+  wires off every net on such a cell and routes again, at most four
+  times. On the retry the router passed that point but stuck at 974
+  violations, with every later pass ending at once, and the run was
+  stopped (top-route-10.rst). Why the router stops working on them is
+  the next thing to read. Any run that can't be rerouted to zero
+  violations must be fixed before this stage can give a routed top.
+- Port-register skew: 94.0 ps against 53.3 ps on 5 registers at SS on
+  top-route-09. Its cause, the capture gate's 18 registers on one leaf
+  over 184 um, is mended in the flow: the gate is split by location before
+  the tree. top-route-10's clk registers behind gates lie from 560.5 to
+  607.2 ps at SS at the tree stage, but sign-off has not read that top.
+- Slew on 5 pins (0.382 ns) and capacitance on one pin after routing on
+  top-route-09. The ECO stages repair on the extraction. `repair_design`
+  plans on its own wire estimates and leaves such nets alone, so the
+  stage also puts a BUFx4 midway on every net that the extraction reads
+  over 90% of the slew limit or over a capacitance limit. In eco-hold-02,
+  where the delay cells were free for `repair_design` too, 21 pins were
+  over after the ECO, most of them on HB1xp67 cells driving 100 um.
 - The tile's hold slack at FF is +1.7 ps on an internal path, within the few
   picoseconds by which flat timing can read worse than the tile alone.
 - The top is about twice its cell estimate; the register slices, repair and
@@ -153,6 +171,7 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make tile-place`, `make top-place` | the flow of each level through detailed placement |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-gds` (and `top-` alike) | the clock tree, global and detailed routing, and the GDS |
 | `make tile-eco`, `top-eco` | each level's ECO on its routed database: SLVT swaps on paths within 25 ps of the setup limit (and the capturing register of a path still missing) and on the drivers of nets over the slew limit, no wire changed |
+| `make top-hold` | the top's routed hold and electrical ECO in two rounds (7_3_hold1, 7_3_hold2), each on an extraction of the round before: `repair_design`, a BUFx4 midway on nets that the extraction puts near or over a limit, hold repair to 5 ps with delay cells, the changed nets and their neighbours' routed again |
 | `make tile-abstract` | the tile's LEF and timing views for the top, one corner a session |
 | `make tile-early-views` | the tile's views from its database repaired at global route, for the top's placement and tree (`TILE_VIEWS=build/scp_tile/early`) |
 | `make tile-final-image`, `top-final-image` | a picture of the routed GDS |
