@@ -233,11 +233,19 @@ top_hold_eco_env = $(top_routed_env) THREADS=$(TOP_HOLD_ECO_THREADS) HOLD_ECO_MA
 .PHONY: top-hold
 top-hold: $(TOP_DIR)/7_3_hold.odb
 
+# A round ends with code 3 where the router stops at a pin without access
+# point (DRT-1231); it then runs again from its input database, with that
+# pin's cell among those whose nets are routed again, at most four times.
+hold_eco_round = for attempt in 1 2 3 4; do \
+		$(top_hold_eco_env) HOLD_ECO_ROUND=$(1) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) -no_splash -exit flow/scripts/eco_hold.tcl; \
+		rc=$$?; test $$rc -eq 3 || exit $$rc; echo "eco_hold: round $(1), attempt $$attempt stopped at DRT-1231"; \
+	done; exit 3
+
 $(TOP_DIR)/7_3_hold1.odb: $(TOP_DIR)/7_3_eco.odb flow/scripts/eco_hold.tcl flow/scripts/route_detail_procs.tcl flow/scripts/route_fill.tcl
-	$(call stage,7_3_hold1,$(top_hold_eco_env) HOLD_ECO_ROUND=1 INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) -no_splash -exit flow/scripts/eco_hold.tcl)
+	$(call stage,7_3_hold1,$(call hold_eco_round,1))
 
 $(TOP_DIR)/7_3_hold.odb: $(TOP_DIR)/7_3_hold1.odb flow/scripts/eco_hold.tcl
-	$(call stage,7_3_hold2,$(top_hold_eco_env) HOLD_ECO_ROUND=2 INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) -no_splash -exit flow/scripts/eco_hold.tcl)
+	$(call stage,7_3_hold2,$(call hold_eco_round,2))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/7_3_hold.odb flow/scripts/final.tcl
 	$(call stage,8_final,$(top_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/final.tcl)

@@ -204,12 +204,13 @@ foreach inst $locked {
 }
 
 # Every net on a new or resized cell loses its wires and is routed again,
-# and so does every net on a cell beside one, within a micron across and a
-# row above and below: on top-route-05 the router stopped at a neighbour's
+# and so does every net on a cell beside one, within two microns across and
+# a row above and below: on top-route-05 the router stopped at a neighbour's
 # scan input with no access point left (DRT-1231), whose net had kept its
-# wires.
+# wires, and on top-route-10 at a register's scan enable with a reach of one
+# micron across.
 set dbu [$block getDbUnitsPerMicron]
-set reach_x $dbu
+set reach_x [expr {2 * $dbu}]
 set reach_y [expr {[[lindex [$block getRows] 0] getSite] ne "NULL" ? [[[lindex [$block getRows] 0] getSite] getHeight] : $dbu}]
 set boxes {}
 foreach inst $changed {
@@ -229,8 +230,36 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The router can still stop at a pin that has no access point left
+# (DRT-1231) on a net that kept its wires. Retried in the same session after
+# taking those wires off, the route on top-route-10 came down to 974
+# violations and then stood still, every pass taking no time. The stage
+# therefore ends with code 3 at DRT-1231, and the Makefile runs it again
+# from its input database: every pin that a DRT-1231 of an earlier attempt
+# names in the stage's log has each net on its cell routed again from the
+# start, with a new global route.
+set log $level/logs/7_3_hold$round.log
+set stopped {}
+if {[file exists $log]} {
+    set file [open $log]
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]] {
+        if {$pin ni $stopped} {
+            lappend stopped $pin
+        }
+    }
+    close $file
+}
+set cleared {}
+foreach pin $stopped {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+        error "eco_hold: no cell for the pin $pin of DRT-1231"
+    }
+    lappend cleared $inst
+    puts "eco_hold: round $round, an earlier attempt stopped at $pin without access point, its cell's nets are routed again"
+}
 set nets [dict create]
-foreach inst [concat $changed $neighbours] {
+foreach inst [concat $changed $neighbours $cleared] {
     if {[[$inst getMaster] isBlock]} {
         continue
     }
@@ -260,46 +289,12 @@ write_db $placed
 source flow/scripts/route_detail_procs.tcl
 set added_blockages [block_master_for_router]
 set passes [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
-# The router can stop at a pin that has no access point left (DRT-1231) on
-# a net that kept its wires: on top-route-10 the scan enable of a register
-# next to the new cells, in the third pass. The wires of every net on that
-# cell are taken off too, and the route runs again from the guides, at most
-# four times. The pin is read from the stage's log, where the router's
-# message stands.
-set log $level/logs/7_3_hold$round.log
-set seen {}
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $reports/7_3_hold$round.drc.rpt -droute_end_iter $passes -verbose 1} message]} {
-        break
+if {[catch {detailed_route -output_drc $reports/7_3_hold$round.drc.rpt -droute_end_iter $passes -verbose 1} message]} {
+    if {[string match *DRT-1231* $message]} {
+        puts "eco_hold: round $round, detailed route stopped at a pin without access point, to be run again: $message"
+        exit 3
     }
-    if {$attempt >= 4 || ![string match *DRT-1231* $message] || ![file exists $log]} {
-        error "eco_hold: detailed route stopped: $message"
-    }
-    set file [open $log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
-    set cleared 0
-    foreach {- pin} $pins {
-        if {$pin in $seen} {
-            continue
-        }
-        lappend seen $pin
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} {
-            error "eco_hold: no cell for the pin $pin of DRT-1231"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr cleared
-            }
-        }
-        puts "eco_hold: round $round, attempt $attempt stopped at $pin without access point, wires of $cleared nets taken off"
-    }
-    if {!$cleared} {
-        error "eco_hold: detailed route stopped at DRT-1231 with no new pin to clear: $message"
-    }
+    error "eco_hold: detailed route stopped: $message"
 }
 if {[llength $added_blockages]} {
     restore_abstract $eco_dir $placed
