@@ -134,3 +134,6 @@ eco-hold-02,2026-12-23,scp_top,eco,,,4.2,,,8371,"flow/scripts/eco_hold.tcl on a 
 top-cts-11,2026-12-23,scp_top,cts,0.0,0.0,0.0,,,7910,"flow of 93c5e06: the capture gate and the APB setup gate (45 registers over 445 um each) split into parts of at most 60 um before the tree, 4 copies each; no clone by the builder; clk registers behind gates 560.5 to 607.2 ps at SS (mean 576.5 ps); 383 delay buffers ahead of register groups; 3,581 hold buffers (1,011 in top-cts-10); 50,757 cells (top-route-10.rst)"
 top-grt-23,2026-12-23,scp_top,global route,-9.9,-56.3,-4.2,0,,8304,"flow of 93c5e06: overflow 0 after the third route, 53,657 cells, setup -9.9 ps and hold -4.2 ps (-49.0 and -5.8 ps in top-grt-22) (top-route-10.rst)"
 top-route-10,2026-12-23,scp_top,detailed route,26.6,0.0,-17.7,0,,8304,"detailed route of top-grt-23, 8 threads: 22,410 to 0 in 16 passes (76 min, 24.5 GB); setup ECO 120 SLVT swaps, setup +26.6 ps, hold -17.7 ps, 4 slew pins left; hold ECO round 1 (12 threads): 79 repair buffers, 6 midway repeaters, 38 hold cells, 2,128 nets rerouted, stopped at DRT-1231 in pass 2, then on a retry after taking off 4 nets' wires stuck at 974 violations with passes of 0 s, stopped; no sign-off (top-route-10.rst)"
+tile-route-10,2026-12-24,scp_tile,detailed route,6.5,0.0,1.7,0,0,4639,"make in an empty build folder on commit 3b47160's tile flow (unchanged since tile-route-09), 10 threads: 30,101 cells, the same cell count and cell area as tile-route-09, and sign-off reads the same wire length (2.2131e5 um); floorplan to views and GDS 24.8 min"
+tile-signoff-08,2026-12-24,scp_tile,sign-off,16.9,,1.7,,0,4639,"signoff run signoff/scp_tile.toml -j 4 --record on tile-route-10: SIGNOFF PASS, 27 checks; every recorded figure equal to tile-signoff-05 (setup +16.9 ps at SS, hold +1.7 ps at FF, 7.07 mW, wire 2.2131e5 um); about 7 minutes"
+scan-shift-tile-01,2026-12-24,scp_tile,scan shift,,,,,,,"make scan-shift-tile on tile-route-10: 4 chains, 5,481 flops, 1,467 shifts, PASS; make check-tile-utilization: 61.43% at aspect 1.000, PASS"
