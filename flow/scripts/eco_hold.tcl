@@ -192,7 +192,36 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-if {![llength $changed]} {
+# Nets that the route before this round left with a violation are routed
+# again from a new global route too: on the top of 7d948f6 the router ended
+# its 64 passes with one M2 spacing marker between a tile 6 slice net and
+# tile 7's abstract.
+set drc_report [expr {$round == 1 ? "$reports/7_drc.rpt" : "$reports/7_3_hold[expr {$round - 1}].drc.rpt"}]
+if {![file exists $drc_report]} {
+    error "eco_hold: the router's report $drc_report of the route before this round is missing"
+}
+set file [open $drc_report]
+set drc_nets [dict create]
+foreach line [split [read $file] "\n"] {
+    if {![string match *srcs:* $line]} {
+        continue
+    }
+    foreach source [lrange [split [string trim $line]] 1 end] {
+        if {![string match net:* $source]} {
+            continue
+        }
+        set net [$block findNet [string range $source 4 end]]
+        if {$net eq "NULL"} {
+            error "eco_hold: net $source of $drc_report not found"
+        }
+        if {![$net isSpecial]} {
+            dict set drc_nets [$net getName] $net
+        }
+    }
+}
+close $file
+puts "eco_hold: round $round, [dict size $drc_nets] nets with a router violation in $drc_report"
+if {![llength $changed] && ![dict size $drc_nets]} {
     puts "eco_hold: round $round, nothing to repair, database unchanged"
     file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
     exit
@@ -258,7 +287,7 @@ foreach pin $stopped {
     lappend cleared $inst
     puts "eco_hold: round $round, an earlier attempt stopped at $pin without access point, its cell's nets are routed again"
 }
-set nets [dict create]
+set nets $drc_nets
 foreach inst [concat $changed $neighbours $cleared] {
     if {[[$inst getMaster] isBlock]} {
         continue
