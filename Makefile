@@ -60,7 +60,7 @@ signoff: signoff-tile signoff-top own-checks
 signoff-tile: $(TILE_DIR)/final.gds
 	$(SIGNOFF) run signoff/scp_tile.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: $(TOP_DIR)/final.gds signoff-tile
+signoff-top: $(TOP_DIR)/final.gds tile-abstract signoff-tile
 	$(SIGNOFF) run signoff/scp_top.toml -j $(SIGNOFF_JOBS)
 
 own-checks: signoff-tile signoff-top
