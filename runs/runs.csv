@@ -137,3 +137,7 @@ top-route-10,2026-12-23,scp_top,detailed route,26.6,0.0,-17.7,0,,8304,"detailed 
 tile-route-10,2026-12-24,scp_tile,detailed route,6.5,0.0,1.7,0,0,4639,"make in an empty build folder on commit 3b47160's tile flow (unchanged since tile-route-09), 10 threads: 30,101 cells, the same cell count and cell area as tile-route-09, and sign-off reads the same wire length (2.2131e5 um); floorplan to views and GDS 24.8 min"
 tile-signoff-08,2026-12-24,scp_tile,sign-off,16.9,,1.7,,0,4639,"signoff run signoff/scp_tile.toml -j 4 --record on tile-route-10: SIGNOFF PASS, 27 checks; every recorded figure equal to tile-signoff-05 (setup +16.9 ps at SS, hold +1.7 ps at FF, 7.07 mW, wire 2.2131e5 um); about 7 minutes"
 scan-shift-tile-01,2026-12-24,scp_tile,scan shift,,,,,,,"make scan-shift-tile on tile-route-10: 4 chains, 5,481 flops, 1,467 shifts, PASS; make check-tile-utilization: 61.43% at aspect 1.000, PASS"
+top-route-11,2026-12-24,scp_top,detailed route,26.1,0.0,5.1,0,0,8315,"make of the top's stages in an empty build folder on the flow of ea40655, tile-route-10's views, 8 threads (12 for the ECO rounds): tree and global route as top-cts-11 and top-grt-23 cell for cell; router 22,133 to 1 M2 spacing marker at tile 7's abstract in 52 passes (66.5 min); setup ECO 118 SLVT swaps, +25.0 ps, hold -20.1 ps; hold ECO round 1: 84 repair buffers, 6 midway repeaters, 38 hold cells, 3,107 nets routed again, 12,365 to 0 in 13 passes (42 min); round 2 from hold -1.5 ps: 1 buffer, 1 repeater, 4 hold cells, 303 nets, 1,656 to 0 in 14 passes (41 min); 53,791 cells; slack figures from top-signoff-13 (top-route-11.rst)"
+top-signoff-13,2026-12-24,scp_top,sign-off,26.1,,5.1,,0,8315,"signoff run signoff/scp_top.toml -j 12 --record on top-route-11: SIGNOFF FAIL, 26 passed; setup, output setup and hold met at every corner in both modes, slew and capacitance met, failing only on the stale pending rows for hold, slew and capacitance (removed); clocks open on port skew 91.4 ps at SS against 53.3 ps on 1 of 4,001 (g_merge[1].u_merge.tile_data[366]_reg); drc, lvs, ir 0.82%/0.91%, power 98.2 mW, routing, macros pass; about 48 min"
+scan-shift-top-05,2026-12-24,scp_top,scan shift,,,,,,,"make scan-shift-top on top-route-11: 42 chains, 53,521 flops, 1,467 shifts, PASS; check-slvt 0.47% top, 3.83% cluster; check-top-channels 9.990 um, no cell; check-top-cuts 41.5, 41.0, 37.3, 21.9%"
+top-ir-05,2026-12-24,scp_top,ir,,,,,,,"make ir-instances on top-signoff-13 and tile-signoff-08: every instance within 3% at 1.25 x workload power, tile 0 the worst at 1.205% VDD, the top's own cells 1.021% VDD and 1.138% VSS"

@@ -9,50 +9,47 @@ ASAP7 at 937.5 MHz as eight placements of a hardened command tile
 (`scp_tile`) and a top (`scp_top`) with four `fakeram_256x128` SRAMs and an
 APB3 register port.
 
-![The routed top of top-route-09: eight tiles in two rows facing the spine, the SRAM groups east in the spine (make top-final-image)](runs/top-route-09.png)
+![The routed top of top-route-11: eight tiles in two rows facing the spine, the SRAM groups east in the spine (make top-final-image)](runs/top-route-11.png)
 
 ## Status
 
-The tile is **signed off** at the 62% outline; the top is **not signed
-off**: its full sign-off on the final databases fails on hold, port-register
-skew and six electrical pins, listed below and in `signoff/pending`.
-Figures of the top come from top-route-09 and its sign-off, built by the
-flow of commit b9eb9a9, unless a row names another run. The flow has since
-changed for the top's port skew and its routed hold and electrical
-repair (commit 93c5e06 and the ECO script's fixes after it); the top
-rebuilt by it (top-route-10) has reached the setup ECO and not yet sign-off.
+The tile is **signed off** at the 62% outline. The top of commit 3c804bc,
+rebuilt in an empty build folder with both routed hold and electrical ECO
+rounds (top-route-11), passes hold, slew and capacitance at sign-off
+(top-signoff-13); the state of its other checks is in the table and the
+list below. Figures of the top come from top-route-11 and top-signoff-13
+unless a row names another run.
 
 - Tile. Die 89.37 um square (7,987 um2), built by the committed flow from
   synthesis (tile-route-09): routed to zero router violations, mended by
   its ECO, 61.43% utilization at aspect 1.000. `signoff run
   signoff/scp_tile.toml -j 4 --record` gives SIGNOFF PASS, 27 checks
-  (tile-signoff-05, and again tile-signoff-06). `make signoff-tile` in a
+  (tile-signoff-05, and again tile-signoff-06; rebuilt in an empty build
+  folder in this commit's line, tile-route-10, with the same figures,
+  tile-signoff-08). `make signoff-tile` in a
   clean clone of b9eb9a9 with an empty build folder rebuilt the tile from
   its RTL and gave SIGNOFF PASS too (tile-signoff-07: same cells and
   area, 0.03% more wire, setup +16.1 ps, hold +2.3 ps).
-- Top. `make top-gds` on the signed-off tile's views builds the top from
-  the floorplan to GDS in about 2 h 10 min on eight threads: global route
-  with no overflow (top-grt-22), 21,676 router violations to 0 in 28
-  passes (top-route-09). Its full sign-off (top-signoff-12, about 50 min)
-  passes 26 checks: setup and output setup at every corner in both modes
-  (+25.3 ps at SS), drc, lvs, ir, power, routing, clock slew and the
-  tile's abstract among them. It misses on hold (-40.7 ps at SS on one
-  endpoint, scan_in[37] into a merge register; -27.5 ps at FF on 103),
-  port-register skew (94.0 ps against 53.3 ps on 5 registers), 5 slew pins
-  and one capacitance pin. Flat timing meets setup and hold across every
-  tile boundary in both modes at SS and FF (flat-05).
-- Top on the present flow (top-route-10, record runs/top-route-10.rst).
-  The register block's capture gate and the APB setup gate, whose
-  registers spread over 445 um, are split by location before the tree:
-  at the tree stage the clk registers behind gates lie within 46.7 ps of
-  each other at SS (top-cts-11). Global route: overflow 0, setup -9.9 ps,
-  hold -4.2 ps (top-grt-23). Detailed route: 22,410 router violations to
-  0 in 16 passes. The setup ECO left setup at +26.6 ps, hold at -17.7 ps
-  and 4 slew pins on the extracted wires. The routed hold and electrical
-  ECO, now the stages 7_3_hold1 and 7_3_hold2, is the next step: see
-  the open items.
+- Top (top-route-11, record runs/top-route-11.rst). `make` of the top's
+  stages in an empty build folder, on the tile of tile-route-10, takes
+  about 3 h 50 min on eight threads (twelve for the two ECO rounds):
+  global route with no overflow, setup -9.9 ps (top-grt-23's figures,
+  reproduced cell for cell), detailed route to one M2 spacing marker at
+  tile 7's abstract, then the setup ECO and two routed hold and
+  electrical ECO rounds, each routing its changed nets (and that marker's
+  net) to zero router violations. Its full sign-off (top-signoff-13,
+  `signoff run signoff/scp_top.toml -j 12 --record`, about 48 min)
+  passes 26 checks, among them setup at every corner in both modes
+  (+26.1 ps at SS), hold at every corner (+5.1 ps), slew, capacitance and
+  fanout, drc, lvs, ir (0.82% VDD, 0.91% VSS), power (98.2 mW), routing,
+  macros and clock slew. It reads SIGNOFF FAIL on three items: slack and
+  electrical fail only on their stale pending rows (hold, slew and
+  capacitance now pass, and those rows are removed), and port-register
+  skew is still open, 91.4 ps against 53.3 ps on one of 4,001 registers
+  (g_merge[1].u_merge.tile_data[366]_reg).
 - Hand-off and release. `make handoff` builds every view and report of
-  both levels from these databases (handoff-04; excerpt in
+  both levels from the final databases; the last one is of top-route-09
+  (handoff-04; excerpt in
   runs/handoff-excerpt.rst). The tile passes `signoff run --release`
   (tile-release-01). Release 1.0 is not cut, since the top's sign-off is
   no pass.
@@ -68,26 +65,26 @@ rebuilt by it (top-route-10) has reached the setup ECO and not yet sign-off.
 | tile utilization | near-square at 62% on the routed tile | 61.43%, aspect 1.000 (`make check-tile-utilization`) | tile-route-09 |
 | tile power | | 7.07 mW | tile-signoff-05 |
 | static IR drop, tile | 0.8% of its 3% from its M6 pins | 0.363% VDD, 0.267% VSS | tile-signoff-05 |
-| core clock at SS, top | 1066.6 ps, no negative slack | sign-off: +25.3 ps at SS (tile 4's miss request into its ready), output setup +30.4 ps, +151.5 ps at TT, +200.2 ps at FF, shift met at every corner; flat timing: +7.8 ps, every tile boundary met by 27.9 ps or more | top-signoff-12 on top-route-09, flat-05 |
-| hold, top | no violation | sign-off: -40.7 ps at SS on 1 endpoint and -31.0 ps at TT on 2 (scan_in[37] into a merge register's scan input), -27.5 ps at FF on 103 (the same path the worst, then scan links and tile outputs into merge and register-block flops); flat timing: every tile boundary met, by 19.2 ps or more at FF, scan_in[37] -62.8 ps at SS | top-signoff-12, flat-05 |
-| top routing | zero global-route overflow, zero router violations | overflow 0; router 21,676 to 0 in 28 passes (62 min, 8 threads); sign-off's routing rules and drc pass | top-grt-22, top-route-09, top-signoff-12 |
-| top electrical and clocks | slew, capacitance, fanout clean at SS; port-register skew and clock slew within sign-off's limits | 5 slew pins (0.382 ns against 0.32 ns) and 1 capacitance pin (29.9 fF against 23.0 fF); port skew 94.0 ps against 53.3 ps on 5 of 4,001 registers (u_regs.address_q[11]); clock slew 53.4 ps, within 60 ps | top-signoff-12 |
-| top DRC and LVS | the kit's deck clean beyond a stock block's rules; every supply joined | drc passes (270 windows drawn, markers only in the 17 stock rules); lvs passes | top-signoff-12 |
-| top power | | 98.7 mW at TT on the workload: 72.6 mW of it the eight tiles at 7.07 mW each and the four SRAMs at their assumed 4 mW each | top-signoff-12 |
-| static IR drop, top | 1.6% from the bumps | 0.844% VDD, 0.874% VSS | top-signoff-12 |
-| SRAM cuts | at most 60% of tracks | 41.5, 41.1, 37.3 and 21.9% (`make check-top-cuts`) | top-grt-22 |
+| core clock at SS, top | 1066.6 ps, no negative slack | sign-off: +26.1 ps at SS, met at every corner in both modes | top-signoff-13 on top-route-11 (flat timing of this top: see the open items) |
+| hold, top | no violation | sign-off: +5.1 ps, met at every corner in both modes, after two routed hold and electrical ECO rounds | top-signoff-13 |
+| top routing | zero global-route overflow, zero router violations | overflow 0; router 22,133 to 1 in 52 passes (66.5 min, 8 threads), the marker's net routed again in the first ECO round; each ECO round routed to 0; sign-off's routing rules and drc pass | top-grt-23, top-route-11, top-signoff-13 |
+| top electrical and clocks | slew, capacitance, fanout clean at SS; port-register skew and clock slew within sign-off's limits | no slew or capacitance pin over its limit (sign-off limits no fanout here: neither Liberty nor the SDC does); port skew 91.4 ps at SS against 53.3 ps on 1 of 4,001 registers (g_merge[1].u_merge.tile_data[366]_reg), open; clock slew within 60 ps | top-signoff-13 |
+| top DRC and LVS | the kit's deck clean beyond a stock block's rules; every supply joined | drc passes (270 windows drawn, markers only in the 17 stock rules); lvs passes | top-signoff-13 |
+| top power | | 98.2 mW at TT on the workload, of it the eight tiles at 7.07 mW each and the four SRAMs at their assumed 4 mW each | top-signoff-13 |
+| static IR drop, top | 1.6% from the bumps | 0.82% VDD, 0.91% VSS | top-signoff-13 |
+| SRAM cuts | at most 60% of tracks | 41.5, 41.0, 37.3 and 21.9% (`make check-top-cuts`) | top-grt-23 (top-route-11) |
 | top clock tree | H-tree from the south-edge port to the eight tile clock pins | tile pins within 1.6 ps of each other at SS (tree stage); mean arrival at the top's registers 599.9 ps at SS (sign-off's port-skew figure) | top-cts-10, top-signoff-12 |
 | tile cells | about 26,000 | 25,822 after synthesis, 31,234 routed with 1,133 taps (`CACHE_ENTRIES` = 9) | tile-route-09 |
-| top cells, its own | about 16,000 | 31,754 after synthesis with one slice a stream; 54,164 routed, over the estimate (plan, Sizes) | top-route-09 |
+| top cells, its own | about 16,000 | 31,754 after synthesis with one slice a stream; 53,791 routed, over the estimate (plan, Sizes) | top-route-11 |
 | hit latency | at most 7 cycles | 6 | tile bench, every run with hits |
 | capsule interval, tile | at most 4.0 cycles | 4.000 | tile bench, workload |
 | capsule interval, worst tile at the top | at most 4.0 cycles | 4.000 | top bench, workload |
 | descriptor interval on a hit | at most 1.0 cycle | 1.000 | tile bench, workload |
-| SLVT share | at most 25% of cells | tile 4.58%, top 0.39%, cluster 3.81% (`make check-slvt`) | tile-route-09, top-route-09 |
-| channels between tiles | plain, at most 10 um | 9.990 um wide, no cell in any channel (`make check-top-channels`) | top-route-09 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | tile-signoff-05, top-signoff-12 |
-| scan shift | every chain flushed | tile: 4 chains, 5,481 flops, pass (`make scan-shift-tile`); top: 42 chains, 53,521 flops, pass (`make scan-shift-top`) | tile-route-09, scan-shift-top-04 on top-route-09 |
-| static IR drop, whole | 3% per rail at 1.25 x peak | every tile instance 0.916 to 1.206% VDD and 0.732 to 1.041% VSS, the top's own cells 1.056% and 1.092% (`make ir-instances`) | top-ir-04 on top-signoff-12 |
+| SLVT share | at most 25% of cells | tile 4.58%, top 0.47%, cluster 3.83% (`make check-slvt`) | tile-route-10, top-route-11 |
+| channels between tiles | plain, at most 10 um | 9.990 um wide, no cell in any channel (`make check-top-channels`) | top-route-11 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | tile-signoff-05, top-signoff-13 |
+| scan shift | every chain flushed | tile: 4 chains, 5,481 flops, pass (`make scan-shift-tile`); top: 42 chains, 53,521 flops, pass (`make scan-shift-top`) | scan-shift-tile-01 on tile-route-10, scan-shift-top-05 on top-route-11 |
+| static IR drop, whole | 3% per rail at 1.25 x peak | every tile instance 0.915 to 1.205% VDD and 0.731 to 1.041% VSS, the top's own cells 1.021% and 1.138% (`make ir-instances`) | top-ir-05 on top-signoff-13 and tile-signoff-08 |
 | routing layers | tile M1 to M5, top to M7 | tile routed on M2 to M5 (M6 power only), top on M2 to M7 | tile-route-09, top-route-09 |
 
 Figures before detailed routing rest on estimated wires. A run named in
@@ -107,48 +104,34 @@ tile-signoff-07), and the project's own checks with their failing cases:
 scan shift of every chain, four-state reset behaviour, tile utilization and
 aspect, channels and SLVT share.
 
-Closed on the top as well: global and detailed routing to zero overflow and
-zero router violations, setup and output setup at every corner in both
-modes, DRC and LVS, the tile's abstract as sign-off reads it, static IR
-drop at the top's 1.6% and for every instance at 3%, clock slew, scan
-shift of every chain, the SRAM cuts, the channels and the SLVT share
-(top-signoff-12 and the own checks on top-route-09), and setup and hold
-across every tile boundary in the flat timing (flat-05).
+Closed on the top as well (top-signoff-13 and the own checks on
+top-route-11): global and detailed routing to zero overflow and zero
+router violations, setup, output setup and hold at every corner in both
+modes, slew and capacitance, DRC and LVS, the tile's abstract as sign-off
+reads it, static IR drop at the top's 1.6% and for every instance at 3%,
+clock slew, scan shift of every chain, the SRAM cuts, the channels and the
+SLVT share.
 
 Open, in the order they are next (each miss of the top's last sign-off
 stands in `signoff/pending` with its figure):
 
-- Hold on the routed top: -40.7 ps at SS on scan_in[37] into
-  g_merge[1].u_merge.tile_data[491]_reg/SI, and -27.5 ps at FF on 103
-  endpoints, on top-route-09 (top-route-09.rst). The scan input runs
-  through an input buffer and two long-wire buffers to a register whose
-  clock comes 147 ps after the mean arrival; global routing read the
-  whole top at -5.8 ps, and the extracted wires read up to 36 ps worse.
-  The routed hold and electrical ECO is now two stages of the top's flow
-  (`make top-hold`). Tried on a copy of top-route-09 (eco-hold-02), one
-  round met every sign-off slack item (hold +4.2 ps at FF, setup
-  +11.1 ps at SS). On top-route-10 its first round found hold at
-  -17.8 ps and put in 79 repair buffers, 6 midway repeaters and 38 hold
-  cells, and its router stopped in the third pass at a register's scan
-  enable with no access point left (DRT-1231). The stage now takes the
-  wires off every net on such a cell and routes again, at most four
-  times. On the retry the router passed that point but stuck at 974
-  violations, with every later pass ending at once, and the run was
-  stopped (top-route-10.rst). Why the router stops working on them is
-  the next thing to read. Any run that can't be rerouted to zero
-  violations must be fixed before this stage can give a routed top.
-- Port-register skew: 94.0 ps against 53.3 ps on 5 registers at SS on
-  top-route-09. Its cause, the capture gate's 18 registers on one leaf
-  over 184 um, is mended in the flow: the gate is split by location before
-  the tree. top-route-10's clk registers behind gates lie from 560.5 to
-  607.2 ps at SS at the tree stage, but sign-off has not read that top.
-- Slew on 5 pins (0.382 ns) and capacitance on one pin after routing on
-  top-route-09. The ECO stages repair on the extraction. `repair_design`
-  plans on its own wire estimates and leaves such nets alone, so the
-  stage also puts a BUFx4 midway on every net that the extraction reads
-  over 90% of the slew limit or over a capacitance limit. In eco-hold-02,
-  where the delay cells were free for `repair_design` too, 21 pins were
-  over after the ECO, most of them on HB1xp67 cells driving 100 um.
+- Port-register skew: 91.4 ps at SS, 73.2 ps at TT and 63.3 ps at FF
+  against 53.3 ps, on one of 4,001 port registers on top-route-11,
+  g_merge[1].u_merge.tile_data[366]_reg (clocked at 0.640 ns against a
+  mean of 0.548 ns at SS). The register block's capture gate, the cause
+  on top-route-09 (94.0 ps on 5 registers), is mended by the split of
+  far-flung gates before the tree and is no longer among the misses. Why
+  this merge register is clocked late has not been read.
+- top-signoff-13 lists slack and electrical as failed only because their
+  pending rows for hold, slew and capacitance had nothing left under
+  them; those rows are removed. A full sign-off with the present rows has
+  not been run.
+- Flat timing and the hand-off have not been rebuilt on top-route-11: the
+  last flat timing (flat-05) and hand-off (handoff-04) are of top-route-09.
+  Release 1.0 is not cut.
+- The detailed router of the top is not repeatable between sessions at a
+  fixed thread count: top-route-10 reached zero in 16 passes, top-route-11
+  from the same global route ended on one marker after 52.
 - The tile's hold slack at FF is +1.7 ps on an internal path, within the few
   picoseconds by which flat timing can read worse than the tile alone.
 - The top is about twice its cell estimate; the register slices, repair and
