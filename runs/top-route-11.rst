@@ -80,7 +80,12 @@ typical view, ``scp_tile_TT.lib``, is made by no stage of the top's chain;
   63.3 ps at FF against 53.3 ps, one of 4,001 port registers,
   ``g_merge[1].u_merge.tile_data[366]_reg`` at 0.640 ns against a mean of
   0.548 ns at SS. Clock slew passes. The register block's capture gate,
-  the worst on top-route-09, is no longer among the misses.
+  the worst on top-route-09, is no longer among the misses. A
+  ``report_checks -format full_clock_expanded`` on sign-off's SS
+  extraction shows the register clocked through tile 6's completion slice
+  gate, which column 2's gate tap reaches through two long-wire buffers
+  (98 ps of slew at the second), and then through a three-level tree of
+  its own below the gate.
 - drc (270 windows, markers only in the 17 stock rules), lvs, ir (0.82%
   VDD, 0.91% VSS), power (98.2 mW), routing, macros, crossings, equiv,
   gatesim, mutants, coverage, bench, sdc, levels and goals pass.

@@ -120,8 +120,11 @@ stands in `signoff/pending` with its figure):
   g_merge[1].u_merge.tile_data[366]_reg (clocked at 0.640 ns against a
   mean of 0.548 ns at SS). The register block's capture gate, the cause
   on top-route-09 (94.0 ps on 5 registers), is mended by the split of
-  far-flung gates before the tree and is no longer among the misses. Why
-  this merge register is clocked late has not been read.
+  far-flung gates before the tree and is no longer among the misses. This
+  register is clocked through tile 6's completion slice gate, which column
+  2's gate tap reaches through two long-wire buffers (98 ps of slew), and
+  then through a three-level tree below the gate; the tree stage's group
+  balancing left that branch late. Not yet mended.
 - top-signoff-13 lists slack and electrical as failed only because their
   pending rows for hold, slew and capacitance had nothing left under
   them; those rows are removed. A full sign-off with the present rows has
