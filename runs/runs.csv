@@ -141,3 +141,4 @@ top-route-11,2026-12-24,scp_top,detailed route,26.1,0.0,5.1,0,0,8315,"make of th
 top-signoff-13,2026-12-24,scp_top,sign-off,26.1,,5.1,,0,8315,"signoff run signoff/scp_top.toml -j 12 --record on top-route-11: SIGNOFF FAIL, 26 passed; setup, output setup and hold met at every corner in both modes, slew and capacitance met, failing only on the stale pending rows for hold, slew and capacitance (removed); clocks open on port skew 91.4 ps at SS against 53.3 ps on 1 of 4,001 (g_merge[1].u_merge.tile_data[366]_reg); drc, lvs, ir 0.82%/0.91%, power 98.2 mW, routing, macros pass; about 48 min"
 scan-shift-top-05,2026-12-24,scp_top,scan shift,,,,,,,"make scan-shift-top on top-route-11: 42 chains, 53,521 flops, 1,467 shifts, PASS; check-slvt 0.47% top, 3.83% cluster; check-top-channels 9.990 um, no cell; check-top-cuts 41.5, 41.0, 37.3, 21.9%"
 top-ir-05,2026-12-24,scp_top,ir,,,,,,,"make ir-instances on top-signoff-13 and tile-signoff-08: every instance within 3% at 1.25 x workload power, tile 0 the worst at 1.205% VDD, the top's own cells 1.021% VDD and 1.138% VSS"
+flat-06,2026-12-24,scp_top,flat timing,25.9,,1.4,,,,"make flat-timing on top-signoff-13 and tile-signoff-08, func SS and func FF sessions only (stopped before the shift sessions for time): no violating endpoint; cluster setup +25.9 ps at SS (tile 4's stc slice to scan_out[38]), hold +15.0 ps at SS and +1.4 ps at FF (dsc_ready[2] into tile 2's descriptor slice); every tile boundary's hold at FF +20.9 ps or more"

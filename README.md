@@ -129,9 +129,11 @@ stands in `signoff/pending` with its figure):
   pending rows for hold, slew and capacitance had nothing left under
   them; those rows are removed. A full sign-off with the present rows has
   not been run.
-- Flat timing and the hand-off have not been rebuilt on top-route-11: the
-  last flat timing (flat-05) and hand-off (handoff-04) are of top-route-09.
-  Release 1.0 is not cut.
+- Flat timing on top-route-11 ran in the functional mode only (flat-06:
+  no violating endpoint at SS or FF, cluster hold +1.4 ps at FF, every
+  tile boundary's hold at FF +20.9 ps or more); its shift sessions were
+  not run. The hand-off has not been rebuilt: handoff-04 is of
+  top-route-09. Release 1.0 is not cut.
 - The detailed router of the top is not repeatable between sessions at a
   fixed thread count: top-route-10 reached zero in 16 passes, top-route-11
   from the same global route ended on one marker after 52.
