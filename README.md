@@ -32,7 +32,7 @@ unless a row names another run.
   area, 0.03% more wire, setup +16.1 ps, hold +2.3 ps).
 - Top (top-route-11, record runs/top-route-11.rst). `make` of the top's
   stages in an empty build folder, on the tile of tile-route-10, takes
-  about 3 h 50 min on eight threads (twelve for the two ECO rounds):
+  about 3 h 45 min on eight threads (twelve for the two ECO rounds):
   global route with no overflow, setup -9.9 ps (top-grt-23's figures,
   reproduced cell for cell), detailed route to one M2 spacing marker at
   tile 7's abstract, then the setup ECO and two routed hold and
