@@ -226,9 +226,16 @@ $(TOP_DIR)/7_3_eco.odb: $(TOP_DIR)/7_2_route.odb flow/scripts/eco.tcl flow/scrip
 # break, and leaves the database as it is if nothing is over.
 # The rounds run alone, so they take twelve threads (the trial round took
 # about 110 min on four).
+# Each round first feeds the clock gates whose register groups its
+# extraction reads more than 45 ps after the mean of the top's registers
+# from an earlier net of their tree (eco_clock.tcl): on top-route-11 tile
+# 6's completion slice gate read 97 ps late at sign-off and set the port
+# skew miss, 91.4 ps against 53.3 ps (top-signoff-13).
 TOP_HOLD_ECO_MARGIN_PS := 5
 TOP_HOLD_ECO_THREADS := 12
-top_hold_eco_env = $(top_routed_env) THREADS=$(TOP_HOLD_ECO_THREADS) HOLD_ECO_MARGIN_PS=$(TOP_HOLD_ECO_MARGIN_PS)
+TOP_CLOCK_ECO_LATE_PS := 45
+top_hold_eco_env = $(top_routed_env) THREADS=$(TOP_HOLD_ECO_THREADS) HOLD_ECO_MARGIN_PS=$(TOP_HOLD_ECO_MARGIN_PS) \
+	CLOCK_ECO_LATE_PS=$(TOP_CLOCK_ECO_LATE_PS)
 
 .PHONY: top-hold
 top-hold: $(TOP_DIR)/7_3_hold.odb
@@ -241,10 +248,10 @@ hold_eco_round = for attempt in 1 2 3 4; do \
 		rc=$$?; test $$rc -eq 3 || exit $$rc; echo "eco_hold: round $(1), attempt $$attempt stopped at DRT-1231"; \
 	done; exit 3
 
-$(TOP_DIR)/7_3_hold1.odb: $(TOP_DIR)/7_3_eco.odb flow/scripts/eco_hold.tcl flow/scripts/route_detail_procs.tcl flow/scripts/route_fill.tcl
+$(TOP_DIR)/7_3_hold1.odb: $(TOP_DIR)/7_3_eco.odb flow/scripts/eco_hold.tcl flow/scripts/eco_clock.tcl flow/scripts/route_detail_procs.tcl flow/scripts/route_fill.tcl
 	$(call stage,7_3_hold1,$(call hold_eco_round,1))
 
-$(TOP_DIR)/7_3_hold.odb: $(TOP_DIR)/7_3_hold1.odb flow/scripts/eco_hold.tcl
+$(TOP_DIR)/7_3_hold.odb: $(TOP_DIR)/7_3_hold1.odb flow/scripts/eco_hold.tcl flow/scripts/eco_clock.tcl
 	$(call stage,7_3_hold2,$(call hold_eco_round,2))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/7_3_hold.odb flow/scripts/final.tcl

@@ -76,6 +76,17 @@ set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# Clock gates whose register groups the extraction reads late are fed from
+# an earlier net of their tree (eco_clock.tcl), ahead of any repair, so
+# that hold repair sees the new clock arrivals. The nets that it changes
+# are routed again below.
+set clock_nets {}
+if {[info exists ::env(CLOCK_ECO_LATE_PS)]} {
+    source flow/scripts/eco_clock.tcl
+    set clock_nets [rebalance_clock_groups $::env(CLOCK_ECO_LATE_PS) $::env(ECO_SETUP_MARGIN_PS) \
+        $reports/7_3_hold$round.clock.txt]
+}
 # Slew and capacitance first, with the level's slew margin for the routed
 # wires, then hold, whose delay cells must not be undone by buffering. The
 # delay cells are freed for hold repair only.
@@ -221,7 +232,7 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 puts "eco_hold: round $round, [dict size $drc_nets] nets with a router violation in $drc_report"
-if {![llength $changed] && ![dict size $drc_nets]} {
+if {![llength $changed] && ![dict size $drc_nets] && ![llength $clock_nets]} {
     puts "eco_hold: round $round, nothing to repair, database unchanged"
     file copy -force $::env(INPUT_DB) $::env(OUTPUT_DB)
     exit
@@ -288,6 +299,12 @@ foreach pin $stopped {
     puts "eco_hold: round $round, an earlier attempt stopped at $pin without access point, its cell's nets are routed again"
 }
 set nets $drc_nets
+foreach name $clock_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set nets $name $net
+    }
+}
 foreach inst [concat $changed $neighbours $cleared] {
     if {[[$inst getMaster] isBlock]} {
         continue
