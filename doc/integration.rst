@@ -15,37 +15,34 @@ specification, and the derivation of the sizes and budgets is in the
 Mannikin-SCP implementation plan. A figure names the run it comes from, and
 a figure whose run has not been made is marked *pending*.
 
-The cluster is not yet signed off. The tile is signed off (tile-signoff-05
-and tile-signoff-06 on tile-route-09, and tile-signoff-07 on a tile rebuilt
-from a clean checkout). The final top, top-route-09, is built by the flow on
-the tile of tile-route-09. Its sign-off run top-signoff-12 passes 26 checks,
-setup at every corner in both modes, routing, the macros, DRC, LVS, static
-IR drop and clock slew among them, with each tile timed by its Liberty view.
-DRC ran on 270 of the die's 1,350 windows, and its markers all lie in 17
-rules that stock blocks break too. The table below gives the misses of
-top-signoff-12, and those of the hand-off's flat timing, which links every
-tile's netlist and SPEF into the top. Every tile boundary meets setup and
-hold there, in both modes at SS and FF (flat-05).
+Both levels are signed off. The tile is signed off on the layout of
+tile-route-09 (tile-signoff-05 and tile-signoff-06), again on the same
+layout rebuilt in an empty build folder (tile-route-10, tile-signoff-08 and
+tile-release-02), and on a tile rebuilt from a clean checkout
+(tile-signoff-07). The final top, top-route-12, is built by the flow on the
+tile of tile-route-10. Its sign-off with the release bars, top-release-01,
+gives SIGNOFF PASS: setup, output setup and hold at every corner in both
+modes, slew and capacitance, port-register skew and clock slew, routing,
+the macros, DRC, LVS and static IR drop, with each tile timed by its
+Liberty view. DRC ran on 270 of the die's 1,350 windows, and its markers
+all lie in 17 rules that stock blocks break too. The hand-off's flat
+timing, which links every tile's netlist and SPEF into the top, passes in
+both modes at SS and FF, and every tile boundary meets setup and hold there
+(flat-07).
 
-===========  ======  ========================================  ==========================================
-check        corner  result on top-route-09                    where
-===========  ======  ========================================  ==========================================
-hold         SS, TT  -40.7 ps on 1 and -31.0 ps on 2 of        ``scan_in[37]`` into
-                     21,724 endpoints                          ``g_merge[1].u_merge.tile_data[491]_reg``
-                                                               through two long-wire buffers
-hold         FF      -27.5 ps on 103 endpoints                 the same path the worst; scan links and
-                                                               tile outputs into merge and register-block
-                                                               flops
-port skew    SS      ``clk`` 94.0 ps against 53.3 ps, on 5     ``u_regs.address_q[11]_reg``, 0.694 ns
-                     of 4,001 port registers                   against a mean of 0.600 ns
-port skew    TT, FF  74.5 ps on 3 and 63.7 ps on 1 register    the same register
-slew         SS      5 pins over 0.32 ns, 0.382 ns the worst   repair buffers into the completion merges
-capacitance  SS      1 pin, 29.9 fF against 23.0 fF            the gate enable of tile 6's completion
-                                                               slice
-flat setup   SS      +7.8 ps                                   every tile boundary met by 27.9 ps or more
-flat hold    SS, FF  -62.8 ps and -38.7 ps                     ``scan_in[37]``, as in sign-off; every
-                                                               tile boundary met by 19.2 ps or more at FF
-===========  ======  ========================================  ==========================================
+=============  ======  ========================================  ==========================================
+check          corner  result on top-route-12                    where
+=============  ======  ========================================  ==========================================
+setup          SS      +11.4 ps                                  address decode to ``acknowledge_read_data``
+                                                                 in the register block
+hold           FF      +6.7 ps                                   ``dsc_ready[2]`` into tile 2's descriptor
+                                                                 slice
+port skew      SS      ``clk`` 34.5 ps against 53.3 ps           ``g_merge[1].u_merge.tile_data[491]_reg``
+                                                                 at 0.579 ns against a mean of 0.545 ns
+clock slew     TT      43.9 ps against 60 ps                     ``sram_address[7]_reg``
+flat setup     SS      +11.4 ps                                  every tile boundary met by 42.0 ps or more
+flat hold      FF      +1.7 ps                                   every tile boundary met by 21.8 ps or more
+=============  ======  ========================================  ==========================================
 
 Ports
 -----
@@ -103,11 +100,11 @@ In scan shift both clocks run at 10 ns. Uncertainty is 32 ps for setup and
 The port budgets count from the mean arrival of the clock at the top's
 registers, not from the clock pin. The constraints name the register whose
 arrival is nearest that mean as the reference pin of every input and output
-delay. On the final top (sign-off's figures in top-signoff-12), ``clk``
-reaches the registers 599.9 ps after the pin on average at SS and 366.6 ps
-at FF, and ``pclk`` 557.7 ps and 329.4 ps. For example, a capsule bit must be
-stable at its pin no later than 480 ps after the ``clk`` edge at those
-registers, which at SS is 1079.9 ps after the edge at the ``clk`` pin. A chip
+delay. On the final top (sign-off's figures in top-signoff-14), ``clk``
+reaches the port registers 544.8 ps after the pin on average at SS and
+333.7 ps at FF, and ``pclk`` 534.0 ps and 319.3 ps. For example, a capsule
+bit must be stable at its pin no later than 480 ps after the ``clk`` edge at
+those registers, which at SS is 1024.8 ps after the edge at the ``clk`` pin. A chip
 whose registers at the cluster's pins see the clock at that mean arrival can
 spend the whole budget on its own logic and wire.
 
@@ -121,16 +118,18 @@ delay, on average 281.0 ps at SS and 163.6 ps at FF from the tile's clock pin
 middle of the tile's register latencies in its own tree stage. On top-route-09
 the tile pins lie within 1.6 ps of each other at SS (top-cts-10).
 
-The register block's APB capture gate stands in the spine, and its
-registers stand beside the write-data and address pins, some at the die's
-north corners. The tree builder clones the gate there. Each clone takes its
-clock from the nearest net of the register trees of the tile column it
-stands in, and is balanced with the other register groups; on top-route-08
-the clones hung on the spine gate's own tree, 266 um away behind five
-long-wire buffers, and their registers saw the clock 166 ps after the mean
-at SS. The port skew left on top-route-09 (94.0 ps) lies in the original
-gate's own group: 18 registers on one leaf from x = 145 to 329 um, the
-farthest 92 um from the gate.
+The register block's APB capture gate and the APB setup gate each have 45
+registers across 445 um of the die; the flow splits such gates by location
+before the tree, into parts of at most 60 um, each with its own copy of the
+gate, and balances each part as a group of its own. The tree stage still
+leaves the latest tenth of each register tap's groups late, and balances on
+estimated wires. The routed top's hold rounds therefore read every gate's
+group on their extraction, and feed a gate whose group is more than 45 ps
+after the mean of the top's registers by a buffer of its own from an earlier
+net of its tree. On top-route-11, without that step, tile 6's completion
+slice gate, on a long-wire buffer net of 11 loads, read 97 ps after the mean
+and set port skew to 91.4 ps at SS (top-signoff-13); on top-route-12 it
+reads 4.6 ps before the mean, and port skew is 34.5 ps (top-signoff-14).
 
 The SDCs take the mean arrival from a procedure of the sign-off tools
 (``at_mean_arrival``), which they source from the tools' installation. The
@@ -203,16 +202,16 @@ pins                                     clock     flops  inverts  run
 tile k (0 to 7), chain c (0 to 2)
 ``scan_in[4k+3]``, ``scan_out[4k+3]``    ``clk``   1,368  no       tile-route-09
 tile k, chain 3
-``scan_in[32]``, ``scan_out[32]``        ``clk``   1,063  yes      top-route-09
-``scan_in[33]``, ``scan_out[33]``        ``clk``   1,063  yes      top-route-09
-``scan_in[34]``, ``scan_out[34]``        ``clk``   1,073  yes      top-route-09
-``scan_in[35]``, ``scan_out[35]``        ``clk``   1,063  yes      top-route-09
-``scan_in[36]``, ``scan_out[36]``        ``clk``   1,064  no       top-route-09
-``scan_in[37]``, ``scan_out[37]``        ``clk``   1,064  no       top-route-09
-``scan_in[38]``, ``scan_out[38]``        ``clk``   1,071  yes      top-route-09
-``scan_in[39]``, ``scan_out[39]``        ``clk``   1,063  yes      top-route-09
-``scan_in[40]``, ``scan_out[40]``        ``clk``   1,059  yes      top-route-09
-``scan_in[41]``, ``scan_out[41]``        ``pclk``  90     no       top-route-09
+``scan_in[32]``, ``scan_out[32]``        ``clk``   1,063  yes      top-route-12
+``scan_in[33]``, ``scan_out[33]``        ``clk``   1,063  yes      top-route-12
+``scan_in[34]``, ``scan_out[34]``        ``clk``   1,073  yes      top-route-12
+``scan_in[35]``, ``scan_out[35]``        ``clk``   1,063  yes      top-route-12
+``scan_in[36]``, ``scan_out[36]``        ``clk``   1,064  no       top-route-12
+``scan_in[37]``, ``scan_out[37]``        ``clk``   1,064  no       top-route-12
+``scan_in[38]``, ``scan_out[38]``        ``clk``   1,071  yes      top-route-12
+``scan_in[39]``, ``scan_out[39]``        ``clk``   1,063  yes      top-route-12
+``scan_in[40]``, ``scan_out[40]``        ``clk``   1,059  yes      top-route-12
+``scan_in[41]``, ``scan_out[41]``        ``pclk``  90     no       top-route-12
 ``scan_in[43:42]``, ``scan_out[43:42]``  none      spare           ``scan_out`` driven 0
 =======================================  ========  =====  =======  =====================
 
@@ -266,17 +265,17 @@ are also in the hand-off excerpt among the run records.
 ================================  ================  ================  =======================================
 figure                            VDD               VSS               run
 ================================  ================  ================  =======================================
-tile's own drop, workload power   0.363%            0.267%            tile-signoff-05 and -06 (tile-route-09)
-top's drop, workload power        0.844%            0.874%            top-signoff-12 (top-route-09)
-tile instances in the top, x1.25  0.916% to 1.206%  0.732% to 1.041%  ``make ir-instances`` on top-signoff-12
-top's own cells, x1.25            1.056%            1.092%            ``make ir-instances`` on top-signoff-12
+tile's own drop, workload power   0.363%            0.267%            tile-signoff-05 and -08 (tile-route-09, -10)
+top's drop, workload power        0.836%            0.935%            top-signoff-14 (top-route-12)
+tile instances in the top, x1.25  0.915% to 1.205%  0.731% to 1.041%  ``make ir-instances`` on top-signoff-14
+top's own cells, x1.25            1.045%            1.169%            ``make ir-instances`` on top-signoff-14
 ================================  ================  ================  =======================================
 
-On the final top every instance is within 3% on both rails (top-ir-04). The
-worst is tile 0 on VDD at 1.206%, where 4.21 mV of the drop is the top's, at
+On the final top every instance is within 3% on both rails (top-ir-06). The
+worst is tile 0 on VDD at 1.205%, where 4.21 mV of the drop is the top's, at
 the tile's M6 pins, and 2.54 mV the tile's own. The worst nodes of the top's
-own cells lie in the spine, at (111.2, 204.4) um beside tile 4 on VDD and
-(267.4, 177.1) um on VSS. The M8 and M9 meshes were made denser after the top
+own cells lie in the spine, at (267.2, 176.9) um on VDD and (267.2, 176.6) um
+on VSS, both at a long-wire buffer of column 2's gate tree. The M8 and M9 meshes were made denser after the top
 of top-route-03, whose own cells reached 3.022% on VDD at 1.25 times peak
 power (top-signoff-06). Every IR figure is an estimate, since it rests on the
 SRAMs' assumed power (see SRAM models).
@@ -286,13 +285,14 @@ The tile abstract
 
 The tile is an 89.37 um square (a core of 323 rows, 87.21 um square),
 signed off in runs tile-signoff-05 and tile-signoff-06 (SIGNOFF PASS, 27
-checks) on the layout of tile-route-09. The hand-off excerpt among the run
-records is written from that tile and the final top of top-route-09.
+checks) on the layout of tile-route-09, and tile-signoff-08 on the same
+layout rebuilt (tile-route-10). The hand-off excerpt among the run records
+is written from that tile and the final top of top-route-12.
 
 The tiles stand in two rows of four at a column pitch of 99.36 um, a whole
 number of M3 and M5 tracks (2,760 and 2,070), so the channels between
 columns are 9.990 um wide, within the 10 um target, and no cell of any kind
-lies in a channel (``make check-top-channels`` on top-route-09). The pitch
+lies in a channel (``make check-top-channels`` on top-route-12). The pitch
 of 100.08 um had left 10.710 um channels once the tile shrank to 89.37 um
 (top-route-07).
 
@@ -338,7 +338,8 @@ extracted wires, from pin capacitances alone: the clock pin read 2.3 fF
 against 8.4 fF, and the flat timing read a miss-request path of tile 0
 98 ps worse than the top did on those views (flat-03). With the wires,
 every tile boundary meets setup in the flat timing of top-route-08
-(flat-04), and setup and hold in that of top-route-09 (flat-05).
+(flat-04), and setup and hold in that of top-route-09 (flat-05) and of the
+final top-route-12 (flat-07).
 
 A view's arc holds one delay, the tile's late one. At FF, into 10 fF, tile
 alone on its extracted wires reads 239.6 ps late and 208.3 ps early from
@@ -355,7 +356,8 @@ SDCs give the view's arcs an early derate of 0.80, below the lowest ratio,
 in place of 0.95; flat timing, which has the tile's netlist, skips that
 line. A chip that times the cluster on the tile's views needs the same
 derate. With it, every tile output meets hold into its slice in the flat
-timing by 19.2 ps or more at FF (flat-05). The top's
+timing by 19.2 ps or more at FF (flat-05), and 21.8 ps or more on the final
+top (flat-07). The top's
 shift-mode timing through the tiles is likewise read from the flat timing,
 which links the tile's netlist and SPEF.
 
@@ -401,8 +403,8 @@ itself, with the same rules and via resistances. The rules have one process
 corner, so the three corners' files hold one extraction, as in sign-off. The
 IR table is taken only from a sign-off of the databases handed off. The
 present hand-off takes both levels' SPEFs and the IR table from sign-off,
-since the tile of tile-route-09 and the top of top-route-09 are the databases
-of their sign-off runs (tile-signoff-06 and top-signoff-12). The top's timing
+since the tile of tile-route-10 and the top of top-route-12 are the databases
+of their sign-off runs (tile-signoff-08 and top-signoff-14). The top's timing
 alone rests on the tile's Liberty view, an abstract, and is therefore an
 estimate, while the flat timing links the tile's own netlist and SPEF.
 

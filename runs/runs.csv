@@ -142,3 +142,10 @@ top-signoff-13,2026-12-24,scp_top,sign-off,26.1,,5.1,,0,8315,"signoff run signof
 scan-shift-top-05,2026-12-24,scp_top,scan shift,,,,,,,"make scan-shift-top on top-route-11: 42 chains, 53,521 flops, 1,467 shifts, PASS; check-slvt 0.47% top, 3.83% cluster; check-top-channels 9.990 um, no cell; check-top-cuts 41.5, 41.0, 37.3, 21.9%"
 top-ir-05,2026-12-24,scp_top,ir,,,,,,,"make ir-instances on top-signoff-13 and tile-signoff-08: every instance within 3% at 1.25 x workload power, tile 0 the worst at 1.205% VDD, the top's own cells 1.021% VDD and 1.138% VSS"
 flat-06,2026-12-24,scp_top,flat timing,25.9,,1.4,,,,"make flat-timing on top-signoff-13 and tile-signoff-08, func SS and func FF sessions only (stopped before the shift sessions for time): no violating endpoint; cluster setup +25.9 ps at SS (tile 4's stc slice to scan_out[38]), hold +15.0 ps at SS and +1.4 ps at FF (dsc_ready[2] into tile 2's descriptor slice); every tile boundary's hold at FF +20.9 ps or more"
+top-route-12,2026-12-24,scp_top,detailed route,11.4,0.0,6.7,0,0,8315,"flow of 0185840 on top-route-11's setup ECO database (tree, routes and setup ECO unchanged), 12 threads: clock ECO in both hold rounds moves 6 gates in round 1 (tile 6's completion slice gate 99.8 ps late to -4.6 ps) and 1 in round 2 (tile 2's, 50.0 ps); round 1: 84 repair buffers, 6 repeaters, 28 hold cells, 2,808 nets, 12,178 to 0 in 22 passes (55 min); round 2 from hold +2.0 ps and setup +14.4 ps: 3 buffers, 5 hold cells, 280 nets, 1,432 to 0 in 12 passes (42 min); 53,782 cells; slack figures from top-signoff-14 (top-route-12.rst)"
+top-signoff-14,2026-12-24,scp_top,sign-off,11.4,,6.7,,0,8315,"signoff run signoff/scp_top.toml -j 12 --record on top-route-12: SIGNOFF FAIL, 28 passed, clocks failing only on its pending port skew row (removed); port skew 34.5 ps SS, 23.4 ps TT, 17.4 ps FF against 53.3 ps; setup +11.4 ps at SS, hold +6.7 ps at FF, slew and capacitance met, clock slew 43.9 ps; drc, lvs, ir 0.836%/0.935%, power 98.2 mW, routing, macros pass; about 32 min"
+tile-release-02,2026-12-24,scp_tile,sign-off,16.9,,1.7,,0,4639,"signoff run signoff/scp_tile.toml -j 3 --release (own --out) on tile-route-10: SIGNOFF PASS, 28 checks, the release bars included; every figure equal to tile-signoff-08"
+scan-shift-top-06,2026-12-24,scp_top,scan shift,,,,,,,"make scan-shift-top on top-route-12: 42 chains, 53,521 flops, 1,467 shifts, PASS; check-slvt 0.47% top, 3.83% cluster; check-top-channels 9.990 um, no cell; check-top-cuts 41.5, 41.0, 37.3, 21.9% (global route unchanged)"
+flat-07,2026-12-24,scp_top,flat timing,11.4,,1.7,,,,"make flat-timing-func_SS, -func_FF, -shift_SS, -shift_FF in parallel, on top-signoff-14 and tile-signoff-08: all four sessions pass; cluster setup +11.4 ps at SS, hold +15.0 ps at SS and +1.7 ps at FF; every tile boundary's setup at SS +42.0 ps or more, hold at FF +21.8 ps or more"
+top-ir-06,2026-12-24,scp_top,ir,,,,,,,"make ir-instances on top-signoff-14 and tile-signoff-08: every instance within 3% at 1.25 x workload power, tile 0 the worst at 1.205% VDD, the top's own cells 1.045% VDD and 1.169% VSS"
+top-release-01,2026-12-24,scp_top,sign-off,11.4,,6.7,,0,8315,"signoff run signoff/scp_top.toml -j 12 --release (own --out) on top-route-12 with the pending list empty: SIGNOFF PASS, 30 checks, the release bars included; figures equal to top-signoff-14; about 45 min beside the hand-off and make ir-instances"

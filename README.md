@@ -9,50 +9,42 @@ ASAP7 at 937.5 MHz as eight placements of a hardened command tile
 (`scp_tile`) and a top (`scp_top`) with four `fakeram_256x128` SRAMs and an
 APB3 register port.
 
-![The routed top of top-route-11: eight tiles in two rows facing the spine, the SRAM groups east in the spine (make top-final-image)](runs/top-route-11.png)
+![The routed top of top-route-12: eight tiles in two rows facing the spine, the SRAM groups east in the spine (make top-final-image)](runs/top-route-12.png)
 
 ## Status
 
-The tile is **signed off** at the 62% outline. The top of commit 3c804bc,
-rebuilt in an empty build folder with both routed hold and electrical ECO
-rounds (top-route-11), passes hold, slew and capacitance at sign-off
-(top-signoff-13); the state of its other checks is in the table and the
-list below. Figures of the top come from top-route-11 and top-signoff-13
-unless a row names another run.
+Both levels are **signed off**, and release 1.0 is cut as the tag `v1.0`
+(doc/release.rst). Figures of the top come from top-route-12,
+top-signoff-14 and top-release-01 unless a row names another run.
 
 - Tile. Die 89.37 um square (7,987 um2), built by the committed flow from
-  synthesis (tile-route-09): routed to zero router violations, mended by
+  synthesis (tile-route-09, rebuilt in an empty build folder with the same
+  figures as tile-route-10): routed to zero router violations, mended by
   its ECO, 61.43% utilization at aspect 1.000. `signoff run
   signoff/scp_tile.toml -j 4 --record` gives SIGNOFF PASS, 27 checks
-  (tile-signoff-05, and again tile-signoff-06; rebuilt in an empty build
-  folder in this commit's line, tile-route-10, with the same figures,
-  tile-signoff-08). `make signoff-tile` in a
-  clean clone of b9eb9a9 with an empty build folder rebuilt the tile from
-  its RTL and gave SIGNOFF PASS too (tile-signoff-07: same cells and
-  area, 0.03% more wire, setup +16.1 ps, hold +2.3 ps).
-- Top (top-route-11, record runs/top-route-11.rst). `make` of the top's
-  stages in an empty build folder, on the tile of tile-route-10, takes
-  about 3 h 45 min on eight threads (twelve for the two ECO rounds):
-  global route with no overflow, setup -9.9 ps (top-grt-23's figures,
-  reproduced cell for cell), detailed route to one M2 spacing marker at
-  tile 7's abstract, then the setup ECO and two routed hold and
-  electrical ECO rounds, each routing its changed nets (and that marker's
-  net) to zero router violations. Its full sign-off (top-signoff-13,
-  `signoff run signoff/scp_top.toml -j 12 --record`, about 48 min)
-  passes 26 checks, among them setup at every corner in both modes
-  (+26.1 ps at SS), hold at every corner (+5.1 ps), slew, capacitance and
-  fanout, drc, lvs, ir (0.82% VDD, 0.91% VSS), power (98.2 mW), routing,
-  macros and clock slew. It reads SIGNOFF FAIL on three items: slack and
-  electrical fail only on their stale pending rows (hold, slew and
-  capacitance now pass, and those rows are removed), and port-register
-  skew is still open, 91.4 ps against 53.3 ps on one of 4,001 registers
-  (g_merge[1].u_merge.tile_data[366]_reg).
-- Hand-off and release. `make handoff` builds every view and report of
-  both levels from the final databases; the last one is of top-route-09
-  (handoff-04; excerpt in
-  runs/handoff-excerpt.rst). The tile passes `signoff run --release`
-  (tile-release-01). Release 1.0 is not cut, since the top's sign-off is
-  no pass.
+  (tile-signoff-05, -06 and -08), and with `--release` 28
+  (tile-release-02 on tile-route-10). `make signoff-tile` in a clean clone
+  of b9eb9a9 with an empty build folder rebuilt the tile from its RTL and
+  gave SIGNOFF PASS too (tile-signoff-07: same cells and area, 0.03% more
+  wire, setup +16.1 ps, hold +2.3 ps).
+- Top (top-route-12, record runs/top-route-12.rst). The floorplan,
+  placement, tree, global and detailed route and setup ECO of top-route-11
+  (built by `make` in an empty build folder, about 3 h 45 min on eight
+  threads), then the two routed hold and electrical ECO rounds of this
+  commit's flow, which first feed any clock gate whose register group the
+  round's extraction reads more than 45 ps late from an earlier net of its
+  tree. `signoff run signoff/scp_top.toml -j 12 --release` gives SIGNOFF
+  PASS, 30 checks (top-release-01, about 45 min); the run before it with
+  `--record` (top-signoff-14) passed the same checks and failed only on
+  the pending row for port skew, which had nothing left under it.
+- Hand-off. `make handoff` builds every view and report of both levels
+  from these databases (handoff-05; excerpt in runs/handoff-excerpt.rst),
+  and the integration notes (doc/integration.rst) describe them.
+- Not done: one `make signoff` run from a clean checkout through both
+  levels. The tile half was run so (tile-signoff-07); the top was built
+  by `make` from committed files in an empty build folder (top-route-11)
+  and its last stages rerun by `make` on this commit's flow, but not from
+  a clean clone in one run.
 
 ## Targets and results
 
@@ -65,26 +57,26 @@ unless a row names another run.
 | tile utilization | near-square at 62% on the routed tile | 61.43%, aspect 1.000 (`make check-tile-utilization`) | tile-route-09 |
 | tile power | | 7.07 mW | tile-signoff-05 |
 | static IR drop, tile | 0.8% of its 3% from its M6 pins | 0.363% VDD, 0.267% VSS | tile-signoff-05 |
-| core clock at SS, top | 1066.6 ps, no negative slack | sign-off: +26.1 ps at SS, met at every corner in both modes | top-signoff-13 on top-route-11 (flat timing of this top: see the open items) |
-| hold, top | no violation | sign-off: +5.1 ps, met at every corner in both modes, after two routed hold and electrical ECO rounds | top-signoff-13 |
-| top routing | zero global-route overflow, zero router violations | overflow 0; router 22,133 to 1 in 52 passes (66.5 min, 8 threads), the marker's net routed again in the first ECO round; each ECO round routed to 0; sign-off's routing rules and drc pass | top-grt-23, top-route-11, top-signoff-13 |
-| top electrical and clocks | slew, capacitance, fanout clean at SS; port-register skew and clock slew within sign-off's limits | no slew or capacitance pin over its limit (sign-off limits no fanout here: neither Liberty nor the SDC does); port skew 91.4 ps at SS against 53.3 ps on 1 of 4,001 registers (g_merge[1].u_merge.tile_data[366]_reg), open; clock slew within 60 ps | top-signoff-13 |
-| top DRC and LVS | the kit's deck clean beyond a stock block's rules; every supply joined | drc passes (270 windows drawn, markers only in the 17 stock rules); lvs passes | top-signoff-13 |
-| top power | | 98.2 mW at TT on the workload, of it the eight tiles at 7.07 mW each and the four SRAMs at their assumed 4 mW each | top-signoff-13 |
-| static IR drop, top | 1.6% from the bumps | 0.82% VDD, 0.91% VSS | top-signoff-13 |
+| core clock at SS, top | 1066.6 ps, no negative slack | sign-off: +11.4 ps at SS (address decode to read data in the register block), met at every corner in both modes | top-signoff-14 on top-route-12; flat timing +11.4 ps (flat-07) |
+| hold, top | no violation | sign-off: +6.7 ps at FF, met at every corner in both modes, after two routed hold and electrical ECO rounds | top-signoff-14 |
+| top routing | zero global-route overflow, zero router violations | overflow 0; router 22,133 to 1 in 52 passes (top-route-11), the marker's net routed again in the first ECO round; each ECO round routed to 0; sign-off's routing rules and drc pass | top-grt-23, top-route-11, top-route-12, top-signoff-14 |
+| top electrical and clocks | slew, capacitance, fanout clean at SS; port-register skew and clock slew within sign-off's limits | no slew or capacitance pin over its limit (sign-off limits no fanout here: neither Liberty nor the SDC does); port skew 34.5 ps at SS, 23.4 ps at TT, 17.4 ps at FF against 53.3 ps; clock slew 43.9 ps at TT against 60 ps | top-signoff-14 |
+| top DRC and LVS | the kit's deck clean beyond a stock block's rules; every supply joined | drc passes (270 windows drawn, markers only in the 17 stock rules); lvs passes | top-signoff-14 |
+| top power | | 98.2 mW at TT on the workload, of it the eight tiles at 7.07 mW each and the four SRAMs at their assumed 4 mW each | top-signoff-14 |
+| static IR drop, top | 1.6% from the bumps | 0.836% VDD, 0.935% VSS | top-signoff-14 |
 | SRAM cuts | at most 60% of tracks | 41.5, 41.0, 37.3 and 21.9% (`make check-top-cuts`) | top-grt-23 (top-route-11) |
-| top clock tree | H-tree from the south-edge port to the eight tile clock pins | tile pins within 1.6 ps of each other at SS (tree stage); mean arrival at the top's registers 599.9 ps at SS (sign-off's port-skew figure) | top-cts-10, top-signoff-12 |
+| top clock tree | H-tree from the south-edge port to the eight tile clock pins | tile pins within 1.6 ps of each other at SS (tree stage); mean arrival at the top's port registers 544.8 ps at SS (sign-off's port-skew figure) | top-cts-11, top-signoff-14 |
 | tile cells | about 26,000 | 25,822 after synthesis, 31,234 routed with 1,133 taps (`CACHE_ENTRIES` = 9) | tile-route-09 |
-| top cells, its own | about 16,000 | 31,754 after synthesis with one slice a stream; 53,791 routed, over the estimate (plan, Sizes) | top-route-11 |
+| top cells, its own | about 16,000 | 31,754 after synthesis with one slice a stream; 53,782 routed, over the estimate (plan, Sizes) | top-route-12 |
 | hit latency | at most 7 cycles | 6 | tile bench, every run with hits |
 | capsule interval, tile | at most 4.0 cycles | 4.000 | tile bench, workload |
 | capsule interval, worst tile at the top | at most 4.0 cycles | 4.000 | top bench, workload |
 | descriptor interval on a hit | at most 1.0 cycle | 1.000 | tile bench, workload |
-| SLVT share | at most 25% of cells | tile 4.58%, top 0.47%, cluster 3.83% (`make check-slvt`) | tile-route-10, top-route-11 |
-| channels between tiles | plain, at most 10 um | 9.990 um wide, no cell in any channel (`make check-top-channels`) | top-route-11 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | tile-signoff-05, top-signoff-13 |
-| scan shift | every chain flushed | tile: 4 chains, 5,481 flops, pass (`make scan-shift-tile`); top: 42 chains, 53,521 flops, pass (`make scan-shift-top`) | scan-shift-tile-01 on tile-route-10, scan-shift-top-05 on top-route-11 |
-| static IR drop, whole | 3% per rail at 1.25 x peak | every tile instance 0.915 to 1.205% VDD and 0.731 to 1.041% VSS, the top's own cells 1.021% and 1.138% (`make ir-instances`) | top-ir-05 on top-signoff-13 and tile-signoff-08 |
+| SLVT share | at most 25% of cells | tile 4.58%, top 0.47%, cluster 3.83% (`make check-slvt`) | tile-route-10, top-route-12 |
+| channels between tiles | plain, at most 10 um | 9.990 um wide, no cell in any channel (`make check-top-channels`) | top-route-12 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | tile-signoff-05, top-signoff-14 |
+| scan shift | every chain flushed | tile: 4 chains, 5,481 flops, pass (`make scan-shift-tile`); top: 42 chains, 53,521 flops, pass (`make scan-shift-top`) | scan-shift-tile-01 on tile-route-10, scan-shift-top-06 on top-route-12 |
+| static IR drop, whole | 3% per rail at 1.25 x peak | every tile instance 0.915 to 1.205% VDD and 0.731 to 1.041% VSS, the top's own cells 1.045% and 1.169% (`make ir-instances`) | top-ir-06 on top-signoff-14 and tile-signoff-08 |
 | routing layers | tile M1 to M5, top to M7 | tile routed on M2 to M5 (M6 power only), top on M2 to M7 | tile-route-09, top-route-09 |
 
 Figures before detailed routing rest on estimated wires. A run named in
@@ -104,36 +96,29 @@ tile-signoff-07), and the project's own checks with their failing cases:
 scan shift of every chain, four-state reset behaviour, tile utilization and
 aspect, channels and SLVT share.
 
-Closed on the top as well (top-signoff-13 and the own checks on
-top-route-11): global and detailed routing to zero overflow and zero
-router violations, setup, output setup and hold at every corner in both
-modes, slew and capacitance, DRC and LVS, the tile's abstract as sign-off
-reads it, static IR drop at the top's 1.6% and for every instance at 3%,
-clock slew, scan shift of every chain, the SRAM cuts, the channels and the
-SLVT share.
+Closed on the top as well (top-signoff-14, top-release-01 and the own
+checks on top-route-12): global and detailed routing to zero overflow and
+zero router violations, setup, output setup and hold at every corner in
+both modes, slew and capacitance, port-register skew and clock slew, DRC
+and LVS, the tile's abstract as sign-off reads it, static IR drop at the
+top's 1.6% and for every instance at 3%, scan shift of every chain, flat
+timing across every tile boundary in both modes at SS and FF (flat-07),
+the SRAM cuts, the channels and the SLVT share.
 
-Open, in the order they are next (each miss of the top's last sign-off
-stands in `signoff/pending` with its figure):
+Open, or left as they are (`signoff/pending` is empty):
 
-- Port-register skew: 91.4 ps at SS, 73.2 ps at TT and 63.3 ps at FF
-  against 53.3 ps, on one of 4,001 port registers on top-route-11,
-  g_merge[1].u_merge.tile_data[366]_reg (clocked at 0.640 ns against a
-  mean of 0.548 ns at SS). The register block's capture gate, the cause
-  on top-route-09 (94.0 ps on 5 registers), is mended by the split of
-  far-flung gates before the tree and is no longer among the misses. This
-  register is clocked through tile 6's completion slice gate, which column
-  2's gate tap reaches through two long-wire buffers (98 ps of slew), and
-  then through a three-level tree below the gate; the tree stage's group
-  balancing left that branch late. Not yet mended.
-- top-signoff-13 lists slack and electrical as failed only because their
-  pending rows for hold, slew and capacitance had nothing left under
-  them; those rows are removed. A full sign-off with the present rows has
-  not been run.
-- Flat timing on top-route-11 ran in the functional mode only (flat-06:
-  no violating endpoint at SS or FF, cluster hold +1.4 ps at FF, every
-  tile boundary's hold at FF +20.9 ps or more); its shift sessions were
-  not run. The hand-off has not been rebuilt: handoff-04 is of
-  top-route-09. Release 1.0 is not cut.
+- One `make signoff` from a clean checkout through both levels has not
+  been run; the tile half has (tile-signoff-07).
+- Setup at SS is +11.4 ps on the top (+26.1 ps on top-route-11). The
+  clock ECO moved the gates that shared a long-wire buffer net with the
+  register block's decode gate; that net's lighter load now clocks the
+  decode registers earlier, and they capture the design's worst path
+  (address decode to read data). The decode gate itself was not moved,
+  since its setup slack was within the margin.
+- The tree stage leaves the latest tenth of each register tap's groups
+  late and balances on estimated wires; the routed hold rounds' clock ECO
+  mends the groups more than 45 ps late, and tile 2's completion slice
+  gate, moved in the second round, is read only by sign-off after that.
 - The detailed router of the top is not repeatable between sessions at a
   fixed thread count: top-route-10 reached zero in 16 passes, top-route-11
   from the same global route ended on one marker after 52.
