@@ -39,8 +39,8 @@ R5    high      The tile outline was sized on netlist area: the   Outline from a
                 tree, repair and taps add 8 to 24%, so the        its tree built and been repaired: about           repair); the utilization check on the
                 routed tile would be at 67 to 77%.                7,700 um2, 88 by 88 um.                           routed tile
 R6    medium    Two of four SRAMs could not face the arbiter:     Two facing groups, each an MY macro, a logic      top global route with no overflow
-                stacked pairs need 168 um, and side by side the   column of about 20 um and an R0 macro.            (top-grt-22) and detailed route to zero
-                outer macro's pins face the inner's back.                                                           violations (top-route-09)
+                stacked pairs need 168 um, and side by side the   column of about 20 um and an R0 macro.            (top-grt-23) and detailed route to zero
+                outer macro's pins face the inner's back.                                                           violations (top-route-12)
 R7    medium    Tile clock pins were not equidistant from the     H-tree with branches at the spine's quarter       top clock tree report; flat timing
                 root: 109 um to inner columns and 201 um to       points, every branch 354 um.
                 outer ones, about 50 ps of skew at SS.
@@ -85,11 +85,13 @@ budgets and the 35/65 boundary split at SS with OCV, the SRAM read path, the
 miss-response broadcast, the ingress bandwidth, the six-cycle hit pipeline,
 the merge rate, the IR split arithmetic and the scan chain lengths.
 
-Two coverings are partial. The top's clock tree report has run (top-cts-04:
-the eight tile clock pins within 1.3 ps of each other at SS), but flat timing
-(R7) has not run on final databases of both levels. The per-instance IR
-table (R9) ran on the first full pass's top (top-ir-01, every instance
-within 3%), not on a signed-off top.
+The top's clock tree report has run (top-cts-04: the eight tile clock pins
+within 1.3 ps of each other at SS), and flat timing (R7) has run on the
+final, signed-off databases of both levels: every tile boundary meets setup
+and hold in both modes at SS and FF (flat-07 on top-route-12 and
+tile-route-10). The per-instance IR table (R9) ran on the first full pass's
+top (top-ir-01) and on the signed-off top (top-ir-06), every instance within
+3% both times.
 
 Review after the first full pass
 --------------------------------
@@ -122,6 +124,6 @@ off (tile-signoff-05 on tile-route-09, 61.43% by the utilization check,
 whose too-large outline case fails at 54.34%; rebuilt from a clean
 checkout, tile-signoff-07). For A1, the global route of the final top on
 that tile's views has no overflow with every SRAM cut at 41.5% of its
-tracks or less (top-grt-22), and the top routes to zero router violations
-(top-route-09), with sign-off's drc, lvs, macros and routing checks passing
-on it (top-signoff-12).
+tracks or less (top-grt-23), and the top routes to zero router violations
+(top-route-12), with every check of sign-off passing on it, the release bars
+included (top-release-01).

@@ -363,11 +363,17 @@ The top's clock tree is built by the project's
 H-tree stage: a trunk from the south-edge port up the channel between
 columns 1 and 2, the H-tree along the spine to the quarter points and the
 eight tile clock pins, and register trees under taps at the quarter points,
-whose groups are delayed to the tiles' register arrival.
+whose groups are delayed to the tiles' register arrival. The tree stage
+balances on estimated wires and leaves the latest tenth of each tap's
+groups late, so the routed top's hold rounds read every clock gate's group
+on their extraction and feed a gate whose group is more than 45 ps after
+the mean of the top's registers from an earlier net of its tree, within the
+setup slack into its registers (run record top-route-12).
 
-The top's routing has not converged. Its detailed router stops after the
-first pass in this pass of the project, so that the top reaches a GDS and
-a sign-off run that shows every class of fault.
+In the first full pass the top's detailed router stopped after its first
+pass, so that the top reached a GDS and a sign-off run that showed every
+class of fault. Since then the top routes to zero router violations
+(top-route-07 onwards) and is signed off on top-route-12.
 
 Verification
 ------------
