@@ -149,3 +149,4 @@ scan-shift-top-06,2026-12-24,scp_top,scan shift,,,,,,,"make scan-shift-top on to
 flat-07,2026-12-24,scp_top,flat timing,11.4,,1.7,,,,"make flat-timing-func_SS, -func_FF, -shift_SS, -shift_FF in parallel, on top-signoff-14 and tile-signoff-08: all four sessions pass; cluster setup +11.4 ps at SS, hold +15.0 ps at SS and +1.7 ps at FF; every tile boundary's setup at SS +42.0 ps or more, hold at FF +21.8 ps or more"
 top-ir-06,2026-12-24,scp_top,ir,,,,,,,"make ir-instances on top-signoff-14 and tile-signoff-08: every instance within 3% at 1.25 x workload power, tile 0 the worst at 1.205% VDD, the top's own cells 1.045% VDD and 1.169% VSS"
 top-release-01,2026-12-24,scp_top,sign-off,11.4,,6.7,,0,8315,"signoff run signoff/scp_top.toml -j 12 --release (own --out) on top-route-12 with the pending list empty: SIGNOFF PASS, 30 checks, the release bars included; figures equal to top-signoff-14; about 45 min beside the hand-off and make ir-instances"
+handoff-05,2026-12-24,both,hand-off,,,,,,,"make handoff on tile-route-10 (tile-signoff-08) and top-route-12 (top-signoff-14): every view and report built, SPEFs from sign-off's extraction; level timing of the top func SS setup +11.4 ps, hold +17.4 ps, FF hold +6.5 ps, no violating endpoint in either mode; flat timing as flat-07, all four sessions passed; IR table every instance within 3%; make handoff-excerpt rewrote the excerpt"
