@@ -57,3 +57,10 @@ Limits of this release
   built by ``make`` from committed files in an empty build folder
   (top-route-11) with its hold rounds rerun on this commit's flow
   (top-route-12).
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone with an empty home folder passed its 17 steps in
+879 s (about 15 minutes) on commit c3c167f; the release commit differs from
+it only in the run records and the hand-off excerpt.
