@@ -5,7 +5,9 @@
 // takes the one beat that arrives in the cycle after ready falls, so the
 // chain runs at one beat a cycle. The port's ready and the first slice's
 // capture are gated with port_enable, so the port takes no beat from the edge
-// where the reset is first seen, ahead of the slices' own reset.
+// where the reset is first seen. reset_n comes from the synchronizer that
+// drives port_enable, releasing with it and asserting a cycle after it, so
+// the port is never open while a slice is in reset.
 module scp_ingress_pipe #(
   parameter int WIDTH  = 128,
   parameter int STAGES = 1

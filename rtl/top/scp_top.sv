@@ -58,6 +58,8 @@ module scp_top (
   logic [7:0]   west_port_reset_n;
   logic [7:0]   east_port_reset_n;
   logic [1:0]   egress_port_reset_n;
+  logic [7:0]   west_stream_reset_n;
+  logic [7:0]   east_stream_reset_n;
 
   logic [7:0]   tile_cap_valid;
   logic [7:0]   tile_cap_ready;
@@ -133,12 +135,18 @@ module scp_top (
 
   // Every edge port has a synchronizer of its own beside its pin, so the
   // pin gating closes at the edge where the reset is first seen without a
-  // wire across the die. A copy that resolves a cycle late still closes its
-  // port no later than the slices behind it reset. The spine and the tiles
-  // take a registered copy of core_reset_n, a cycle later. The slices' own
-  // reset asserts with that copy and releases with core_reset_n, so a slice
-  // never drops a beat that its open port has taken.
+  // wire across the die. An ingress port's slices are reset from the same
+  // synchronizer that gates the port: their reset releases with it and
+  // asserts a cycle after it, so the port never opens in front of a slice in
+  // reset, and a beat that it takes in its last open cycle is not dropped,
+  // whichever copy of rst_n resolves first. The tile behind the slices keeps
+  // its ready low until it leaves reset, so the slices hold what they take.
+  // The spine and the tiles take a registered copy of core_reset_n, a cycle
+  // later.
   for (genvar k = 0; k < 8; k++) begin : g_port_reset
+    logic west_reset_hold_n;
+    logic east_reset_hold_n;
+
     scp_reset_sync u_west_reset_sync (
       .clk         (clk),
       .test_mode   (test_mode),
@@ -152,6 +160,14 @@ module scp_top (
       .reset_in_n  (rst_n),
       .reset_out_n (east_port_reset_n[k])
     );
+
+    always_ff @(posedge clk) begin
+      west_reset_hold_n <= west_port_reset_n[k];
+      east_reset_hold_n <= east_port_reset_n[k];
+    end
+
+    assign west_stream_reset_n[k] = west_port_reset_n[k] | west_reset_hold_n;
+    assign east_stream_reset_n[k] = east_port_reset_n[k] | east_reset_hold_n;
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_egress_reset
@@ -176,7 +192,7 @@ module scp_top (
       .STAGES (STREAM_SLICES)
     ) u_cap_pipe (
       .clk        (clk),
-      .reset_n     (stream_reset_n),
+      .reset_n     (west_stream_reset_n[k]),
       .port_enable (west_port_reset_n[k]),
       .scan_en     (scan_en),
       .port_valid (cap_valid[k]),
@@ -208,7 +224,7 @@ module scp_top (
       .STAGES (STREAM_SLICES)
     ) u_stc_pipe (
       .clk        (clk),
-      .reset_n     (stream_reset_n),
+      .reset_n     (east_stream_reset_n[k]),
       .port_enable (east_port_reset_n[k]),
       .scan_en     (scan_en),
       .port_valid (stc_valid[k]),
