@@ -144,10 +144,13 @@ Resets
 released at any time. Each passes a two-flop synchronizer in its own clock
 domain, for assertion as well as release, so the cluster reacts two edges of
 that clock later. ``rst_n`` must be held low for at least 8 ``clk`` cycles and
-3 ``pclk`` cycles. The core domain is in reset from the second rising ``clk``
-edge at which ``rst_n`` is sampled low until the second edge at which it is
-sampled high again, and in that time the cluster completes no handshake on
-``cap``, ``dsc``, ``stc`` and ``cqe``.
+3 ``pclk`` cycles, and ``presetn`` for at least 2 ``pclk`` cycles. ``pclk``
+may stop between APB accesses. The core domain is in reset from the second
+rising ``clk`` edge at which ``rst_n`` is sampled low until the second edge at
+which it is sampled high again. The cluster completes no handshake on
+``cap``, ``dsc``, ``stc`` and ``cqe`` from the third edge at which ``rst_n`` is
+sampled low up to the second edge at which it is sampled high; a handshake can
+still complete at the second low edge.
 
 =================  ======================================================================
 reset alone        what it does
@@ -158,7 +161,8 @@ core (``rst_n``)   Clears the tiles and the top's core logic and drops every com
                    window write was writing at that moment. ``CONTROL`` returns to 0, so
                    every tile is disabled until the host enables it again. The APB side
                    keeps running, ``STATUS.core_reset`` reads 1, and an access to any
-                   register but ``ID`` and ``STATUS`` ends with ``PSLVERR``.
+                   register but ``ID`` and ``STATUS`` ends with ``PSLVERR`` and has no
+                   effect.
 APB (``presetn``)  Clears the APB side only. Traffic goes on, and the core registers keep
                    their values. An access in flight is abandoned, and the first access
                    after ``presetn`` rises is served normally.

@@ -11,8 +11,10 @@ and the outcome wherever two requests can meet on one address or resource.
 
 Every bus is little-endian: bit 0 of a field is its least significant bit, and
 byte k of a 128-bit beat is bits ``8k+7:8k``. A "handshake" is a rising ``clk``
-edge at which both valid and ready are high. Reserved fields are driven 0 and
-ignored on input.
+edge at which both valid and ready are high. Outside reset, ``dsc_valid`` and
+``cqe_valid`` stay high with their data unchanged from the cycle they rise
+until the handshake, at the tile and at the top. Reserved fields are driven 0
+and ignored on input.
 
 Clocks and resets
 -----------------
@@ -29,7 +31,8 @@ top. Each goes through a two-flop synchronizer in its own domain, for
 assertion as well as release, and every flip-flop behind it uses a synchronous
 reset. Data registers have no reset. In scan test (``test_mode`` = 1) the
 synchronizers are bypassed. ``rst_n`` must be held low for at least 8 ``clk``
-cycles and 3 ``pclk`` cycles. The tile's ``rst_n`` is already synchronous to
+cycles and 3 ``pclk`` cycles, and ``presetn`` for at least 2 ``pclk`` cycles.
+``pclk`` may stop between APB accesses. The tile's ``rst_n`` is already synchronous to
 ``clk``, and the tile registers it once more.
 
 Core in reset
@@ -37,9 +40,11 @@ Core in reset
 
 The core domain is in reset from the second rising ``clk`` edge at which
 ``rst_n`` is sampled low until the second edge at which it is sampled high
-again. In that time the top completes no handshake on ``cap``, ``dsc``,
-``stc`` and ``cqe`` (``cap_ready``, ``dsc_valid``, ``stc_ready`` and
-``cqe_valid`` are held low). ``cap_ready`` and ``stc_ready`` are high again at
+again. The top completes no handshake on ``cap``, ``dsc``, ``stc`` and
+``cqe`` from the third edge at which ``rst_n`` is sampled low up to the second
+edge at which it is sampled high (``cap_ready``, ``dsc_valid``, ``stc_ready``
+and ``cqe_valid`` are held low). A handshake can still complete at the second
+low edge. ``cap_ready`` and ``stc_ready`` are high again at
 the third edge at which ``rst_n`` is sampled high, while the tiles are still
 leaving reset, and each tile's register slice then holds up to two storage
 completions. So a tile's ``stc_ready`` is low only while its slice is full,
@@ -50,7 +55,7 @@ the word that a window write was writing at that moment, which is undefined.
 ``CONTROL`` returns to 0, so every tile is disabled after a core reset and the
 host must enable them again. The APB side keeps running: ``STATUS.core_reset``
 reads 1, and an access to any register other than ``ID`` and ``STATUS`` ends
-with ``PSLVERR``. An access that was already in progress when the core reset
+with ``PSLVERR`` and has no effect. An access that was already in progress when the core reset
 began may or may not take effect; it ends with ``PSLVERR`` if the APB side saw
 the reset during the access. The storage back end shares the core reset and
 drops its outstanding transfers with it.
@@ -250,9 +255,13 @@ Capsule ingress
 The tile takes one beat a cycle and holds two assembled entries, so a capsule
 every four cycles is taken without a gap. ``cap_ready`` is low while both
 entry slots are full, in reset, and at the start of a capsule while
-``ctl_enable`` is low. A capsule that has begun is always taken to its end, so
-clearing ``ctl_enable`` stops the tile at a capsule boundary. Commands already
-taken go on to completion.
+``ctl_enable`` is low. A capsule can still begin at the edge after the one
+that first samples ``ctl_enable`` low. A capsule that has begun is always
+taken to its end, so clearing ``ctl_enable`` stops the tile at a capsule
+boundary. Commands already taken go on to completion. Outside reset, the
+tile's ``cap_ready`` falls only at a capsule boundary. At the top, the slice
+takes two beats ahead of the tile, so the top's ``cap_ready`` can fall within
+a capsule.
 
 A capsule is good when ``cap_last`` is high on its fourth beat and on no
 earlier one. If ``cap_last`` comes on the first, second or third beat, the
@@ -266,7 +275,10 @@ Decode and tags
 
 Every good capsule becomes a command with a tag from the 32-entry scoreboard.
 Which free tag is used is not defined. If no tag is free, the command waits
-and the entry slots fill. A command whose opcode, namespace or range check
+and the entry slots fill. While a miss stops lookup, the tile takes the
+capsules that its decode stage and two entry slots hold (three valid ones),
+then holds ``cap_ready`` low until the miss is resolved. At the top, when the
+fetch is held by an update, this lasts until ``UPDATE_END``. A command whose opcode, namespace or range check
 fails (see the status table) issues no descriptor and pulses
 ``evt_command_error``. It still takes a tag and completes in its queue's
 order, with its error status. Valid commands are looked up in the order in
@@ -288,8 +300,9 @@ the command goes back to lookup at its first uncovered block, which misses.
 So a command over all 16 extents of a namespace goes through in several runs,
 whatever the cache depth.
 
-Descriptors of one command leave in ascending block order, and commands leave
-in lookup order. A miss stops lookup for the commands behind it until it is
+Descriptors of one command leave in ascending block order, and runs leave in
+lookup order, so a later command's run can come between two runs of an
+earlier one. A miss stops lookup for the commands behind it until it is
 resolved.
 
 Hit latency is counted in rising ``clk`` edges, from the edge at which the
@@ -338,8 +351,9 @@ descriptor from a run of n that was looked up before the invalidate has been
 handed over at the descriptor port. It waits for nothing else: a restarted
 miss and the discarding of old beats go on after it. So a descriptor handed
 over after ``inv_ack`` never uses an extent of n that was cached before the
-invalidate.
-The top sends no second invalidate to a tile before that tile's ``inv_ack``
+invalidate. A fetch of n accepted at the edge that samples ``inv_valid``, or
+at the next edge, counts as accepted before the invalidate, and its beats are
+discarded. The top sends no second invalidate to a tile before that tile's ``inv_ack``
 for the first.
 
 Scoreboard
@@ -460,7 +474,8 @@ the APB side and answer in the access phase's first cycle. Every other access
 crosses to the core side and holds ``apb_pready`` low until it is done there,
 and a window command until its SRAM access is done. An address not in the
 table reads 0 and ends with ``PSLVERR``. A write to a read-only register ends
-with ``PSLVERR`` and changes nothing.
+with ``PSLVERR`` and changes nothing. A read of a write-only register returns
+0 without ``PSLVERR``.
 
 ======  ==================  ======  ==========  =================================================================
 offset  register            access  reset       fields
@@ -478,7 +493,8 @@ offset  register            access  reset       fields
 0x028   ``WINDOW_DATA1``    RW      0           extent bits 63:32
 0x02C   ``WINDOW_DATA2``    RW      0           extent bits 95:64
 0x030   ``WINDOW_DATA3``    RW      0           extent bits 127:96
-0x034   ``WINDOW_COMMAND``  WO      --          1: write the extent from the data registers, 2: read it into them
+0x034   ``WINDOW_COMMAND``  WO      --          [1:0] 1: write the extent from the data registers, 2: read it
+                                                into them; 0 or 3 ends with ``PSLVERR`` and does nothing
 0x100   ``EVENT``           RO/W    0           counter of tile k, event e at 0x100 + 0x20 k + 4 e
 ======  ==================  ======  ==========  =================================================================
 
@@ -503,11 +519,13 @@ them.
    the invalidate is pending, ends with ``PSLVERR`` and writes nothing. Window
    reads are allowed at any time.
 3. Write n to ``UPDATE_END``. Held fetches of n are then served from the new
-   table. ``UPDATE_END`` for a namespace not under update ends with
-   ``PSLVERR``.
+   table. ``UPDATE_END`` is accepted while the invalidate is still pending.
+   ``UPDATE_END`` for a namespace not under update ends with ``PSLVERR``.
 
 So descriptors handed over before a tile's acknowledge may use the old
-mapping, and none handed over after it can. Several namespaces may be under
+mapping, and none handed over after it can. At the top's pins, up to two such
+descriptors of a tile, held in its slice while ``dsc_ready`` is low, can
+still leave after ``UPDATE_STATUS`` shows the invalidate done. Several namespaces may be under
 update at once, with their invalidates one after the other.
 
 Where requests meet
@@ -532,6 +550,8 @@ tag in the same cycle                              descriptor it returns; one th
 two completions on one tag back to back            both counted, in consecutive cycles
 completion entries of two queues of one tile       order not defined, each queue in submission order
 two tiles' entries on one egress stream            round robin, each tile in its own order
+``EVENT`` clear against an event of the same       the clear wins, and the event is not counted
+counter in the same cycle
 APB access against a core reset                    see Core in reset
 =================================================  ===========================================================
 

@@ -200,8 +200,7 @@ silent or open on each, except where noted.
    descriptor is handed over at that edge are still held.
 8. Runs of different commands interleave at run boundaries. A remainder is
    looked up after the commands already in lookup, so descriptors of a later
-   command can come between two runs of an earlier one. The specification's
-   "commands leave in lookup order" should read "runs leave in lookup order".
+   command can come between two runs of an earlier one.
 9. Responses to different tiles may overlap on the response bus. A tile sees
    only beats with its own ``miss_rsp_valid``, and the models need nothing
    more than the four beats to each accepted request.
