@@ -178,7 +178,11 @@ outputs at an arbitrary time, inside the setup window of the network and
 storage logic outside the cluster, and would reach the synchronous-reset
 flip-flops untimed. With the assertion synchronized, the port gating and the
 internal synchronous resets switch on clock edges that static timing covers,
-and the ports close no later than the logic behind them resets.
+and the ports close no later than the logic behind them resets. Each edge
+port has a synchronizer of its own beside its pin, and an ingress port's
+register slice takes its reset from that same synchronizer, so the port opens
+no earlier than the slice leaves reset whichever copy of ``rst_n`` resolves
+first; the tile behind the slice holds its ready low until it leaves reset.
 
 Floorplan
 ---------

@@ -184,6 +184,14 @@ module scp_top_tb;
   int resets_left = 0;
   longint reset_left_cycle = 0;
 
+  // The reset_skew run moves the input of one tile's cap and stc synchronizer copies by a clk period. Those two
+  // copies are modelled apart from the core's, from the level that the run applies.
+  int skew_tile = -1;
+  logic skew_input_n = 1'b1;
+  logic skew_first = 1'b1;
+  logic skew_second = 1'b1;
+  longint skew_left_cycle = 0;
+
   beat_t beats[TILES][$];
   bit presenting[TILES];
   bit head_armed[TILES];
@@ -557,8 +565,8 @@ module scp_top_tb;
     end
   endfunction
 
-  function automatic void check_quiet_in_reset();
-    if (cap_ready != '0 || dsc_valid != '0 || stc_ready != '0 || cqe_valid != '0) begin
+  function automatic void check_quiet_in_reset(logic [7:0] skewed);
+    if ((cap_ready & ~skewed) != '0 || dsc_valid != '0 || (stc_ready & ~skewed) != '0 || cqe_valid != '0) begin
       fail($sformatf("handshake outputs while the core is in reset: cap_ready %b dsc_valid %b stc_ready %b cqe_valid %b",
                      cap_ready, dsc_valid, stc_ready, cqe_valid));
     end
@@ -630,6 +638,19 @@ module scp_top_tb;
       next_cap_qid[4*k +: 4] = 4'(edge_random.next());
       next_stc_data[32*k +: 32] = edge_random.next();
     end
+
+    // The skewed tile offers real traffic instead, as its ports can open before the core leaves reset
+    if (skew_tile >= 0 && beats[skew_tile].size() > 0) begin
+      presenting[skew_tile] = 1;
+      head_armed[skew_tile] = 1;
+      next_cap_data[128*skew_tile +: 128] = beats[skew_tile][0].data;
+      next_cap_last[skew_tile] = beats[skew_tile][0].last;
+      next_cap_qid[4*skew_tile +: 4] = beats[skew_tile][0].qid;
+    end
+    if (skew_tile >= 0 && stc_queue[skew_tile].size() > 0) begin
+      next_stc_data[32*skew_tile +: 32] = stc_queue[skew_tile][0].data;
+    end
+
     next_dsc_ready = '1;
     next_stc_valid = '1;
     next_cqe_ready = '1;
@@ -693,11 +714,19 @@ module scp_top_tb;
   always @(posedge clk) begin
     logic was_in_reset;
     logic next_in_reset;
+    logic skew_was_in_reset;
+    logic skew_next_in_reset;
+    logic [7:0] skewed;
     cycle_count++;
     was_in_reset = test_mode ? !rst_n : !sync_second;
     sync_second = sync_first;
     sync_first = rst_n;
     next_in_reset = test_mode ? !scan_reset_next : !sync_second;
+    skew_was_in_reset = !skew_second;
+    skew_second = skew_first;
+    skew_first = (skew_tile >= 0) ? skew_input_n : rst_n;
+    skew_next_in_reset = !skew_second;
+    skewed = (skew_tile >= 0) ? 8'd1 << skew_tile : 8'd0;
 
     if (checking_known) begin
       check_known();
@@ -734,14 +763,41 @@ module scp_top_tb;
                          cycle_count - reset_left_cycle + 2));
         end
       end
-      if (checking_known && cycle_count == reset_left_cycle + 1 && (stc_ready !== '1 || cap_ready !== '1)) begin
+      if (checking_known && cycle_count == reset_left_cycle + 1 && ((stc_ready | skewed) !== '1 ||
+                                                                     (cap_ready | skewed) !== '1)) begin
         fail($sformatf("stc_ready %b cap_ready %b at the third edge that samples rst_n high after reset", stc_ready,
                        cap_ready));
       end
     end
     if (monitoring && was_in_reset) begin
-      check_quiet_in_reset();
+      check_quiet_in_reset(skewed);
     end
+
+    // Ports of the skewed copies, against their own reset
+    if (monitoring && skew_tile >= 0) begin
+      if (was_in_reset && !skew_was_in_reset) begin
+        if (cap_valid[skew_tile] && cap_ready[skew_tile]) begin
+          take_beat(skew_tile);
+        end
+        if (stc_valid[skew_tile] && stc_ready[skew_tile]) begin
+          take_completion(skew_tile);
+        end
+      end
+      if (skew_was_in_reset && (cap_ready[skew_tile] !== 1'b0 || stc_ready[skew_tile] !== 1'b0)) begin
+        fail($sformatf("tile %0d: cap_ready %b stc_ready %b while their own synchronizers hold them in reset",
+                       skew_tile, cap_ready[skew_tile], stc_ready[skew_tile]));
+      end
+      if (cycle_count == skew_left_cycle + 1 && (cap_ready[skew_tile] !== 1'b1 || stc_ready[skew_tile] !== 1'b1)) begin
+        fail($sformatf("tile %0d: cap_ready %b stc_ready %b at the third edge that their own synchronizers see high",
+                       skew_tile, cap_ready[skew_tile], stc_ready[skew_tile]));
+      end
+    end
+    if (!skew_next_in_reset && skew_was_in_reset) begin
+      skew_left_cycle = cycle_count;
+    end
+`ifdef RESET_SKEW
+    probe_skewed_tile();
+`endif
 
     // Reset entry and release as the synchronizer sees them
     if (next_in_reset && !was_in_reset) begin
@@ -2773,6 +2829,220 @@ module scp_top_tb;
     finish_traffic(20000);
   endtask
 
+`ifdef RESET_SKEW
+  // Release of the core reset with one tile's cap and stc synchronizer copies an edge ahead of the core's copy or
+  // behind it. The run forces those copies' inputs and watches the tile's own ports, so it is built only with
+  // RESET_SKEW defined: the bench that sign-off runs, on RTL and on netlists, reaches nothing inside the design.
+  localparam int SKEW_TILE = 0;
+
+  typedef struct {
+    logic [132:0] data;
+    longint cycle;
+  } probe_item_t;
+
+  bit probing = 0;
+  probe_item_t probe_beats[$];
+  probe_item_t probe_completions[$];
+  int beats_at_pins;
+  int beats_at_tile;
+  int completions_at_pins;
+  int completions_at_tile;
+  longint first_beat_cycle;
+  longint first_completion_cycle;
+
+  function automatic string probe_text(bit beat, logic [132:0] data);
+    if (beat) begin
+      return $sformatf("capsule beat (cap_last %b, cap_qid %h, cap_data %h)", data[132], data[131:128], data[127:0]);
+    end
+    return $sformatf("storage completion %h", data[31:0]);
+  endfunction
+
+  // An arrival at the tile is matched with the oldest beat or completion taken at the pins. Those taken before the
+  // match were lost in the slice.
+  function automatic void arrive(bit beat, ref probe_item_t taken[$], input logic [132:0] got);
+    int found;
+    found = -1;
+    foreach (taken[i]) begin
+      if (taken[i].data === got && found < 0) begin
+        found = i;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("tile %0d: %s reaches the tile, but its pins took none such", SKEW_TILE, probe_text(beat, got)));
+      return;
+    end
+    for (int i = 0; i < found; i++) begin
+      fail($sformatf("tile %0d: %s, taken at the pins at edge %0d of those that sample rst_n high, never reached the tile",
+                     SKEW_TILE, probe_text(beat, taken[0].data), taken[0].cycle - reset_left_cycle + 2));
+      void'(taken.pop_front());
+    end
+    void'(taken.pop_front());
+  endfunction
+
+  // Beats and completions taken at the skewed tile's pins against those that reach the tile's own ports
+  function automatic void probe_skewed_tile();
+    probe_item_t item;
+    if (!probing) begin
+      return;
+    end
+
+    // Pins
+    item.cycle = cycle_count;
+    if (cap_valid[SKEW_TILE] === 1'b1 && cap_ready[SKEW_TILE] === 1'b1) begin
+      if (beats_at_pins == 0) begin
+        first_beat_cycle = cycle_count;
+      end
+      beats_at_pins++;
+      item.data = {cap_last[SKEW_TILE], cap_qid[4*SKEW_TILE +: 4], cap_data[128*SKEW_TILE +: 128]};
+      probe_beats.push_back(item);
+    end
+    if (stc_valid[SKEW_TILE] === 1'b1 && stc_ready[SKEW_TILE] === 1'b1) begin
+      if (completions_at_pins == 0) begin
+        first_completion_cycle = cycle_count;
+      end
+      completions_at_pins++;
+      item.data = 133'(stc_data[32*SKEW_TILE +: 32]);
+      probe_completions.push_back(item);
+    end
+
+    // Tile ports
+    if (dut.g_tile[SKEW_TILE].u_tile.cap_valid === 1'b1 && dut.g_tile[SKEW_TILE].u_tile.cap_ready === 1'b1) begin
+      beats_at_tile++;
+      arrive(1, probe_beats, {dut.g_tile[SKEW_TILE].u_tile.cap_last, dut.g_tile[SKEW_TILE].u_tile.cap_qid,
+                              dut.g_tile[SKEW_TILE].u_tile.cap_data});
+    end
+    if (dut.g_tile[SKEW_TILE].u_tile.stc_valid === 1'b1 && dut.g_tile[SKEW_TILE].u_tile.stc_ready === 1'b1) begin
+      completions_at_tile++;
+      arrive(0, probe_completions, 133'(dut.g_tile[SKEW_TILE].u_tile.stc_data));
+    end
+  endfunction
+
+  task automatic hold_copies_low();
+    force dut.g_port_reset[SKEW_TILE].u_west_reset_sync.reset_in_n = 1'b0;
+    force dut.g_port_reset[SKEW_TILE].u_east_reset_sync.reset_in_n = 1'b0;
+    skew_input_n = 1'b0;
+  endtask
+
+  task automatic raise_copies();
+    force dut.g_port_reset[SKEW_TILE].u_west_reset_sync.reset_in_n = 1'b1;
+    force dut.g_port_reset[SKEW_TILE].u_east_reset_sync.reset_in_n = 1'b1;
+    skew_input_n = 1'b1;
+  endtask
+
+  task automatic free_copies();
+    release dut.g_port_reset[SKEW_TILE].u_west_reset_sync.reset_in_n;
+    release dut.g_port_reset[SKEW_TILE].u_east_reset_sync.reset_in_n;
+  endtask
+
+  // Capsules that fail decode on their opcode or namespace, which need no extent table and still complete in order
+  function automatic void push_decode_failures(int per_tile, int max_gap);
+    logic [7:0] opcode;
+    logic [31:0] nsid;
+    for (int c = 0; c < per_tile; c++) begin
+      for (int k = 0; k < TILES; k++) begin
+        opcode = host_random.chance(30) ? 8'(host_random.range(3, 255)) : random_opcode();
+        nsid = host_random.chance(50) ? 32'h0 : 32'(host_random.range(65, 100000));
+        push_capsule(k, make_sqe(opcode, nsid, host_random.wide(), 16'(host_random.next())), 4'(host_random.next()),
+                     host_random.range(0, max_gap), 10);
+      end
+    end
+  endfunction
+
+  // One core reset in mid-traffic whose release reaches the skewed copies a clk period before rst_n rises (late = 0)
+  // or after it (late = 1). Both copies are held low by force from inside the reset, so that their entry into it
+  // is not moved. A capsule and storage completions wait at every tile from then on.
+  task automatic skewed_reset(bit late);
+    string order;
+    int entered;
+    int left;
+    longint expected_edge;
+
+    order = late ? "after" : "before";
+    push_decode_failures(4, 3);
+    wait_cycles(host_random.range(20, 60));
+    entered = resets_entered;
+    @(posedge clk);
+    #(clk_period_ns * 0.37 * 1ns);
+    rst_n = 1'b0;
+    wait (resets_entered > entered);
+    hold_copies_low();
+    skew_tile = SKEW_TILE;
+    queue_release_completions();
+    if (late) begin
+      stc_grace[SKEW_TILE]++;
+    end
+    push_decode_failures(1, 0);
+
+    // A beat taken at the pins just before the reset can still reach the tile two edges after it begins
+    wait_cycles(4);
+    probe_beats.delete();
+    probe_completions.delete();
+    beats_at_pins = 0;
+    beats_at_tile = 0;
+    completions_at_pins = 0;
+    completions_at_tile = 0;
+    first_beat_cycle = -1;
+    first_completion_cycle = -1;
+    probing = 1;
+    wait_cycles(6);
+
+    @(posedge clk);
+    #(clk_period_ns * 0.61 * 1ns);
+    if (!late) begin
+      raise_copies();
+    end
+    @(posedge clk);
+    #(clk_period_ns * 0.61 * 1ns);
+    left = resets_left;
+    rst_n = 1'b1;
+    note($sformatf("rst_n rises; tile %0d's cap and stc copies see it a clk period %s", SKEW_TILE, order));
+    @(posedge clk);
+    #(clk_period_ns * 0.61 * 1ns);
+    if (late) begin
+      raise_copies();
+    end
+    wait (resets_left > left);
+    wait_cycles(8);
+    expected_edge = skew_left_cycle + 1;
+    free_copies();
+    skew_tile = -1;
+
+    // CONTROL is 0 after the reset, so the slices keep what they took until the tiles are enabled
+    wait_core_running();
+    reg_expect(REG_CONTROL, 32'h0);
+    for (int w = 0; w < 4; w++) begin
+      window_shadow[w] = '0;
+    end
+    select_shadow = '0;
+    enable_tiles(8'hFF);
+    push_decode_failures(4, 3);
+    wait_drained(10000, 0);
+    for (int e = 0; e < EVENTS; e++) begin
+      check_event(SKEW_TILE, e);
+    end
+    probing = 0;
+
+    note($sformatf("copies released an edge %s the core's: %0d capsule beats and %0d storage completions taken at tile %0d's pins, %0d and %0d reached the tile",
+                   order, beats_at_pins, completions_at_pins, SKEW_TILE, beats_at_tile, completions_at_tile));
+    if (beats_at_tile != beats_at_pins || completions_at_tile != completions_at_pins) begin
+      fail($sformatf("tile %0d: %0d capsule beats and %0d storage completions taken at its pins never reached it, with its copies released an edge %s the core's",
+                     SKEW_TILE, beats_at_pins - beats_at_tile, completions_at_pins - completions_at_tile, order));
+    end
+    if (first_beat_cycle != expected_edge || first_completion_cycle != expected_edge) begin
+      fail($sformatf("tile %0d: first capsule beat taken at edge %0d and first storage completion at edge %0d of those that sample rst_n high, expected both at edge %0d",
+                     SKEW_TILE, first_beat_cycle - reset_left_cycle + 2, first_completion_cycle - reset_left_cycle + 2,
+                     expected_edge - reset_left_cycle + 2));
+    end
+  endtask
+
+  task automatic run_reset_skew();
+    set_streams(100, 80, RETURN_AT_ONCE, 100);
+    enable_tiles(8'hFF);
+    skewed_reset(0);
+    skewed_reset(1);
+  endtask
+`endif
+
   // Main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2829,6 +3099,9 @@ module scp_top_tb;
       "stalls": run_stalls();
       "cache": run_cache();
       "scoreboard": run_scoreboard();
+`ifdef RESET_SKEW
+      "reset_skew": run_reset_skew();
+`endif
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
