@@ -74,10 +74,11 @@ S3    high      A restarted miss takes the old fetch's            After an inval
                 group 0 and installs an old extent after its      fetch before it makes the restarted request.
                 acknowledge, because a response carries no        The acknowledge does not wait for this.
                 group or request identity.
-S4    medium    An asynchronously asserted core reset drops       The reset synchronizer synchronizes assertion as  top bench run ``core_reset``; timing of the
-                ``cqe_valid`` and ``cap_ready`` inside the        well as release, and the port gating and the      reset paths in the ``func`` mode
-                network side's setup window, and reaches the      synchronous resets both come from its output.
-                synchronous-reset flops untimed.
+S4    medium    An asynchronously asserted core reset drops       Every reset synchronizer synchronizes assertion   top bench runs ``core_reset`` and
+                ``cqe_valid`` and ``cap_ready`` inside the        as well as release. Each ingress port's gating    ``reset_skew`` (make bench-top-reset-skew);
+                network side's setup window, and reaches the      and its slice's reset come from the port's own    timing of the reset paths in the ``func`` mode
+                synchronous-reset flops untimed.                  synchronizer, so the port opens no earlier than
+                                                                  the slice leaves reset.
 ====  ========  ================================================  ================================================  ==============================================
 
 Checked and found sound: the channel and spine routing capacity, the port

@@ -127,6 +127,10 @@ Open, or left as they are (`signoff/pending` is empty):
 - The top is about twice its cell estimate; the register slices, repair and
   hold cells hold most of the difference.
 
+The `reset_skew` run skews only tile 0's two ingress synchronizer copies,
+by one edge either way, and only at release; it runs outside sign-off's
+bench and mutants, on Verilator alone, not on a gate netlist.
+
 After a core reset, the top's `stc_ready` is high again at the third edge,
 but can be low while the register slices are full, until the seventh edge.
 The specification states this bound, and the top bench checks it.
@@ -140,7 +144,7 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: lock, both benches, mutants, coverage, the four-state reset checks, the tile through global placement with its checks, early sign-off of both levels, the floorplan checks and their bad inputs |
+| `make test` | the CI checks: lock, both benches, the top bench's `reset_skew` run (`make bench-top-reset-skew`, built apart from sign-off's bench since it forces the inputs of reset synchronizers inside the top, which sign-off's bench may not reach) and its failing case, mutants, coverage, the four-state reset checks, the tile through global placement with its checks, early sign-off of both levels, the floorplan checks and their bad inputs |
 | `make tile-place`, `make top-place` | the flow of each level through detailed placement |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-gds` (and `top-` alike) | the clock tree, global and detailed routing, and the GDS |
 | `make tile-eco`, `top-eco` | each level's ECO on its routed database: SLVT swaps on paths within 25 ps of the setup limit (and the capturing register of a path still missing) and on the drivers of nets over the slew limit, no wire changed |
