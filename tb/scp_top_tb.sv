@@ -209,6 +209,7 @@ module scp_top_tb;
   scp_cluster_cache_model cache[TILES];
   longint beats_taken[TILES];
   longint descriptors_taken[TILES];
+  longint completions_taken[TILES];
   longint entries_taken[STREAMS];
   longint entry_cycles[STREAMS][$];
   int command_count = 0;
@@ -461,6 +462,7 @@ module scp_top_tb;
     end
     x = stc_queue[k].pop_front();
     last_activity[k] = cycle_count;
+    completions_taken[k]++;
     if (x.bad) begin
       expected_events[k][EVENT_COMPLETION_ERROR]++;
     end else begin
@@ -2077,6 +2079,8 @@ module scp_top_tb;
     @(negedge clk);
     test_mode = 1'b0;
     resume_after_reset(spaces);
+
+    reset_with_full_slices(spaces);
   endtask
 
   // After a core reset: CONTROL reads 0 once the core runs, then the tiles are enabled again for some traffic
@@ -2090,6 +2094,80 @@ module scp_top_tb;
     enable_tiles(8'hFF);
     push_mixed_traffic(spaces, 4, 4);
     finish_traffic(30000);
+  endtask
+
+  // Beats and completions in the ingress slices as a core reset begins. Disabled tiles let capsules back up into
+  // every cap slice before rst_n falls. The reset then ends for two edges only, at which the ports take beats and
+  // completions while the tiles are still in reset, and a second reset begins. Each reset drops what the slices
+  // hold (Interface, Core in reset). Anything kept shows as a slice still full after the release, or in the event
+  // counters once it reaches its tile.
+  task automatic reset_with_full_slices(int spaces[$]);
+    int entered;
+    int left;
+    longint start;
+    longint beats_window;
+    longint completions_window;
+
+    // Capsules held back at every tile
+    push_mixed_traffic(spaces, 6, 4);
+    wait_cycles(host_random.range(50, 150));
+    enable_tiles(8'h00);
+    push_mixed_traffic(spaces, 2, 0);
+    start = cycle_count;
+    while ((cap_valid & ~cap_ready) != 8'hFF) begin
+      @(posedge clk);
+      if (cycle_count - start > 400) begin
+        fail($sformatf("cap_valid %b cap_ready %b: capsules not held back at every disabled tile", cap_valid,
+                       cap_ready));
+        break;
+      end
+    end
+    wait_cycles(host_random.range(1, 4));
+
+    // First reset, then two completions a tile for its end
+    entered = resets_entered;
+    @(posedge clk);
+    #(clk_period_ns * 0.52 * 1ns);
+    rst_n = 1'b0;
+    wait (resets_entered > entered);
+    for (int k = 0; k < TILES; k++) begin
+      stc_grace[k] = 0;
+      for (int c = 0; c < 2; c++) begin
+        queue_bad_completion(k, 5'(edge_random.next()), 6'(edge_random.range(1, 63)));
+      end
+    end
+    push_mixed_traffic(spaces, 1, 0);
+    wait_cycles(36);
+
+    // rst_n sampled high at two edges, then the second reset
+    beats_window = 0;
+    completions_window = 0;
+    for (int k = 0; k < TILES; k++) begin
+      beats_window -= beats_taken[k];
+      completions_window -= completions_taken[k];
+    end
+    entered = resets_entered;
+    #(clk_period_ns * 0.4 * 1ns);
+    rst_n = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    #(clk_period_ns * 0.4 * 1ns);
+    rst_n = 1'b0;
+    wait (resets_entered > entered);
+    for (int k = 0; k < TILES; k++) begin
+      beats_window += beats_taken[k];
+      completions_window += completions_taken[k];
+    end
+    note($sformatf("between two resets the ports take %0d capsule beats and %0d storage completions", beats_window,
+                   completions_window));
+    queue_release_completions();
+    push_mixed_traffic(spaces, 1, 0);
+    wait_cycles(36);
+    #(clk_period_ns * 0.7 * 1ns);
+    left = resets_left;
+    rst_n = 1'b1;
+    wait (resets_left > left);
+    resume_after_reset(spaces);
   endtask
 
   // Until a clk edge two periods before one that follows a pclk rise by at most 0.12 ns. A reset that falls just
@@ -3068,6 +3146,7 @@ module scp_top_tb;
       last_activity[k] = 0;
       beats_taken[k] = 0;
       descriptors_taken[k] = 0;
+      completions_taken[k] = 0;
     end
     for (int s = 0; s < STREAMS; s++) begin
       cqe_ready_percent[s] = 100;
