@@ -238,13 +238,13 @@ top_hold_eco_env = $(top_routed_env) THREADS=$(TOP_HOLD_ECO_THREADS) HOLD_ECO_MA
 	CLOCK_ECO_LATE_PS=$(TOP_CLOCK_ECO_LATE_PS)
 
 .PHONY: top-hold
-top-hold: $(TOP_DIR)/7_3_hold.odb
+top-hold: $(TOP_DIR)/7_3_hold3.odb
 
 # A round ends with code 3 where the router stops at a pin without access
 # point (DRT-1231); it then runs again from its input database, with that
 # pin's cell among those whose nets are routed again, at most four times.
 hold_eco_round = for attempt in 1 2 3 4; do \
-		$(top_hold_eco_env) HOLD_ECO_ROUND=$(1) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) -no_splash -exit flow/scripts/eco_hold.tcl; \
+		$(top_hold_eco_env) $(2) HOLD_ECO_ROUND=$(1) INPUT_DB=$< OUTPUT_DB=$@ $(OPENROAD) -no_splash -exit flow/scripts/eco_hold.tcl; \
 		rc=$$?; test $$rc -eq 3 || exit $$rc; echo "eco_hold: round $(1), attempt $$attempt stopped at DRT-1231"; \
 	done; exit 3
 
@@ -254,7 +254,19 @@ $(TOP_DIR)/7_3_hold1.odb: $(TOP_DIR)/7_3_eco.odb flow/scripts/eco_hold.tcl flow/
 $(TOP_DIR)/7_3_hold.odb: $(TOP_DIR)/7_3_hold1.odb flow/scripts/eco_hold.tcl flow/scripts/eco_clock.tcl
 	$(call stage,7_3_hold2,$(call hold_eco_round,2))
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/7_3_hold.odb flow/scripts/final.tcl
+# A third round on the shift mode's constraints. The functional SDC gives
+# rst_n and presetn no hold check, since both are asynchronous there, so
+# the rounds above leave their first synchronizer stages as placed; the
+# shift mode, where the tester holds them, checks them. On top-route-13
+# presetn reached u_apb_reset_sync.stage1_n_reg through one buffer and
+# missed hold in shift mode by 15.9 ps at FF (top-signoff-15). No clock
+# gate is moved in this round.
+TOP_SHIFT_SDC := constraints/scp_top.shift.sdc
+
+$(TOP_DIR)/7_3_hold3.odb: $(TOP_DIR)/7_3_hold.odb flow/scripts/eco_hold.tcl $(TOP_SHIFT_SDC)
+	$(call stage,7_3_hold3,$(call hold_eco_round,3,env -u CLOCK_ECO_LATE_PS SDC=$(TOP_SHIFT_SDC)))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/7_3_hold3.odb flow/scripts/final.tcl
 	$(call stage,8_final,$(top_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/final.tcl)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TILE_DIR)/final.gds flow/scripts/gds.py
