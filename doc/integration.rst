@@ -15,7 +15,14 @@ specification, and the derivation of the sizes and budgets is in the
 Mannikin-SCP implementation plan. A figure names the run it comes from, and
 a figure whose run has not been made is marked *pending*.
 
-Both levels are signed off. The tile is signed off on the layout of
+The tile is signed off, and so is the top of release 1.0 (top-route-12).
+The present top, top-route-13, is built from a clean checkout on the RTL in
+which each ingress port's register slice takes its reset from the port's own
+synchronizer (see Resets); its sign-off passes every check but one: one
+clock pin, the register left on the APB finish gate's original clock gate,
+reads 62.88 ps of slew at TT against 60 ps (top-signoff-16). Figures below
+name their run; those of top-route-12 are release 1.0's, and the hand-off
+(handoff-05) was built from it. The tile is signed off on the layout of
 tile-route-09 (tile-signoff-05 and tile-signoff-06), again on the same
 layout rebuilt in an empty build folder (tile-route-10, tile-signoff-08 and
 tile-release-02), and on a tile rebuilt from a clean checkout
@@ -174,8 +181,12 @@ after it. The scoreboard drops and counts a stray completion whose tag is free
 or whose credits exceed what the tag has outstanding, but one that happens to
 match a new command's tag and credits cannot be told apart.
 
-``cap_ready`` and ``stc_ready`` are high again at the third edge at which
-``rst_n`` is sampled high, while the tiles are still leaving reset. Each
+Each edge port has a reset synchronizer of its own beside its pin, and an
+ingress port's register slice takes its reset from that same synchronizer,
+so a port never opens ahead of the slice behind it, whichever copy of
+``rst_n`` resolves first. ``cap_ready`` and ``stc_ready`` are high again at
+the third edge at which ``rst_n`` is sampled high, while the tiles are still
+leaving reset. Each
 storage-completion stream has one register slice, which takes up to two
 completions in that time. After that a tile's ``stc_ready`` is low only while
 its slice is full, and from the seventh such edge on it is low only in reset.

@@ -8,6 +8,19 @@ commit tagged ``v1.0``; its databases are rebuilt from that commit's files by
 ``make`` (see the README, Building and testing) and are not kept in the
 repository.
 
+Since release 1.0
+-----------------
+
+Release 1.0's RTL let an ingress port open one ``clk`` edge before the
+register slice behind it left reset, where that port's reset synchronizer
+resolved ahead of the core's; a beat taken at that edge was lost. The RTL
+after the release resets each ingress slice from its port's own
+synchronizer, and the top bench's ``reset_skew`` run checks it. The top
+rebuilt on that RTL from a clean checkout (top-route-13) passes every check
+of sign-off but one clock pin's slew, 62.88 ps at TT against 60 ps
+(top-signoff-16, listed in signoff/pending), so no release has been cut on
+it. The tables below are release 1.0's.
+
 Sign-off
 --------
 
@@ -56,7 +69,9 @@ Limits of this release
   run for this release; the tile half was (tile-signoff-07), and the top was
   built by ``make`` from committed files in an empty build folder
   (top-route-11) with its hold rounds rerun on this commit's flow
-  (top-route-12).
+  (top-route-12). On the RTL after the release, ``make -k -j3 signoff`` in
+  a clean clone with an empty build folder built both levels
+  (tile-route-11, top-route-13).
 
 Continuous integration
 ----------------------
