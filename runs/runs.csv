@@ -155,3 +155,6 @@ tile-signoff-09,2026-12-24,scp_tile,sign-off,16.6,,1.5,,0,4639,"signoff run sign
 top-route-13,2026-12-24,scp_top,detailed route,,,,0,0,8286,"make -k -j3 signoff in a clean clone with an empty build folder, RTL of 55aedbd (ingress slices reset from their ports' synchronizers), 8 threads (12 for the hold rounds): global route overflow 0, setup -92.0 ps (register block address registers to acknowledge_read_data, launch clock 138 ps late on the estimate); router 21,590 to 0 in 11 passes (61 min); setup ECO 119 SLVT swaps, -64.0 to +27.8 ps; hold round 1 moved tile 6's completion slice gate (63.4 ps late), 81 buffers, 11 repeaters, 21 hold cells, 2,566 nets, 10,621 to 0 (41 min); round 2 89 nets, 398 to 0 (30 min); round 3 on the shift SDC (f3332ab), 1 hold cell on presetn, 43 nets (35 min); 53,717 cells; slack figures in top-signoff-16 (top-route-13.rst)"
 top-signoff-15,2026-12-24,scp_top,sign-off,,,-15.9,,,8286,"signoff run signoff/scp_top.toml -j 12 from make signoff on top-route-13 before its third hold round, stopped after the slack check: slack failed hold/shift on presetn to u_apb_reset_sync.stage1_n_reg/D alone, -13.9 ps SS, -7.0 ps TT, -15.9 ps FF (21,776 other shift endpoints met); the flow's functional SDC gives the reset pins no hold check"
 top-signoff-16,2026-12-24,scp_top,sign-off,17.2,,5.2,,0,8287,"signoff run signoff/scp_top.toml -j 12 from make signoff on top-route-13 after its third hold round: SIGNOFF FAIL, 27 passed; clocks fails on slew, 62.88 ps at TT against 60 ps at apb_prdata[24]_reg/CLK in both modes (1 of 9,689 pins); record fails on excepted_endpoints, 451 against 453 recorded; setup +17.2 ps at SS (g_merge[1] first_q to tile 6's completion slice gate enable), hold +5.2 ps at FF, presetn into its synchronizer +17.2 ps at FF in shift; port skew 38.2, 27.5 and 20.8 ps at SS, TT and FF against 53.3 ps; ir 0.806% VDD, 0.831% VSS; 98.45 mW; drc, lvs, bench, mutants, coverage, gatesim, routing pass; about 47 min"
+top-ir-07,2026-12-24,scp_top,ir,,,,,,,"make ir-instances on top-signoff-16 and tile-signoff-09: every instance within 3% at 1.25 x workload power, tile 0 the worst at 1.206% VDD, the top's own cells 1.007% VDD and 1.039% VSS"
+scan-shift-top-07,2026-12-24,scp_top,scan shift,,,,,,,"make scan-shift-top (and scan-shift-tile) on top-route-13 and tile-route-11 in the clean clone: 42 chains, 53,537 flops, 1,467 shifts, PASS; tile 4 chains, 5,481 flops, PASS; check-slvt 4.50% tile, 0.43% top, 3.76% cluster; check-top-channels 9.990 um, no cell; check-top-cuts 41.4, 38.7, 36.6, 21.2%; check-tile-utilization 61.43%"
+flat-08,2026-12-24,scp_top,flat timing,17.2,,1.5,,,,"make flat-timing on top-signoff-16 and tile-signoff-09: all four sessions pass; cluster setup +17.2 ps at SS, hold +15.0 ps at SS and +1.5 ps at FF; every tile boundary's setup at SS +31.9 ps or more, hold at FF +28.8 ps or more"

@@ -81,5 +81,13 @@ from the same ``make``, about 47 minutes): SIGNOFF FAIL, 27 checks pass.
 
 Both misses are rows of ``signoff/pending``.
 
+Own checks in the same clone after sign-off, all passing: scan shift of
+42 chains and 53,537 flops (scan-shift-top-07), flat timing in both modes
+at SS and FF, every tile boundary's setup at SS +31.9 ps or more and hold
+at FF +28.8 ps or more, cluster hold +1.5 ps at FF (flat-08), IR of every
+instance within 3%, tile 0 the worst at 1.206% VDD (top-ir-07), SLVT
+0.43% on the top and 3.76% over the cluster, channels 9.990 um and empty,
+SRAM cuts at most 41.4%.
+
 Not done: the clock slew repair, a ``--record`` and a ``--release`` run on
 a top that passes, and the hand-off on this top.

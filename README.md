@@ -68,8 +68,8 @@ from top-route-13 and top-signoff-16 unless a row names another run.
 | SLVT share | at most 25% of cells | tile 4.50%, top 0.43%, cluster 3.76% (`make check-slvt`) | tile-route-11, top-route-13 |
 | channels between tiles | plain, at most 10 um | 9.990 um wide, no cell in any channel (`make check-top-channels`) | top-route-13 |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | tile-signoff-05, top-signoff-16 |
-| scan shift | every chain flushed | tile: 4 chains, 5,481 flops, pass (`make scan-shift-tile`); top: 42 chains, 53,521 flops, pass (`make scan-shift-top`) | scan-shift-tile-01 on tile-route-10, scan-shift-top-06 on top-route-12 |
-| static IR drop, whole | 3% per rail at 1.25 x peak | every tile instance 0.915 to 1.205% VDD and 0.731 to 1.041% VSS, the top's own cells 1.045% and 1.169% (`make ir-instances`) | top-ir-06 on top-signoff-14 and tile-signoff-08 |
+| scan shift | every chain flushed | tile: 4 chains, 5,481 flops, pass (`make scan-shift-tile`); top: 42 chains, 53,537 flops, pass (`make scan-shift-top`) | scan-shift-top-07 on tile-route-11 and top-route-13 |
+| static IR drop, whole | 3% per rail at 1.25 x peak | every tile instance 0.914 to 1.206% VDD and 0.732 to 1.041% VSS, the top's own cells 1.007% and 1.039% (`make ir-instances`) | top-ir-07 on top-signoff-16 and tile-signoff-09 |
 | routing layers | tile M1 to M5, top to M7 | tile routed on M2 to M5 (M6 power only), top on M2 to M7 | tile-route-09, top-route-09 |
 
 Figures before detailed routing rest on estimated wires. A run named in
@@ -106,16 +106,21 @@ Open, or left as they are:
   at TT against 60 ps at `apb_prdata[24]_reg/CLK`. The flow splits the
   APB finish gate by location into five parts before the tree; one
   register stayed on the original ICGx1, which stands 30 um from it and
-  drives that wire alone. Not yet mended: the next step is to stand the
-  original gate beside what it keeps, or to give that one net a stronger
-  driver by a scripted ECO on the routed database, then sign-off, the own
-  checks and the hand-off again, and a release on that commit.
+  drives that wire alone. Not yet mended. In a timer session on
+  sign-off's TT extraction, the gate's SLVT flavour (same footprint, no
+  wire change) reads 56.6 ps and ICGx2 36.2 ps. The next step is a
+  scripted ECO stage on the routed database, and in the flow to stand the
+  original gate beside what it keeps; then sign-off with `--record`, the
+  own checks and the hand-off again, and a release on that commit.
 - The sign-off record (the other row in `signoff/pending`): top-route-13
   times 451 excepted endpoints against the 453 recorded on top-route-12;
   the record is to be written again with `--record` on the mended top.
-- The own checks on top-route-13 (scan shift, flat timing, IR of every
-  instance) were started in the same clone after sign-off; the rows in
-  runs/runs.csv say which finished.
+- The own checks pass on top-route-13, run in the same clone after its
+  sign-off: scan shift of every chain (scan-shift-top-07), flat timing in
+  both modes at SS and FF with every tile boundary met (flat-08, cluster
+  hold +1.5 ps at FF), IR of every instance within 3% (top-ir-07), SLVT,
+  channels, SRAM cuts and the tile's utilization. They are to run again
+  after the clock slew ECO.
 - Setup at SS is +17.2 ps on the present top, into the enable of tile 6's
   completion slice gate, which the first hold round's clock ECO fed from
   an earlier net (63.4 ps late before). On top-route-12 it was +11.4 ps,
