@@ -217,7 +217,7 @@ $(TOP_DIR)/7_3_eco.odb: $(TOP_DIR)/7_2_route.odb flow/scripts/eco.tcl flow/scrip
 	$(call stage,7_3_eco,$(top_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/eco.tcl && \
 		$(top_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/eco_apply.tcl)
 
-# Hold and electrical ECO on the routed top (eco_hold.tcl), in two rounds,
+# Hold and electrical ECO on the routed top (eco_hold.tcl), in four rounds,
 # each on an extraction of the round before: the extracted wires read hold
 # 35 to 70 ps worse than global routing on a few long links from scan ports
 # and across clock leaves (-40.7 ps at SS on top-route-09, -5.8 ps at global
@@ -226,7 +226,7 @@ $(TOP_DIR)/7_3_eco.odb: $(TOP_DIR)/7_2_route.odb flow/scripts/eco.tcl flow/scrip
 # break, and leaves the database as it is if nothing is over.
 # The rounds run alone, so they take twelve threads (the trial round took
 # about 110 min on four).
-# Each round first feeds the clock gates whose register groups its
+# The first two rounds first feed the clock gates whose register groups their
 # extraction reads more than 45 ps after the mean of the top's registers
 # from an earlier net of their tree (eco_clock.tcl): on top-route-11 tile
 # 6's completion slice gate read 97 ps late at sign-off and set the port
@@ -238,7 +238,7 @@ top_hold_eco_env = $(top_routed_env) THREADS=$(TOP_HOLD_ECO_THREADS) HOLD_ECO_MA
 	CLOCK_ECO_LATE_PS=$(TOP_CLOCK_ECO_LATE_PS)
 
 .PHONY: top-hold
-top-hold: $(TOP_DIR)/7_3_hold3.odb
+top-hold: $(TOP_DIR)/7_3_hold4.odb
 
 # A round ends with code 3 where the router stops at a pin without access
 # point (DRT-1231); it then runs again from its input database, with that
@@ -266,7 +266,21 @@ TOP_SHIFT_SDC := constraints/scp_top.shift.sdc
 $(TOP_DIR)/7_3_hold3.odb: $(TOP_DIR)/7_3_hold.odb flow/scripts/eco_hold.tcl $(TOP_SHIFT_SDC)
 	$(call stage,7_3_hold3,$(call hold_eco_round,3,env -u CLOCK_ECO_LATE_PS SDC=$(TOP_SHIFT_SDC)))
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/7_3_hold3.odb flow/scripts/final.tcl
+# A fourth round, on the functional constraints, first resizes the driver
+# of every register clock pin whose slew at the typical corner, the corner
+# of sign-off's clock slew bar (60 ps), reads over 90% of it on the round's
+# extraction (eco_clock_slew.tcl). The stages before load the slow and fast
+# corners only. On top-route-13 apb_prdata[24]_reg/CLK, the one register
+# left on the APB finish gate's original ICGx1 when the tree stage split
+# that gate by location, 30 um from it, read 62.88 ps at TT
+# (top-signoff-16). No clock gate is moved in this round.
+TOP_CLOCK_SLEW_ECO_PS := 54
+TYPICAL_LIBS := $(call corner_libs,TT) $(SRAM_LIB) $(TILE_VIEWS)/scp_tile_TT.lib
+
+$(TOP_DIR)/7_3_hold4.odb: $(TOP_DIR)/7_3_hold3.odb flow/scripts/eco_hold.tcl flow/scripts/eco_clock_slew.tcl $(TYPICAL_LIBS)
+	$(call stage,7_3_hold4,$(call hold_eco_round,4,env -u CLOCK_ECO_LATE_PS CLOCK_SLEW_ECO_PS=$(TOP_CLOCK_SLEW_ECO_PS) TYPICAL_LIBS="$(TYPICAL_LIBS)"))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/7_3_hold4.odb flow/scripts/final.tcl
 	$(call stage,8_final,$(top_routed_env) INPUT_DB=$< $(OPENROAD) -no_splash -exit flow/scripts/final.tcl)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TILE_DIR)/final.gds flow/scripts/gds.py

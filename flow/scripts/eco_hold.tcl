@@ -87,6 +87,13 @@ if {[info exists ::env(CLOCK_ECO_LATE_PS)]} {
     set clock_nets [rebalance_clock_groups $::env(CLOCK_ECO_LATE_PS) $::env(ECO_SETUP_MARGIN_PS) \
         $reports/7_3_hold$round.clock.txt]
 }
+# A round may first resize the drivers of register clock pins that the
+# typical corner reads over a bar (eco_clock_slew.tcl); the round's
+# legalization and route take them as resized cells.
+if {[info exists ::env(CLOCK_SLEW_ECO_PS)]} {
+    source flow/scripts/eco_clock_slew.tcl
+    upsize_clock_slew_drivers $spef $::env(CLOCK_SLEW_ECO_PS) $reports/7_3_hold$round.clock_slew.txt
+}
 # Slew and capacitance first, with the level's slew margin for the routed
 # wires, then hold, whose delay cells must not be undone by buffering. The
 # delay cells are freed for hold repair only.

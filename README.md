@@ -160,7 +160,7 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make tile-place`, `make top-place` | the flow of each level through detailed placement |
 | `make tile-cts`, `tile-grt`, `tile-route`, `tile-gds` (and `top-` alike) | the clock tree, global and detailed routing, and the GDS |
 | `make tile-eco`, `top-eco` | each level's ECO on its routed database: SLVT swaps on paths within 25 ps of the setup limit (and the capturing register of a path still missing) and on the drivers of nets over the slew limit, no wire changed |
-| `make top-hold` | the top's routed hold and electrical ECO in three rounds (7_3_hold1, 7_3_hold2, and 7_3_hold3 on the shift mode's constraints, without the clock ECO), each on an extraction of the round before: `repair_design`, a BUFx4 midway on nets that the extraction puts near or over a limit, hold repair to 5 ps with delay cells, the changed nets and their neighbours' routed again |
+| `make top-hold` | the top's routed hold and electrical ECO in four rounds (7_3_hold1, 7_3_hold2, 7_3_hold3 on the shift mode's constraints without the clock ECO, and 7_3_hold4, which first gives the driver of any register clock pin over 54 ps at TT the next drive strength of its cell), each on an extraction of the round before: `repair_design`, a BUFx4 midway on nets that the extraction puts near or over a limit, hold repair to 5 ps with delay cells, the changed nets and their neighbours' routed again |
 | `make tile-abstract` | the tile's LEF and timing views for the top, one corner a session |
 | `make tile-early-views` | the tile's views from its database repaired at global route, for the top's placement and tree (`TILE_VIEWS=build/scp_tile/early`) |
 | `make tile-final-image`, `top-final-image` | a picture of the routed GDS |
