@@ -17,7 +17,8 @@ $(SCAN_SHIFT_DIR)/cells.v: $(scan_liberty)
 	$(YOSYS) -q -l $(@D)/cells.log -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
 scan_env = OPENROAD=$(OPENROAD) IVERILOG=$(IVERILOG) VVP=$(VVP) \
-	CELL_MODELS="$(SCAN_SHIFT_DIR)/cells.v model/cells/ICGx1_ASAP7_75t_L.sv model/cells/ICGx1_ASAP7_75t_SL.sv"
+	CELL_MODELS="$(SCAN_SHIFT_DIR)/cells.v model/cells/ICGx1_ASAP7_75t_L.sv model/cells/ICGx1_ASAP7_75t_SL.sv \
+	model/cells/ICGx2_ASAP7_75t_L.sv"
 
 # The databases are no prerequisites, so that these targets never start the
 # flow. The top links in the tile's netlist and counts the tile's chains.
