@@ -40,7 +40,7 @@ R5    high      The tile outline was sized on netlist area: the   Outline from a
                 routed tile would be at 67 to 77%.                7,700 um2, 88 by 88 um.                           routed tile
 R6    medium    Two of four SRAMs could not face the arbiter:     Two facing groups, each an MY macro, a logic      top global route with no overflow
                 stacked pairs need 168 um, and side by side the   column of about 20 um and an R0 macro.            (top-grt-23) and detailed route to zero
-                outer macro's pins face the inner's back.                                                           violations (top-route-12)
+                outer macro's pins face the inner's back.                                                           violations (top-route-13)
 R7    medium    Tile clock pins were not equidistant from the     H-tree with branches at the spine's quarter       top clock tree report; flat timing
                 root: 109 um to inner columns and 201 um to       points, every branch 354 um.
                 outer ones, about 50 ps of skew at SS.
@@ -89,9 +89,9 @@ the merge rate, the IR split arithmetic and the scan chain lengths.
 The top's clock tree report has run (top-cts-04: the eight tile clock pins
 within 1.3 ps of each other at SS), and flat timing (R7) has run on the
 final, signed-off databases of both levels: every tile boundary meets setup
-and hold in both modes at SS and FF (flat-07 on top-route-12 and
-tile-route-10). The per-instance IR table (R9) ran on the first full pass's
-top (top-ir-01) and on the signed-off top (top-ir-06), every instance within
+and hold in both modes at SS and FF (flat-09 on top-route-13 and
+tile-route-11). The per-instance IR table (R9) ran on the first full pass's
+top (top-ir-01) and on the signed-off top (top-ir-08), every instance within
 3% both times.
 
 Review after the first full pass
@@ -123,8 +123,8 @@ A2    medium    The first outline sized from 62% sat on the       A core of 323 
 Where the coverings stand: for A2, the tile at the new outline is signed
 off (tile-signoff-05 on tile-route-09, 61.43% by the utilization check,
 whose too-large outline case fails at 54.34%; rebuilt from a clean
-checkout, tile-signoff-07). For A1, the global route of the final top on
-that tile's views has no overflow with every SRAM cut at 41.5% of its
-tracks or less (top-grt-23), and the top routes to zero router violations
-(top-route-12), with every check of sign-off passing on it, the release bars
-included (top-release-01).
+checkout, tile-signoff-07 and tile-signoff-09). For A1, the global route
+of the final top on that tile's views has no overflow with every SRAM cut
+at 41.4% of its tracks or less (top-route-13), and the top routes to zero
+router violations, with every check of sign-off passing on it, the release
+bars included (top-release-02).

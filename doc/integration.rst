@@ -15,40 +15,33 @@ specification, and the derivation of the sizes and budgets is in the
 Mannikin-SCP implementation plan. A figure names the run it comes from, and
 a figure whose run has not been made is marked *pending*.
 
-The tile is signed off, and so is the top of release 1.0 (top-route-12).
-The present top, top-route-13, is built from a clean checkout on the RTL in
-which each ingress port's register slice takes its reset from the port's own
-synchronizer (see Resets); its sign-off passes every check but one: one
-clock pin, the register left on the APB finish gate's original clock gate,
-reads 62.88 ps of slew at TT against 60 ps (top-signoff-16). Figures below
-name their run; those of top-route-12 are release 1.0's, and the hand-off
-(handoff-05) was built from it. The tile is signed off on the layout of
-tile-route-09 (tile-signoff-05 and tile-signoff-06), again on the same
-layout rebuilt in an empty build folder (tile-route-10, tile-signoff-08 and
-tile-release-02), and on a tile rebuilt from a clean checkout
-(tile-signoff-07). The final top, top-route-12, is built by the flow on the
-tile of tile-route-10. Its sign-off with the release bars, top-release-01,
-gives SIGNOFF PASS: setup, output setup and hold at every corner in both
-modes, slew and capacitance, port-register skew and clock slew, routing,
-the macros, DRC, LVS and static IR drop, with each tile timed by its
-Liberty view. DRC ran on 270 of the die's 1,350 windows, and its markers
-all lie in 17 rules that stock blocks break too. The hand-off's flat
-timing, which links every tile's netlist and SPEF into the top, passes in
-both modes at SS and FF, and every tile boundary meets setup and hold there
-(flat-07).
+Both levels are signed off, and they are release 1.1. The tile is signed
+off on the layout of tile-route-11 (tile-signoff-09, and tile-release-03
+with the release bars), the top on that of top-route-13 (top-signoff-17,
+and top-release-02 with the release bars), both built from a clean
+checkout on the RTL in which each ingress port's register slice takes its
+reset from the port's own synchronizer (see Resets). The top's sign-off
+covers setup, output setup and hold at every corner in both modes, slew
+and capacitance, port-register skew and clock slew, routing, the macros,
+DRC, LVS and static IR drop, with each tile timed by its Liberty view. DRC
+ran on 270 of the die's 1,350 windows, and its markers all lie in 17 rules
+that stock blocks break too. The hand-off's flat timing, which links every
+tile's netlist and SPEF into the top, passes in both modes at SS and FF,
+and every tile boundary meets setup and hold there (flat-09). The hand-off
+(handoff-06) is built from these two layouts.
 
 =============  ======  ========================================  ==========================================
-check          corner  result on top-route-12                    where
+check          corner  result on top-route-13                    where
 =============  ======  ========================================  ==========================================
-setup          SS      +11.4 ps                                  address decode to ``acknowledge_read_data``
-                                                                 in the register block
-hold           FF      +6.7 ps                                   ``dsc_ready[2]`` into tile 2's descriptor
-                                                                 slice
-port skew      SS      ``clk`` 34.5 ps against 53.3 ps           ``g_merge[1].u_merge.tile_data[491]_reg``
-                                                                 at 0.579 ns against a mean of 0.545 ns
-clock slew     TT      43.9 ps against 60 ps                     ``sram_address[7]_reg``
-flat setup     SS      +11.4 ps                                  every tile boundary met by 42.0 ps or more
-flat hold      FF      +1.7 ps                                   every tile boundary met by 21.8 ps or more
+setup          SS      +16.9 ps                                  a completion merge register to the enable
+                                                                 of tile 6's completion slice gate
+hold           FF      +5.2 ps                                   tile 3's completion slice into the
+                                                                 completion merge
+port skew      SS      ``clk`` 38.2 ps against 53.3 ps           ``g_tile[7].u_cqe_pipe`` slice register
+                                                                 at 0.582 ns against a mean of 0.544 ns
+clock slew     TT      46.2 ps against 60 ps                     ``apb_prdata[24]_reg``
+flat setup     SS      +16.9 ps                                  every tile boundary met by 34.0 ps or more
+flat hold      FF      +1.5 ps                                   every tile boundary met by 27.5 ps or more
 =============  ======  ========================================  ==========================================
 
 Ports
@@ -107,11 +100,11 @@ In scan shift both clocks run at 10 ns. Uncertainty is 32 ps for setup and
 The port budgets count from the mean arrival of the clock at the top's
 registers, not from the clock pin. The constraints name the register whose
 arrival is nearest that mean as the reference pin of every input and output
-delay. On the final top (sign-off's figures in top-signoff-14), ``clk``
-reaches the port registers 544.8 ps after the pin on average at SS and
-333.7 ps at FF, and ``pclk`` 534.0 ps and 319.3 ps. For example, a capsule
+delay. On the final top (sign-off's figures in top-signoff-17), ``clk``
+reaches the port registers 544.0 ps after the pin on average at SS and
+333.4 ps at FF, and ``pclk`` 485.5 ps and 294.4 ps. For example, a capsule
 bit must be stable at its pin no later than 480 ps after the ``clk`` edge at
-those registers, which at SS is 1024.8 ps after the edge at the ``clk`` pin. A chip
+those registers, which at SS is 1024.0 ps after the edge at the ``clk`` pin. A chip
 whose registers at the cluster's pins see the clock at that mean arrival can
 spend the whole budget on its own logic and wire.
 
@@ -122,8 +115,8 @@ tile's views give its insertion delay (see The tile abstract). The top's
 register tree is balanced to the tiles' own insertion
 delay, on average 281.0 ps at SS and 163.6 ps at FF from the tile's clock pin
 (hand-off timing of tile-route-09); the tree stage balances to 287.1 ps, the
-middle of the tile's register latencies in its own tree stage. On top-route-09
-the tile pins lie within 1.6 ps of each other at SS (top-cts-10).
+middle of the tile's register latencies in its own tree stage. On top-route-13
+the tile pins lie within 1.7 ps of each other at SS at the tree stage.
 
 The register block's APB capture gate and the APB setup gate each have 45
 registers across 445 um of the die; the flow splits such gates by location
@@ -135,8 +128,14 @@ group on their extraction, and feed a gate whose group is more than 45 ps
 after the mean of the top's registers by a buffer of its own from an earlier
 net of its tree. On top-route-11, without that step, tile 6's completion
 slice gate, on a long-wire buffer net of 11 loads, read 97 ps after the mean
-and set port skew to 91.4 ps at SS (top-signoff-13); on top-route-12 it
-reads 4.6 ps before the mean, and port skew is 34.5 ps (top-signoff-14).
+and set port skew to 91.4 ps at SS (top-signoff-13). On top-route-13 the
+first round fed that gate, read 63.4 ps late, from an earlier net, and port
+skew is 38.2 ps at SS against 53.3 ps (top-signoff-17). The last routed
+round reads every register clock pin's slew at TT and gives the driver of
+any pin over 54 ps the next drive strength of its cell: on top-route-13 the
+one register left on the APB finish gate's original ICGx1, 30 um from it
+after the split, read 62.88 ps, and with an ICGx2 46.2 ps, the highest clock
+pin slew of the top (top-signoff-17).
 
 The SDCs take the mean arrival from a procedure of the sign-off tools
 (``at_mean_arrival``), which they source from the tools' installation. The
@@ -213,20 +212,20 @@ Each chain has its own pin pair and one clock.
 =======================================  ========  =====  =======  =====================
 pins                                     clock     flops  inverts  run
 =======================================  ========  =====  =======  =====================
-``scan_in[4k+c]``, ``scan_out[4k+c]``    ``clk``   1,371  yes      tile-route-09
+``scan_in[4k+c]``, ``scan_out[4k+c]``    ``clk``   1,371  yes      tile-route-11
 tile k (0 to 7), chain c (0 to 2)
-``scan_in[4k+3]``, ``scan_out[4k+3]``    ``clk``   1,368  no       tile-route-09
+``scan_in[4k+3]``, ``scan_out[4k+3]``    ``clk``   1,368  no       tile-route-11
 tile k, chain 3
-``scan_in[32]``, ``scan_out[32]``        ``clk``   1,063  yes      top-route-12
-``scan_in[33]``, ``scan_out[33]``        ``clk``   1,063  yes      top-route-12
-``scan_in[34]``, ``scan_out[34]``        ``clk``   1,073  yes      top-route-12
-``scan_in[35]``, ``scan_out[35]``        ``clk``   1,063  yes      top-route-12
-``scan_in[36]``, ``scan_out[36]``        ``clk``   1,064  no       top-route-12
-``scan_in[37]``, ``scan_out[37]``        ``clk``   1,064  no       top-route-12
-``scan_in[38]``, ``scan_out[38]``        ``clk``   1,071  yes      top-route-12
-``scan_in[39]``, ``scan_out[39]``        ``clk``   1,063  yes      top-route-12
-``scan_in[40]``, ``scan_out[40]``        ``clk``   1,059  yes      top-route-12
-``scan_in[41]``, ``scan_out[41]``        ``pclk``  90     no       top-route-12
+``scan_in[32]``, ``scan_out[32]``        ``clk``   1,065  yes      top-route-13
+``scan_in[33]``, ``scan_out[33]``        ``clk``   1,065  yes      top-route-13
+``scan_in[34]``, ``scan_out[34]``        ``clk``   1,075  yes      top-route-13
+``scan_in[35]``, ``scan_out[35]``        ``clk``   1,065  yes      top-route-13
+``scan_in[36]``, ``scan_out[36]``        ``clk``   1,065  yes      top-route-13
+``scan_in[37]``, ``scan_out[37]``        ``clk``   1,067  yes      top-route-13
+``scan_in[38]``, ``scan_out[38]``        ``clk``   1,073  yes      top-route-13
+``scan_in[39]``, ``scan_out[39]``        ``clk``   1,065  yes      top-route-13
+``scan_in[40]``, ``scan_out[40]``        ``clk``   1,059  yes      top-route-13
+``scan_in[41]``, ``scan_out[41]``        ``pclk``  90     no       top-route-13
 ``scan_in[43:42]``, ``scan_out[43:42]``  none      spare           ``scan_out`` driven 0
 =======================================  ========  =====  =======  =====================
 
@@ -236,10 +235,10 @@ through every chain of the netlist written from the database. The tile's
 chains are those of the signed-off tile, and the run on the top finds the
 same four chains in each of the eight tiles. The top's own chains are laid
 anew at each placement, so their counts hold for the final top only. On that
-top (scan-shift-top-04) all 42 chains, 53,521 flops, shifted 96 bits each
-and matched. The top has 9,673 scan flops of its own: 9,583 on ``clk`` in
-nine chains of 1,059 to 1,073 flops, all but chains 36 and 37 inverting, and
-the 90 ``pclk`` flops in chain 41, which does not invert.
+top (scan-shift-top-08) all 42 chains, 53,537 flops, shifted 96 bits each
+and matched. The top has 9,689 scan flops of its own: 9,599 on ``clk`` in
+nine chains of 1,059 to 1,075 flops, all inverting, and the 90 ``pclk``
+flops in chain 41, which does not invert.
 
 =============  =====  ======================================================================
 pin            value  use
@@ -280,17 +279,16 @@ are also in the hand-off excerpt among the run records.
 ================================  ================  ================  =======================================
 figure                            VDD               VSS               run
 ================================  ================  ================  =======================================
-tile's own drop, workload power   0.363%            0.267%            tile-signoff-05 and -08 (tile-route-09, -10)
-top's drop, workload power        0.836%            0.935%            top-signoff-14 (top-route-12)
-tile instances in the top, x1.25  0.915% to 1.205%  0.731% to 1.041%  ``make ir-instances`` on top-signoff-14
-top's own cells, x1.25            1.045%            1.169%            ``make ir-instances`` on top-signoff-14
+tile's own drop, workload power   0.363%            0.267%            tile-signoff-09 (tile-route-11)
+top's drop, workload power        0.806%            0.831%            top-signoff-17 (top-route-13)
+tile instances in the top, x1.25  0.914% to 1.206%  0.732% to 1.041%  ``make ir-instances`` on top-signoff-17
+top's own cells, x1.25            1.007%            1.039%            ``make ir-instances`` on top-signoff-17
 ================================  ================  ================  =======================================
 
-On the final top every instance is within 3% on both rails (top-ir-06). The
-worst is tile 0 on VDD at 1.205%, where 4.21 mV of the drop is the top's, at
+On the final top every instance is within 3% on both rails (top-ir-08). The
+worst is tile 0 on VDD at 1.206%, where 4.21 mV of the drop is the top's, at
 the tile's M6 pins, and 2.54 mV the tile's own. The worst nodes of the top's
-own cells lie in the spine, at (267.2, 176.9) um on VDD and (267.2, 176.6) um
-on VSS, both at a long-wire buffer of column 2's gate tree. The M8 and M9 meshes were made denser after the top
+own cells lie at (112.6, 204.4) um on VDD and (112.5, 204.7) um on VSS. The M8 and M9 meshes were made denser after the top
 of top-route-03, whose own cells reached 3.022% on VDD at 1.25 times peak
 power (top-signoff-06). Every IR figure is an estimate, since it rests on the
 SRAMs' assumed power (see SRAM models).
@@ -300,14 +298,15 @@ The tile abstract
 
 The tile is an 89.37 um square (a core of 323 rows, 87.21 um square),
 signed off in runs tile-signoff-05 and tile-signoff-06 (SIGNOFF PASS, 27
-checks) on the layout of tile-route-09, and tile-signoff-08 on the same
-layout rebuilt (tile-route-10). The hand-off excerpt among the run records
-is written from that tile and the final top of top-route-12.
+checks) on the layout of tile-route-09, and tile-signoff-09 on the same
+outline rebuilt from a clean checkout (tile-route-11). The hand-off excerpt
+among the run records is written from that tile and the final top of
+top-route-13.
 
 The tiles stand in two rows of four at a column pitch of 99.36 um, a whole
 number of M3 and M5 tracks (2,760 and 2,070), so the channels between
 columns are 9.990 um wide, within the 10 um target, and no cell of any kind
-lies in a channel (``make check-top-channels`` on top-route-12). The pitch
+lies in a channel (``make check-top-channels`` on top-route-13). The pitch
 of 100.08 um had left 10.710 um channels once the tile shrank to 89.37 um
 (top-route-07).
 
@@ -354,7 +353,7 @@ against 8.4 fF, and the flat timing read a miss-request path of tile 0
 98 ps worse than the top did on those views (flat-03). With the wires,
 every tile boundary meets setup in the flat timing of top-route-08
 (flat-04), and setup and hold in that of top-route-09 (flat-05) and of the
-final top-route-12 (flat-07).
+final top-route-13 (flat-09).
 
 A view's arc holds one delay, the tile's late one. At FF, into 10 fF, tile
 alone on its extracted wires reads 239.6 ps late and 208.3 ps early from
@@ -371,8 +370,8 @@ SDCs give the view's arcs an early derate of 0.80, below the lowest ratio,
 in place of 0.95; flat timing, which has the tile's netlist, skips that
 line. A chip that times the cluster on the tile's views needs the same
 derate. With it, every tile output meets hold into its slice in the flat
-timing by 19.2 ps or more at FF (flat-05), and 21.8 ps or more on the final
-top (flat-07). The top's
+timing by 19.2 ps or more at FF (flat-05), and 33.9 ps or more on the final
+top (flat-09). The top's
 shift-mode timing through the tiles is likewise read from the flat timing,
 which links the tile's netlist and SPEF.
 
@@ -418,8 +417,8 @@ itself, with the same rules and via resistances. The rules have one process
 corner, so the three corners' files hold one extraction, as in sign-off. The
 IR table is taken only from a sign-off of the databases handed off. The
 present hand-off takes both levels' SPEFs and the IR table from sign-off,
-since the tile of tile-route-10 and the top of top-route-12 are the databases
-of their sign-off runs (tile-signoff-08 and top-signoff-14). The top's timing
+since the tile of tile-route-11 and the top of top-route-13 are the databases
+of their sign-off runs (tile-signoff-09 and top-signoff-17). The top's timing
 alone rests on the tile's Liberty view, an abstract, and is therefore an
 estimate, while the flat timing links the tile's own netlist and SPEF.
 

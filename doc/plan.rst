@@ -372,12 +372,16 @@ balances on estimated wires and leaves the latest tenth of each tap's
 groups late, so the routed top's hold rounds read every clock gate's group
 on their extraction and feed a gate whose group is more than 45 ps after
 the mean of the top's registers from an earlier net of its tree, within the
-setup slack into its registers (run record top-route-12).
+setup slack into its registers (run record top-route-12). The last round
+reads every register clock pin's slew at the typical corner, which the
+stages before do not load, and gives the driver of a pin over 54 ps, 90%
+of sign-off's bar, the next drive strength of its cell (run record
+top-route-13).
 
 In the first full pass the top's detailed router stopped after its first
 pass, so that the top reached a GDS and a sign-off run that showed every
 class of fault. Since then the top routes to zero router violations
-(top-route-07 onwards) and is signed off on top-route-12.
+(top-route-07 onwards) and is signed off on top-route-13.
 
 Verification
 ------------

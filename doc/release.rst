@@ -1,25 +1,20 @@
-Mannikin-SCP release 1.0
+Mannikin-SCP release 1.1
 ========================
 
-Release 1.0 of the storage command processor cluster: the command tile
+Release 1.1 of the storage command processor cluster: the command tile
 (``scp_tile``) and the top (``scp_top``) with its eight tile placements and
 four ``fakeram_256x128`` SRAMs, in ASAP7 at 937.5 MHz. The release is the
-commit tagged ``v1.0``; its databases are rebuilt from that commit's files by
+commit tagged ``v1.1``; its databases are rebuilt from that commit's files by
 ``make`` (see the README, Building and testing) and are not kept in the
 repository.
 
-Since release 1.0
------------------
-
-Release 1.0's RTL let an ingress port open one ``clk`` edge before the
+Release 1.1 replaces release 1.0 (tag ``v1.0``), which is withdrawn. In
+release 1.0's RTL an ingress port could open one ``clk`` edge before the
 register slice behind it left reset, where that port's reset synchronizer
-resolved ahead of the core's; a beat taken at that edge was lost. The RTL
-after the release resets each ingress slice from its port's own
-synchronizer, and the top bench's ``reset_skew`` run checks it. The top
-rebuilt on that RTL from a clean checkout (top-route-13) passes every check
-of sign-off but one clock pin's slew, 62.88 ps at TT against 60 ps
-(top-signoff-16, listed in signoff/pending), so no release has been cut on
-it. The tables below are release 1.0's.
+resolved ahead of the core's, and a beat taken at that edge was lost. In
+release 1.1 each ingress slice takes its reset from its port's own
+synchronizer (the integration notes, Resets), and the top bench's
+``reset_skew`` run checks it with either copy one edge ahead.
 
 Sign-off
 --------
@@ -27,29 +22,40 @@ Sign-off
 =======  ===============  ==================================================  ===============
 level    layout           ``signoff run ... --release``                       run
 =======  ===============  ==================================================  ===============
-tile     tile-route-10    SIGNOFF PASS, 28 checks                             tile-release-02
-top      top-route-12     SIGNOFF PASS, 30 checks                             top-release-01
+tile     tile-route-11    SIGNOFF PASS, 28 checks                             tile-release-03
+top      top-route-13     SIGNOFF PASS, 30 checks                             top-release-02
 =======  ===============  ==================================================  ===============
 
 The pending list is empty. The top's main figures, recorded in the sign-off
-figures file by top-signoff-14: setup +11.4 ps at SS, hold +6.7 ps at FF,
-port-register skew 34.5 ps at SS against 53.3 ps, clock slew 43.9 ps at TT,
-static IR drop 0.836% on VDD and 0.935% on VSS from the bumps, 98.2 mW at TT
-on the workload, 53,782 cells of its own. The tile's: setup +16.9 ps at SS,
-hold +1.7 ps at FF, 7.07 mW, 7,987 um2 at 61.43% utilization.
+figures file by top-signoff-17: setup +16.9 ps at SS, hold +5.2 ps at FF,
+port-register skew 38.2 ps at SS against 53.3 ps, clock slew 46.2 ps at TT
+against 60 ps, static IR drop 0.806% on VDD and 0.831% on VSS from the
+bumps, 98.45 mW at TT on the workload, 53,717 cells of its own. The tile's,
+recorded by tile-signoff-09: setup +16.6 ps at SS, hold +1.5 ps at FF,
+7.07 mW, 7,987 um2 at 61.43% utilization.
 
-The project's own checks on these layouts pass: scan shift of every chain
-of both levels (scan-shift-tile-01, scan-shift-top-06), flat timing of the
-cluster with every tile's netlist and SPEF in both modes at SS and FF
-(flat-07), static IR drop of every instance at 1.25 times peak power within
-3% (top-ir-06), the SLVT share, the channels, the SRAM cuts and the tile's
-utilization.
+Both layouts were built by ``make -k -j3 signoff`` in a clean clone with
+an empty build folder. The top's last two routed hold rounds were added to
+the flow after sign-offs of that build had found what the rounds before
+left, and ran in the same clone on the databases of the rounds before: the
+third round repairs hold on the shift mode's constraints (``presetn`` into
+its synchronizer missed by 15.9 ps at FF, top-signoff-15), and the fourth
+gives the driver of any register clock pin over 54 ps at TT the next drive
+strength of its cell (one pin at 62.88 ps, top-signoff-16). Run record
+top-route-13 gives each stage.
+
+The project's own checks on these layouts pass, each with its failing
+case: scan shift of every chain of both levels (scan-shift-top-08), flat
+timing of the cluster with every tile's netlist and SPEF in both modes at
+SS and FF (flat-09), static IR drop of every instance at 1.25 times peak
+power within 3% (top-ir-08), the four-state reset checks, the SLVT share,
+the channels, the SRAM cuts and the tile's utilization.
 
 Deliverables
 ------------
 
 ``make handoff`` builds the views and reports that chip integration
-receives into ``build/handoff`` (handoff-05): each level's GDS, netlist,
+receives into ``build/handoff`` (handoff-06): each level's GDS, netlist,
 SPEF at each corner and SDCs of both modes, the tile's abstract and its
 Liberty at SS, TT and FF, timing reports of each level and of the flat
 cluster, and the IR table. The integration notes (doc/integration.rst)
@@ -65,17 +71,15 @@ Limits of this release
   tiles to the tiles' M5.
 - The top's detailed router does not repeat between sessions at a fixed
   thread count, so a rebuild gives a layout that differs in its wires.
-- One ``make signoff`` from a clean checkout through both levels was not
-  run for this release; the tile half was (tile-signoff-07), and the top was
-  built by ``make`` from committed files in an empty build folder
-  (top-route-11) with its hold rounds rerun on this commit's flow
-  (top-route-12). On the RTL after the release, ``make -k -j3 signoff`` in
-  a clean clone with an empty build folder built both levels
-  (tile-route-11, top-route-13).
+- No clean checkout has run the top's four hold rounds in one ``make``;
+  the third and fourth ran in the clone of the first two (see Sign-off).
+- The ``reset_skew`` run skews only tile 0's two ingress synchronizer
+  copies, by one edge either way and only at release, on Verilator.
 
 Continuous integration
 ----------------------
 
-``.ci/run`` in a clean clone with an empty home folder passed its 17 steps in
-879 s (about 15 minutes) on commit c3c167f; the release commit differs from
-it only in the run records and the hand-off excerpt.
+``.ci/run`` in a clean clone of commit 897a7cd with an empty home folder
+passed its 19 steps in 872 s (about 15 minutes); the release commit differs
+from it only in documents, run records, the sign-off figures file, the
+pending list and the layout picture.

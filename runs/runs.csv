@@ -152,9 +152,16 @@ top-release-01,2026-12-24,scp_top,sign-off,11.4,,6.7,,0,8315,"signoff run signof
 handoff-05,2026-12-24,both,hand-off,,,,,,,"make handoff on tile-route-10 (tile-signoff-08) and top-route-12 (top-signoff-14): every view and report built, SPEFs from sign-off's extraction; level timing of the top func SS setup +11.4 ps, hold +17.4 ps, FF hold +6.5 ps, no violating endpoint in either mode; flat timing as flat-07, all four sessions passed; IR table every instance within 3%; make handoff-excerpt rewrote the excerpt"
 tile-route-11,2026-12-24,scp_tile,detailed route,16.6,0.0,1.5,0,0,4639,"make -k -j3 signoff in a clean clone of e5ff50a with an empty build folder, 10 threads: 30,101 cells, cell area as tile-route-10, sign-off's wire 2.2127e5 um against 2.2131e5 um; floorplan to views and GDS about 29 min"
 tile-signoff-09,2026-12-24,scp_tile,sign-off,16.6,,1.5,,0,4639,"signoff run signoff/scp_tile.toml -j 12 from make signoff on tile-route-11, run in both invocations of make (e5ff50a and f3332ab) with the same figures: SIGNOFF PASS, 27 checks; setup +16.6 ps at SS, hold +1.5 ps at FF, 7.07 mW"
-top-route-13,2026-12-24,scp_top,detailed route,,,,0,0,8286,"make -k -j3 signoff in a clean clone with an empty build folder, RTL of 55aedbd (ingress slices reset from their ports' synchronizers), 8 threads (12 for the hold rounds): global route overflow 0, setup -92.0 ps (register block address registers to acknowledge_read_data, launch clock 138 ps late on the estimate); router 21,590 to 0 in 11 passes (61 min); setup ECO 119 SLVT swaps, -64.0 to +27.8 ps; hold round 1 moved tile 6's completion slice gate (63.4 ps late), 81 buffers, 11 repeaters, 21 hold cells, 2,566 nets, 10,621 to 0 (41 min); round 2 89 nets, 398 to 0 (30 min); round 3 on the shift SDC (f3332ab), 1 hold cell on presetn, 43 nets (35 min); 53,717 cells; slack figures in top-signoff-16 (top-route-13.rst)"
+top-route-13,2026-12-24,scp_top,detailed route,,,,0,0,8286,"make -k -j3 signoff in a clean clone with an empty build folder, RTL of 55aedbd (ingress slices reset from their ports' synchronizers), 8 threads (12 for the hold rounds): global route overflow 0, setup -92.0 ps (register block address registers to acknowledge_read_data, launch clock 138 ps late on the estimate); router 21,590 to 0 in 11 passes (61 min); setup ECO 119 SLVT swaps, -64.0 to +27.8 ps; hold round 1 moved tile 6's completion slice gate (63.4 ps late), 81 buffers, 11 repeaters, 21 hold cells, 2,566 nets, 10,621 to 0 (41 min); round 2 89 nets, 398 to 0 (30 min); round 3 on the shift SDC (f3332ab), 1 hold cell on presetn, 43 nets (35 min); 53,717 cells; round 4 (b17bf7d, functional SDC, after top-signoff-16) gave the APB finish gate ICGx1 to ICGx2 for apb_prdata[24]_reg/CLK at 62.88 ps TT, 27 nets, 148 to 0 in 4 passes, no hold cell (34 min); slack figures in top-signoff-17 (top-route-13.rst)"
 top-signoff-15,2026-12-24,scp_top,sign-off,,,-15.9,,,8286,"signoff run signoff/scp_top.toml -j 12 from make signoff on top-route-13 before its third hold round, stopped after the slack check: slack failed hold/shift on presetn to u_apb_reset_sync.stage1_n_reg/D alone, -13.9 ps SS, -7.0 ps TT, -15.9 ps FF (21,776 other shift endpoints met); the flow's functional SDC gives the reset pins no hold check"
 top-signoff-16,2026-12-24,scp_top,sign-off,17.2,,5.2,,0,8287,"signoff run signoff/scp_top.toml -j 12 from make signoff on top-route-13 after its third hold round: SIGNOFF FAIL, 27 passed; clocks fails on slew, 62.88 ps at TT against 60 ps at apb_prdata[24]_reg/CLK in both modes (1 of 9,689 pins); record fails on excepted_endpoints, 451 against 453 recorded; setup +17.2 ps at SS (g_merge[1] first_q to tile 6's completion slice gate enable), hold +5.2 ps at FF, presetn into its synchronizer +17.2 ps at FF in shift; port skew 38.2, 27.5 and 20.8 ps at SS, TT and FF against 53.3 ps; ir 0.806% VDD, 0.831% VSS; 98.45 mW; drc, lvs, bench, mutants, coverage, gatesim, routing pass; about 47 min"
 top-ir-07,2026-12-24,scp_top,ir,,,,,,,"make ir-instances on top-signoff-16 and tile-signoff-09: every instance within 3% at 1.25 x workload power, tile 0 the worst at 1.206% VDD, the top's own cells 1.007% VDD and 1.039% VSS"
 scan-shift-top-07,2026-12-24,scp_top,scan shift,,,,,,,"make scan-shift-top (and scan-shift-tile) on top-route-13 and tile-route-11 in the clean clone: 42 chains, 53,537 flops, 1,467 shifts, PASS; tile 4 chains, 5,481 flops, PASS; check-slvt 4.50% tile, 0.43% top, 3.76% cluster; check-top-channels 9.990 um, no cell; check-top-cuts 41.4, 38.7, 36.6, 21.2%; check-tile-utilization 61.43%"
 flat-08,2026-12-24,scp_top,flat timing,17.2,,1.5,,,,"make flat-timing on top-signoff-16 and tile-signoff-09: all four sessions pass; cluster setup +17.2 ps at SS, hold +15.0 ps at SS and +1.5 ps at FF; every tile boundary's setup at SS +31.9 ps or more, hold at FF +28.8 ps or more"
+tile-release-03,2026-12-25,scp_tile,sign-off,16.6,,1.5,,0,4639,"signoff run signoff/scp_tile.toml -j 3 --release (own --out) on tile-route-11 in the clean clone: SIGNOFF PASS, 28 checks, the release bars included; every figure equal to tile-signoff-09"
+top-signoff-17,2026-12-25,scp_top,sign-off,16.9,,5.2,,0,8287,"signoff run signoff/scp_top.toml -j 12 --record on top-route-13 after its fourth hold round, in the clean clone: SIGNOFF PASS, 29 checks, record written; clock slew 46.18 ps at TT (apb_prdata[24]_reg/CLK, 62.88 ps before); port skew 38.2, 27.5 and 20.8 ps at SS, TT and FF against 53.3 ps; setup +16.9 ps at SS (g_merge[1] first_q to tile 6's completion slice gate enable), hold +5.2 ps at FF; ir 0.806% VDD, 0.831% VSS; 98.45 mW; drc, lvs, mutants 30 of 30, gatesim, routing pass; excepted endpoints 451; about 46 min"
+scan-shift-top-08,2026-12-25,scp_top,scan shift,,,,,,,"make scan-shift-top (and scan-shift-tile, scan-shift-fails) on top-route-13 after its fourth hold round and tile-route-11: 42 chains, 53,537 flops, 1,467 shifts, PASS, the top's nine clk chains 1,059 to 1,075 flops, all inverting; tile 4 chains, 5,481 flops, PASS; check-slvt 4.50% tile, 0.43% top, 3.76% cluster; check-top-channels 9.990 um, no cell; check-top-cuts 41.4, 38.7, 36.6, 21.2%; check-tile-utilization 61.43%; check-xprop-tile and -top pass; check-own-fails: every case rejected (eco-fails on its hold stop, 897a7cd)"
+flat-09,2026-12-25,scp_top,flat timing,16.9,,1.5,,,,"make flat-timing on top-signoff-17 and tile-signoff-09: all four sessions pass; cluster setup +16.9 ps at SS, hold +15.0 ps at SS and +1.5 ps at FF; every tile boundary's setup at SS +34.0 ps or more, hold at FF +27.5 ps or more (tile inputs' hold at FF 0.1 to 1.4 ps under flat-08, the cause not read out)"
+top-ir-08,2026-12-25,scp_top,ir,,,,,,,"make ir-instances on top-signoff-17 and tile-signoff-09: every instance within 3% at 1.25 x workload power, tile 0 the worst at 1.206% VDD, the top's own cells 1.007% VDD and 1.039% VSS"
+top-release-02,2026-12-25,scp_top,sign-off,16.9,,5.2,,0,8287,"signoff run signoff/scp_top.toml -j 8 --release (own --out) on top-route-13 after its fourth hold round, in the clean clone, with the pending list empty: SIGNOFF PASS, 30 checks, the release bars and the record included; figures equal to top-signoff-17; about 65 min beside the own checks and the hand-off"
+handoff-06,2026-12-25,both,hand-off,,,,,,,"make -j2 handoff on tile-route-11 (tile-signoff-09) and top-route-13 (top-signoff-17) in the clean clone: every view and report built, SPEFs from sign-off's extraction; level timing of the top func SS setup +16.9 ps, hold +15.0 ps, FF hold +5.2 ps, no violating endpoint in either mode; flat timing all four sessions passed (cluster shift SS hold +12.4 ps on rst_n into its synchronizer); IR table every instance within 3%; make handoff-excerpt rewrote the excerpt"

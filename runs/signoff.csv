@@ -17,17 +17,17 @@ scp_tile,wire_length_um,221308
 scp_top,bench_capsule_interval_cycles,4
 scp_top,bench_workload_window_end_ns,9443.2
 scp_top,bench_workload_window_start_ns,8869.7
-scp_top,cell_area_um2,8315.25
+scp_top,cell_area_um2,8286.56
 scp_top,core_area_um2,132278
 scp_top,die_area_um2,135000
-scp_top,excepted_endpoints,453
+scp_top,excepted_endpoints,451
 scp_top,exceptions,18
-scp_top,hold_slack_ns,0.006736
+scp_top,hold_slack_ns,0.005214
 scp_top,max_delays_ns,1.0666
 scp_top,multicycles,3
 scp_top,period_ns,1.0666
-scp_top,power_mw,98.1966
-scp_top,setup_slack_ns,0.011421
-scp_top,synth_cells,31754
-scp_top,timed_endpoints,46359
-scp_top,wire_length_um,1.23846e+06
+scp_top,power_mw,98.4519
+scp_top,setup_slack_ns,0.016863
+scp_top,synth_cells,31792
+scp_top,timed_endpoints,46416
+scp_top,wire_length_um,1.23936e+06

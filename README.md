@@ -13,53 +13,56 @@ APB3 register port.
 
 ## Status
 
-The tile is **signed off**; the top, rebuilt on the RTL in which each
-ingress port's register slice takes its reset from the port's own
-synchronizer, passes every check of sign-off but one clock pin's slew, so
-it is **not signed off** on this commit. Release 1.0 (tag `v1.0`,
-doc/release.rst) was cut on the earlier RTL, in which a port could open one
-edge before its slice left reset; it is not re-cut. Figures of the top come
-from top-route-13 and top-signoff-16 unless a row names another run.
+Both levels are **signed off** on this commit's flow: `signoff run` gives
+SIGNOFF PASS for the tile (tile-signoff-09) and for the top
+(top-signoff-17), and with the release bars for each (tile-release-03,
+top-release-02). Release 1.1 (tag `v1.1`, doc/release.rst) is cut from
+these layouts. Release 1.0 (tag `v1.0`) is withdrawn: its RTL let an
+ingress port open one edge before the register slice behind it left reset.
+Figures of the top come from top-route-13 and top-signoff-17 unless a row
+names another run.
 
-- Tile. Die 89.37 um square (7,987 um2), 61.43% utilization at aspect
-  1.000. Built from a clean clone with an empty build folder by `make -k
-  -j3 signoff` (tile-route-11): `signoff run signoff/scp_tile.toml` gives
-  SIGNOFF PASS, 27 checks (tile-signoff-09: setup +16.6 ps, hold +1.5 ps,
-  the same cells and area as tile-route-10, wire 0.02% shorter). With
-  `--release` it gave 28 on tile-route-10 (tile-release-02).
+- Tile (tile-route-11). Die 89.37 um square (7,987 um2), 61.43%
+  utilization at aspect 1.000. Built from a clean clone with an empty
+  build folder by `make -k -j3 signoff`: SIGNOFF PASS, 27 checks
+  (tile-signoff-09: setup +16.6 ps, hold +1.5 ps), and 28 with
+  `--release` (tile-release-03).
 - Top (top-route-13, record runs/top-route-13.rst). Built by the same
-  `make -k -j3 signoff` from synthesis to GDS, about 4 h of stages, with a
-  third routed hold round on the shift mode's constraints (7_3_hold3),
-  added after the first sign-off found `presetn` missing shift-mode hold
-  into its synchronizer's first stage. Its sign-off (top-signoff-16) fails
-  only on clock slew: 62.88 ps at TT against 60 ps at one register, the
-  one left on the APB finish gate's original ICGx1, 30 um away, after the
-  flow split that gate by location. signoff/pending holds that row.
-- Hand-off. handoff-05 (excerpt in runs/handoff-excerpt.rst) was built
-  from top-route-12, the top before the reset change; it has not been
-  rebuilt on top-route-13.
+  `make -k -j3 signoff` from synthesis to GDS on the RTL in which each
+  ingress port's register slice takes its reset from the port's own
+  synchronizer, with four routed hold rounds: the third on the shift
+  mode's constraints, for `presetn` into its synchronizer's first stage,
+  and the fourth, which gives the driver of any register clock pin over
+  54 ps at TT the next drive strength of its cell, for the one register
+  left on the APB finish gate's original ICGx1. The last two rounds ran in
+  the same clone after sign-offs that found those misses (top-signoff-15
+  and top-signoff-16). Sign-off with `--record` (top-signoff-17): SIGNOFF
+  PASS, 29 checks; with `--release` (top-release-02): SIGNOFF PASS, 30
+  checks.
+- Hand-off. handoff-06 (excerpt in runs/handoff-excerpt.rst), built by
+  `make handoff` from tile-route-11 and top-route-13.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS with 5% OCV, tile | 1066.6 ps, no negative slack | sign-off: +16.9 ps setup (dsc_ready to a descriptor register) | tile-signoff-05 on tile-route-09 |
-| hold at FF, tile | no violation | sign-off: +1.7 ps, an internal register-to-register path; no port path among the five worst | tile-signoff-05 |
-| tile port paths | 10 ps of setup at SS and hold at FF | setup +16.9 ps on dsc_ready; hold of the port paths not read out | tile-signoff-05 |
-| tile die area | at most 7,990 um2 (locked goal) | 7,987 um2 | tile-signoff-05 |
-| tile utilization | near-square at 62% on the routed tile | 61.43%, aspect 1.000 (`make check-tile-utilization`) | tile-route-09 |
-| tile power | | 7.07 mW | tile-signoff-05 |
-| static IR drop, tile | 0.8% of its 3% from its M6 pins | 0.363% VDD, 0.267% VSS | tile-signoff-05 |
-| core clock at SS, top | 1066.6 ps, no negative slack | sign-off: +17.2 ps at SS (a completion merge register to tile 6's completion slice gate enable), met at every corner in both modes | top-signoff-16 on top-route-13 |
-| hold, top | no violation | sign-off: +5.2 ps at FF, met at every corner in both modes, after three routed hold rounds, the third on the shift mode's constraints | top-signoff-16 |
-| top routing | zero global-route overflow, zero router violations | overflow 0; router 21,590 to 0 in 11 passes; each ECO round routed to 0; sign-off's routing rules and drc pass | top-route-13, top-signoff-16 |
-| top electrical and clocks | slew, capacitance, fanout clean at SS; port-register skew and clock slew within sign-off's limits | no slew or capacitance pin over its limit (sign-off limits no fanout here: neither Liberty nor the SDC does); port skew 38.2 ps at SS, 27.5 ps at TT, 20.8 ps at FF against 53.3 ps; **clock slew 62.88 ps at TT against 60 ps on one pin, open** | top-signoff-16 |
-| top DRC and LVS | the kit's deck clean beyond a stock block's rules; every supply joined | drc and lvs pass | top-signoff-16 |
-| top power | | 98.45 mW at TT on the workload, of it the eight tiles at 7.07 mW each and the four SRAMs at their assumed 4 mW each | top-signoff-16 |
-| static IR drop, top | 1.6% from the bumps | 0.806% VDD, 0.831% VSS | top-signoff-16 |
-| SRAM cuts | at most 60% of tracks | 41.5, 41.0, 37.3 and 21.9% (`make check-top-cuts`) | top-grt-23 (top-route-11) |
-| top clock tree | H-tree from the south-edge port to the eight tile clock pins | tile pins within 1.7 ps of each other at SS (tree stage); mean arrival at the top's port registers 544.0 ps at SS (sign-off's port-skew figure) | top-route-13, top-signoff-16 |
-| tile cells | about 26,000 | 25,822 after synthesis, 31,234 routed with 1,133 taps (`CACHE_ENTRIES` = 9) | tile-route-09 |
+| core clock at SS with 5% OCV, tile | 1066.6 ps, no negative slack | sign-off: +16.6 ps setup (dsc_ready to a descriptor register) | tile-signoff-09 on tile-route-11 |
+| hold at FF, tile | no violation | sign-off: +1.5 ps, an internal register-to-register path (into a scan input) | tile-signoff-09 |
+| tile port paths | 10 ps of setup at SS and hold at FF | setup +16.6 ps on dsc_ready; output hold +54.4 ps at FF; input hold of the port paths not read out alone, and every tile boundary's hold in the flat cluster at FF is +27.5 ps or more (flat-09) | tile-signoff-09 |
+| tile die area | at most 7,990 um2 (locked goal) | 7,987 um2 | tile-signoff-09 |
+| tile utilization | near-square at 62% on the routed tile | 61.43%, aspect 1.000 (`make check-tile-utilization`) | tile-route-11 |
+| tile power | | 7.07 mW | tile-signoff-09 |
+| static IR drop, tile | 0.8% of its 3% from its M6 pins | 0.363% VDD, 0.267% VSS | tile-signoff-09 |
+| core clock at SS, top | 1066.6 ps, no negative slack | sign-off: +16.9 ps at SS (a completion merge register to tile 6's completion slice gate enable), met at every corner in both modes | top-signoff-17 on top-route-13 |
+| hold, top | no violation | sign-off: +5.2 ps at FF, met at every corner in both modes, after four routed hold rounds, the third on the shift mode's constraints | top-signoff-17 |
+| top routing | zero global-route overflow, zero router violations | overflow 0; router 21,590 to 0 in 11 passes; each ECO round routed to 0; sign-off's routing rules and drc pass | top-route-13, top-signoff-17 |
+| top electrical and clocks | slew, capacitance, fanout clean at SS; port-register skew and clock slew within sign-off's limits | no slew or capacitance pin over its limit (sign-off limits no fanout here: neither Liberty nor the SDC does); port skew 38.2 ps at SS, 27.5 ps at TT, 20.8 ps at FF against 53.3 ps; clock slew 46.2 ps at TT against 60 ps | top-signoff-17 |
+| top DRC and LVS | the kit's deck clean beyond a stock block's rules; every supply joined | drc and lvs pass | top-signoff-17 |
+| top power | | 98.45 mW at TT on the workload, of it the eight tiles at 7.07 mW each and the four SRAMs at their assumed 4 mW each | top-signoff-17 |
+| static IR drop, top | 1.6% from the bumps | 0.806% VDD, 0.831% VSS | top-signoff-17 |
+| SRAM cuts | at most 60% of tracks | 41.4, 38.7, 36.6 and 21.2% (`make check-top-cuts`) | global route of top-route-13 |
+| top clock tree | H-tree from the south-edge port to the eight tile clock pins | tile pins within 1.7 ps of each other at SS (tree stage); mean arrival at the top's port registers 544.0 ps at SS (sign-off's port-skew figure) | top-route-13, top-signoff-17 |
+| tile cells | about 26,000 | 25,822 after synthesis, 31,234 routed with 1,133 taps (`CACHE_ENTRIES` = 9) | tile-route-11 |
 | top cells, its own | about 16,000 | 31,792 after synthesis with one slice a stream; 53,717 routed, over the estimate (plan, Sizes) | top-route-13 |
 | hit latency | at most 7 cycles | 6 | tile bench, every run with hits |
 | capsule interval, tile | at most 4.0 cycles | 4.000 | tile bench, workload |
@@ -67,8 +70,8 @@ from top-route-13 and top-signoff-16 unless a row names another run.
 | descriptor interval on a hit | at most 1.0 cycle | 1.000 | tile bench, workload |
 | SLVT share | at most 25% of cells | tile 4.50%, top 0.43%, cluster 3.76% (`make check-slvt`) | tile-route-11, top-route-13 |
 | channels between tiles | plain, at most 10 um | 9.990 um wide, no cell in any channel (`make check-top-channels`) | top-route-13 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | tile-signoff-05, top-signoff-16 |
-| scan shift | every chain flushed | tile: 4 chains, 5,481 flops, pass (`make scan-shift-tile`); top: 42 chains, 53,537 flops, pass (`make scan-shift-top`) | scan-shift-top-07 on tile-route-11 and top-route-13 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | tile-signoff-09, top-signoff-17 |
+| scan shift | every chain flushed | tile: 4 chains, 5,481 flops, pass (`make scan-shift-tile`); top: 42 chains, 53,537 flops, pass (`make scan-shift-top`) | scan-shift-top-08 on tile-route-11 and top-route-13 |
 | static IR drop, whole | 3% per rail at 1.25 x peak | every tile instance 0.914 to 1.206% VDD and 0.732 to 1.041% VSS, the top's own cells 1.007% and 1.039% (`make ir-instances`) | top-ir-07 on top-signoff-16 and tile-signoff-09 |
 | routing layers | tile M1 to M5, top to M7 | tile routed on M2 to M5 (M6 power only), top on M2 to M7 | tile-route-09, top-route-09 |
 
@@ -82,60 +85,51 @@ Closed: the specification (doc/interface.rst), the plan with its floorplan,
 clocking, budgets and RTL freeze (doc/plan.rst), the design review table
 (doc/design_review.rst), the Murphi models (doc/models.rst), the frozen RTL of
 both levels, both self-checking testbenches with full line and branch
-coverage, the tile's sign-off at the 62% outline (every check of `signoff
-run` passes on the layout that the committed flow builds, run
-tile-signoff-05 and tile-signoff-06, and from a clean checkout
-tile-signoff-07), and the project's own checks with their failing cases:
-scan shift of every chain, four-state reset behaviour, tile utilization and
-aspect, channels and SLVT share.
-
-Closed on the top of release 1.0 (top-signoff-14, top-release-01 and the
-own checks on top-route-12): global and detailed routing to zero overflow
-and zero router violations, setup, output setup and hold at every corner in
-both modes, slew and capacitance, port-register skew and clock slew, DRC
-and LVS, the tile's abstract as sign-off reads it, static IR drop at the
-top's 1.6% and for every instance at 3%, scan shift of every chain, flat
-timing across every tile boundary in both modes at SS and FF (flat-07),
-the SRAM cuts, the channels and the SLVT share. On the present top
-(top-route-13, top-signoff-16) every one of sign-off's checks passes but
-clocks, which fails on one pin's slew.
+coverage, and sign-off of both levels built from a clean checkout: the
+tile at the 62% outline (tile-signoff-09, tile-release-03) and the top
+(top-signoff-17, top-release-02), each with an empty pending list. On the
+top that covers global and detailed routing to zero overflow and zero
+router violations, setup, output setup and hold at every corner in both
+modes, slew and capacitance, port-register skew and clock slew, DRC and
+LVS, the tile's abstract as sign-off reads it, and static IR drop at the
+top's 1.6%. The project's own checks pass on these layouts, each with its
+failing case (`make check-own-fails`, `scan-shift-fails`,
+`flat-timing-fails`, `ir-instances-fails`): scan shift of every chain
+(scan-shift-top-08), four-state reset behaviour, flat timing across every
+tile boundary in both modes at SS and FF (flat-09), static IR drop of
+every instance at 3% (top-ir-08), the tile's utilization and aspect, the
+channels, the SRAM cuts and the SLVT share.
 
 Open, or left as they are:
 
-- Clock slew on the present top (the row in `signoff/pending`): 62.88 ps
-  at TT against 60 ps at `apb_prdata[24]_reg/CLK`. The flow splits the
-  APB finish gate by location into five parts before the tree; one
-  register stayed on the original ICGx1, which stands 30 um from it and
-  drives that wire alone. Not yet mended. In a timer session on
-  sign-off's TT extraction, the gate's SLVT flavour (same footprint, no
-  wire change) reads 56.6 ps and ICGx2 36.2 ps. The next step is a
-  scripted ECO stage on the routed database, and in the flow to stand the
-  original gate beside what it keeps; then sign-off with `--record`, the
-  own checks and the hand-off again, and a release on that commit.
-- The sign-off record (the other row in `signoff/pending`): top-route-13
-  times 451 excepted endpoints against the 453 recorded on top-route-12;
-  the record is to be written again with `--record` on the mended top.
-- The own checks pass on top-route-13, run in the same clone after its
-  sign-off: scan shift of every chain (scan-shift-top-07), flat timing in
-  both modes at SS and FF with every tile boundary met (flat-08, cluster
-  hold +1.5 ps at FF), IR of every instance within 3% (top-ir-07), SLVT,
-  channels, SRAM cuts and the tile's utilization. They are to run again
-  after the clock slew ECO.
-- Setup at SS is +17.2 ps on the present top, into the enable of tile 6's
+- The top's last two hold rounds were added after sign-offs that found
+  what the rounds before had left: `presetn` into its synchronizer's first
+  stage in shift mode (top-signoff-15), and one register's clock slew at
+  TT (top-signoff-16). Both rounds ran in the same clone on the databases
+  of the rounds before; no clean checkout has yet run all four rounds in
+  one `make`.
+- The clock slew round mends the slew at the pin; its cause is in the tree
+  stage, which splits a clock gate by location and leaves the original
+  gate where it stood, 30 um from the one register that it kept. The tree
+  stage is unchanged.
+- The sign-off record's `excepted_endpoints` went from 453 (top-route-12)
+  to 451 on the RTL in which the ingress slices take their reset from
+  their ports' synchronizers; the two endpoints are not read out.
+- Setup at SS is +16.9 ps on the present top, into the enable of tile 6's
   completion slice gate, which the first hold round's clock ECO fed from
-  an earlier net (63.4 ps late before). On top-route-12 it was +11.4 ps,
-  address decode to read data in the register block. At global route the
-  present top read -92.0 ps on that register path, with the register
-  block's address registers clocked 138 ps after their capture on the
-  estimate; the detailed route and the setup ECO's swaps closed it.
+  an earlier net (63.4 ps late before). At global route the present top
+  read -92.0 ps on the register block's address registers, clocked 138 ps
+  after their capture on the estimate; the detailed route and the setup
+  ECO's swaps closed it.
 - The tree stage leaves the latest tenth of each register tap's groups
   late and balances on estimated wires; the routed hold rounds' clock ECO
   mends the groups more than 45 ps late (one gate on top-route-13).
 - The detailed router of the top is not repeatable between sessions at a
   fixed thread count: top-route-10 reached zero in 16 passes, top-route-11
   from the same global route ended on one marker after 52.
-- The tile's hold slack at FF is +1.5 ps on an internal path (tile-signoff-09), within the few
-  picoseconds by which flat timing can read worse than the tile alone.
+- The tile's hold slack at FF is +1.5 ps on an internal path
+  (tile-signoff-09), within the few picoseconds by which flat timing can
+  read worse than the tile alone.
 - The top is about twice its cell estimate; the register slices, repair and
   hold cells hold most of the difference.
 
@@ -184,7 +178,8 @@ clone of commit a1db805 with an empty HOME passed all 17 steps in about
 13.5 minutes, with a routed ECO of the top running beside it on four
 threads; with the `reset_skew` run and its failing case added, a clean
 clone of commit f3332ab with an empty HOME passed all 19 in 17.5 minutes,
-beside the top's third hold round on twelve threads.
+beside the top's third hold round on twelve threads, and a clean clone of
+commit 897a7cd, the flow of release 1.1, passed all 19 in 14.5 minutes.
 Build results go to `build/`.
 
 ## Layout of the repository
