@@ -400,9 +400,9 @@ storage completions returned at once.
 The other runs cover misses and fetches, table updates racing misses in
 several tiles, each reset alone in mid-traffic with an access in the first
 cycle after it, a full scoreboard, back-to-back completions on one tag, bad
-completions, malformed capsules, and a command over all 16 extents of a
-namespace. Every finding of the design review that a bench can show has a run
-(Mannikin-SCP design review).
+completions, malformed capsules, every opcode one bit from 0x01 or 0x02 (tile
+bench), and a command over all 16 extents of a namespace. Every finding of the
+design review that a bench can show has a run (Mannikin-SCP design review).
 
 Sizes
 -----

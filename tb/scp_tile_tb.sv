@@ -2134,6 +2134,17 @@ module scp_tile_tb;
       void'(send_capsule(8'h02, 32'd2, 64'hf_ffff_fff0, 16'd15, 6));
       void'(send_capsule(8'h02, 32'd64, 64'd10, 16'd0, 6));
       wait_until_idle();
+
+      // Every opcode one bit away from 0x01 or 0x02, with a good namespace and range, so that the opcode
+      // check alone rejects it: a compare that ignores any one bit of either code passes one of them
+      for (int code = 1; code <= 2; code++) begin
+        for (int b = 0; b < 8; b++) begin
+          void'(send_capsule(8'(code) ^ (8'd1 << b), 32'd1, 64'(ext_lo(0, 0)), 16'd0, 8 + b));
+        end
+      end
+      void'(send_capsule(8'h01, 32'd1, 64'(ext_lo(0, 0)), 16'd0, 8));
+      void'(send_capsule(8'h02, 32'd1, 64'(ext_lo(0, 0)), 16'd0, 15));
+      wait_until_idle();
       void'(send_command(0, ext_lo(0, 1), 30, 7, 0, 1));
       void'(send_capsule(8'h05, 32'd1, 64'd0, 16'd0, 7));
       void'(send_command(0, ext_lo(0, 2), 4, 7));

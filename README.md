@@ -132,6 +132,22 @@ Open, or left as they are:
   read worse than the tile alone.
 - The top is about twice its cell estimate; the register slices, repair and
   hold cells hold most of the difference.
+- The tile bench's model of the extent cache holds 9 entries, the depth
+  that is built, and sign-off's bench may not override a parameter, so no
+  bench runs the other accepted depths (8 to 14). In a probe with the
+  tile's default set to 14 in a copy of the RTL, the `malformed` run
+  passed, and failed with the opcode compare ignoring bit 7 of 0x02; the
+  `victim` run failed on fetches that the 9-entry model expects and the
+  deeper cache does not make.
+- The top bench sends 0x00 and 0x03 as bad opcodes but no other code one
+  bit from 0x01 or 0x02; only the tile bench's `malformed` run sends them
+  all.
+- Sign-off's mutant draw on the tile leaves one survivor, within its bars:
+  the select register's load condition inverted in the update of the
+  completion unit's round-robin pointer (`last_grant`). That pointer only
+  orders the completion entries of different queues, which the
+  specification leaves undefined (interface specification, "Where
+  requests meet"), and no bench run fails on it.
 
 The `reset_skew` run skews only tile 0's two ingress synchronizer copies,
 by one edge either way, and only at release; it runs outside sign-off's
